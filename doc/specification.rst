@@ -551,6 +551,19 @@ other signal, so they enter and leave reset two cycles after the top's
 units at ``SPINE_STAGES`` 1. Nothing reaches a slice before its ready has
 come back.
 
+From power-up until the reset reaches a unit, its registers hold whatever
+they started with, and a slice sees its reset only a few cycles after the
+pin falls. The RTL assertions therefore judge a unit only once it has seen
+its reset at a clock edge (``reset_seen`` in each unit that has
+assertions). Nothing in the logic reads that flop, so synthesis removes it.
+
+The ``test_mode`` bypass of each reset synchronizer is an AND-OR kit cell
+with an inverter (``AO22x1``, ``INVx1``), instantiated in the RTL. With a
+plain multiplexer there, synthesis merged the bypass into the logic of
+the core reset's copies as an OA222 whose consensus term kept
+``core_rst_n`` as an input of eleven copies in functional mode, which is
+a reset crossing without a synchronizer.
+
 A core reset alone clears the pipelines, queues, miss tables, writeback
 and pending-write state, every register, and every cached line (the sweep
 follows it). It is also the reset of the AXI link, shared with the DRAM
@@ -880,7 +893,19 @@ RTL freeze
 
 The RTL is frozen as of commit b28f977, which the README names.
 After it, a change to the RTL needs a reason from a report, a review or a
-failing test, and the commit that makes the change names that reason. The outline below joins the sign-off limits at the
+failing test, and the commit that makes the change names that reason.
+
+=================================================  ==========================================
+change after the freeze                            reason
+=================================================  ==========================================
+reset bypass as kit cells in ``l2pc_reset_sync``   sign-off ``crossings`` of the top: ``core_rst_n``
+                                                   reached eleven reset copies in functional mode
+assertions enabled from a unit's first reset       sign-off ``gatesim`` of the top: slice assertions
+                                                   fired from random start states before the reset
+                                                   had reached the slices
+=================================================  ==========================================
+
+The outline below joins the sign-off limits at the
 freeze. It is derived from the measured areas at the 62% starting
 utilization.
 

@@ -404,8 +404,18 @@ module l2pc_miss_table
     end
   end
 
-  one_allocation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(alloc && merge));
-  allocation_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> alloc_ready);
-  merge_joinable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) merge |-> joinable[merge_id]);
+  // checks
+  // The assertions hold only once a reset has reached this unit. Before that the
+  // registers start from any value, and the reset comes through the spine some
+  // cycles after power-up.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n == 1'b0) reset_seen <= 1'b1;
+  end
+
+  one_allocation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(alloc && merge));
+  allocation_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) alloc |-> alloc_ready);
+  merge_joinable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) merge |-> joinable[merge_id]);
 
 endmodule

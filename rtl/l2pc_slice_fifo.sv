@@ -61,7 +61,17 @@ module l2pc_slice_fifo #(
   assign head = storage[read_ptr];
   assign empty = count == '0;
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push && !pop |-> count != (PTR_W+1)'(DEPTH));
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty);
+  // checks
+  // The assertions hold only once a reset has reached this unit. Before that the
+  // registers start from any value, and the reset comes through the spine some
+  // cycles after power-up.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n == 1'b0) reset_seen <= 1'b1;
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push && !pop |-> count != (PTR_W+1)'(DEPTH));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop |-> !empty);
 
 endmodule

@@ -706,8 +706,18 @@ module l2pc_slice_pipe
     end
   end
 
-  single_joined_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_miss |-> (join_vector & (join_vector - 1'b1)) == '0);
-  no_alloc_clash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(do_alloc && handoff));
-  handoff_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) handoff |-> !replay_busy);
+  // checks
+  // The assertions hold only once a reset has reached this unit. Before that the
+  // registers start from any value, and the reset comes through the spine some
+  // cycles after power-up.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n == 1'b0) reset_seen <= 1'b1;
+  end
+
+  single_joined_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) request_miss |-> (join_vector & (join_vector - 1'b1)) == '0);
+  no_alloc_clash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(do_alloc && handoff));
+  handoff_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) handoff |-> !replay_busy);
 
 endmodule

@@ -88,7 +88,17 @@ module l2pc_slice_rsp
     end
   end
 
-  claim_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) claim |-> room);
-  credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) avail <= AVAIL_W'(SLICE_RSP_CREDITS));
+  // checks
+  // The assertions hold only once a reset has reached this unit. Before that the
+  // registers start from any value, and the reset comes through the spine some
+  // cycles after power-up.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n == 1'b0) reset_seen <= 1'b1;
+  end
+
+  claim_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) claim |-> room);
+  credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) avail <= AVAIL_W'(SLICE_RSP_CREDITS));
 
 endmodule

@@ -236,7 +236,17 @@ module l2pc_writeback
   assign room = slot_free_any & ~b_valid & ~(capture & a_valid);
   assign empty = ~|slot_valid & ~a_valid & ~b_valid & ~capture;
 
-  alloc_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> slot_free_any);
-  buffer_for_capture: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) capture |-> (a_load | b_load));
+  // checks
+  // The assertions hold only once a reset has reached this unit. Before that the
+  // registers start from any value, and the reset comes through the spine some
+  // cycles after power-up.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n == 1'b0) reset_seen <= 1'b1;
+  end
+
+  alloc_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) alloc |-> slot_free_any);
+  buffer_for_capture: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) capture |-> (a_load | b_load));
 
 endmodule
