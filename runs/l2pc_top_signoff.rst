@@ -170,7 +170,8 @@ simulation failed and the rest still running. DRC takes a fifth of the
 die's 10 um windows (668) and had checked about 40 of them in 15 minutes,
 so it needs about three hours on its own. The first 36 windows hold, besides
 the stock classes, markers of M4.W.5 (40), M5.W.5 (22), M6.W.2 (37) and
-GCUT.AUX.1 (46) in the spine at y = 210 to 227 um, which the check had not
-yet judged. LVS, the grid, power, drop, levels, goals, mutants, crossings
-and the clocks audits did not report, and the top's figures are not yet in
-runs/signoff.csv.
+GCUT.AUX.1 (46) in the spine at y = 210 to 227 um. All but M6.W.2 lie
+outside their windows and are pieces cut apart by the clip's margin, which
+sign-off does not count (``l2pc_top_drc.rst``). LVS, the grid, power, drop,
+levels, goals, mutants, crossings and the clocks audits did not report, and
+the top's figures are not yet in runs/signoff.csv.
