@@ -1,55 +1,73 @@
-# Bump array: VDD and VSS bumps in staggered columns on the M9 straps, every 40 um
-# along a strap and 20 um between columns of one net, over the whole die but the
-# notch. Each bump is a 16 um pad, so it feeds its strap at three points 6 um
-# apart. The result is written as the drop analysis' sources to TOP_BUMPS.
+# Bump array: 16 um VDD and VSS pads on a 20 um grid over the whole die but the
+# notch, written as the drop analysis' sources to TOP_BUMPS.
+#
+# Each row holds pads of both nets in turn, so a net has a pad every 40 um
+# along a row and a row every 20 um. The rows start at 14.5 um, which puts a
+# row within 3.8 um of the middle lines of both slice rows, where the analysis
+# feeds the slices. A pad is centred on an M9 strap of its net and feeds every
+# strap of that net wholly under it (three), with a source box every 1.6 um
+# along its full 16 um (the boxes abut).
 
-set bump_step 40.0
-set pad_points {-6.0 0.0 6.0}
-set die_box [[ord::get_db_block] getDieArea]
-set die_top [ord::dbu_to_microns [$die_box yMax]]
+set pad_size 16.0
+set pad_pitch 20.0
+set first_row 14.5
+set point_step 1.6
+set block [ord::get_db_block]
 set m9 [[ord::get_db_tech] findLayer M9]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 
-# M9 strap centres of each net, west to east
-set columns {VDD {} VSS {}}
-foreach net_name {VDD VSS} {
-  set net [[ord::get_db_block] findNet $net_name]
-  foreach swire [$net getSWires] {
+# M9 straps of a net, west to east: centre, bottom, top and width in um
+proc net_straps {net_name} {
+  set straps {}
+  foreach swire [[$::block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box getTechLayer] ne $m9} continue
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      dict lappend columns $net_name [list $x [$box yMin] [$box yMax]]
+      if {[$box isVia] || [$box getTechLayer] ne $::m9} continue
+      lappend straps [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]] \
+        [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]]]
     }
   }
+  return [lsort -real -index 0 $straps]
 }
 
-proc inside_die {x y} {
-  expr {![info exists ::notch_x] || $x < $::notch_x || $y < $::notch_y}
+# first VDD column: the first VDD strap with room for a whole pad
+foreach strap [net_straps VDD] {
+  set first_column [lindex $strap 0]
+  if {$first_column >= $pad_size / 2 + 1.0} break
 }
 
 set lines {}
 lappend lines "# Bump array of l2pc_top, written by flow/l2pc_top/bumps.tcl from the power grid."
 lappend lines "# Generated: edit the script, not this file."
 lappend lines "\[power\]"
-foreach net_name {VDD VSS} {
+foreach net_name {VDD VSS} shift {0.0 1.0} {
+  set straps [net_straps $net_name]
   set points {}
-  set stagger [expr {$net_name eq "VDD" ? 0.0 : $bump_step / 2}]
-  set column_index 0
-  foreach column [lsort -integer -index 0 [dict get $columns $net_name]] {
-    lassign $column x bottom top
-    set x [ord::dbu_to_microns $x]
-    set bottom [ord::dbu_to_microns $bottom]
-    set top [ord::dbu_to_microns $top]
-    set first [expr {$bottom + 10.0 + fmod($stagger + ($column_index % 2) * $bump_step / 2, $bump_step)}]
-    for {set y $first} {$y + 8.0 < $top} {set y [expr {$y + $bump_step}]} {
-      foreach offset $pad_points {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+  set pads 0
+  for {set column [expr {$first_column + $shift * $pad_pitch}]} {$column + $pad_size / 2 < $die_width} {set column [expr {$column + 2 * $pad_pitch}]} {
+    set centre [lindex [lsort -real -index 0 [lmap strap $straps {list [expr {abs([lindex $strap 0] - $column)}] [lindex $strap 0]}]] 0 1]
+    set covered [lmap strap $straps {
+      expr {abs([lindex $strap 0] - $centre) + [lindex $strap 3] / 2 <= $pad_size / 2 ? $strap : [continue]}
+    }]
+
+    # A pad is dropped where one of its straps ends under it, at the die's
+    # edges and along the notch.
+    set bottom [tcl::mathfunc::max {*}[lmap strap $covered {lindex $strap 1}]]
+    set top [tcl::mathfunc::min {*}[lmap strap $covered {lindex $strap 2}]]
+    for {set y $first_row} {$y + $pad_size / 2 <= $top} {set y [expr {$y + $pad_pitch}]} {
+      if {$y - $pad_size / 2 < $bottom} continue
+      incr pads
+      foreach strap $covered {
+        for {set offset [expr {($point_step - $pad_size) / 2}]} {$offset < $pad_size / 2} {set offset [expr {$offset + $point_step}]} {
+          lappend points [format {["M9", %.3f, %.3f]} [lindex $strap 0] [expr {$y + $offset}]]
+        }
       }
     }
-    incr column_index
   }
   lappend lines "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
-  puts "bumps: $net_name [expr {[llength $points] / [llength $pad_points]}]"
+  puts "bumps: $net_name $pads pads, [llength $points] points"
 }
+
 set handle [open $::env(TOP_BUMPS) w]
 puts $handle [join $lines \n]
 close $handle
