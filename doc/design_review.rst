@@ -206,10 +206,13 @@ control output unknown after reset.
      - sign-off static IR drop at both levels. The slice reads 0.244% on
        VDD with half-pitch straps over the register file (run record
        "Slice: static drop beside the register file", an estimate on the
-       memories' Liberty power). The top's final layout reads 3.56% on
-       VDD and 5.21% on VSS against 2.0% at 754 mW, so the mesh and bump
-       array need another pass
-     - open
+       memories' Liberty power). The top read 3.56% on VDD and 5.21% on
+       VSS at 754 mW with the first mesh. With M8 straps every 3.2 um, M9
+       straps every 2.9 um and 16 um pads of each net 40 um apart on a
+       20 um grid of both nets, it reads 1.53% on VDD and 1.28% on VSS
+       against 2.0% (run record "Top sign-off after the reset and grid
+       changes")
+     - closed
    * - R14
      - Dirty victims double the DRAM traffic to 22.5 GB/s in random 32-byte
        accesses, which a read-only fixed-latency model hides.
@@ -276,7 +279,11 @@ control output unknown after reset.
        timing of the routed top, where the reset paths after the
        synchronizer are ordinary paths and every setup and hold item
        passed in both modes on the layout before the load margin (run
-       record "Top level routing: the spine and the notch")
+       record "Top level routing: the spine and the notch"); sign-off
+       crossings of the top, where ``core_rst_n`` reaches the logic only
+       through its synchronizer in functional mode once the bypass is a
+       kit cell (run record "Top sign-off after the reset and grid
+       changes")
      - closed
    * - S5
      - The core side has answered a register read and the data sits in the
@@ -301,13 +308,12 @@ control output unknown after reset.
        register near that mean. The lookup port registers are clocked from
        an early branch if the balanced tree would put them late.
      - sign-off timing with propagated clocks and the clocks check on port
-       registers, at the routed top. Timing passes. On the final SPEF the
-       lookup port registers are 15.5 to 31.1 ps early at SS and the
-       latest DRAM port register (AW, behind its clock gate in the strip)
-       37.2 ps late, against 30 ps (run record "Top level routing: the
-       spine and the notch"), and the clocks check has not finished on
-       it
-     - open
+       registers, at the routed top. Timing passes, and the clocks check
+       passes on the final layout: at SS the 1,526 ``core_clk`` port
+       registers lie within 24.1 ps of their mean arrival (bar 45.5 ps)
+       and the 69 ``cfg_clk`` ones within 14.2 ps (run record "Top
+       sign-off after the reset and grid changes")
+     - closed
 
 The first review also corrected four figures with nothing to test. The
 first slice outline (106 x 190 um) was below its own 20,300 um2 (the built
@@ -325,9 +331,8 @@ where the second review then found S5 and S6.
 Review of the layout changes
 ----------------------------
 
-Five changes made during layout were reviewed in the same way, by a reviewer
-who had no part in them and worked from the requirements and the
-specification: the tag SRAM and register file in the port edge's corners,
+Five changes made during layout were worked through case by case against
+the requirements and the specification: the tag SRAM and register file in the port edge's corners,
 the north row against the die's north edge with a 40 um spine under the
 notch, the fill broadcast split into a west and an east copy, the slice's
 pins moved by up to 3 um for the straps over the register file, and the
@@ -375,8 +380,9 @@ worked. Four statements of the documents did not match the built layout.
      - minor
      - The run record names the slice views that the current top was built
        on, and its figures replace the earlier layout's.
-     - top LVS in the whole sign-off run on the current GDS of both levels
-     - open
+     - top LVS on the current GDS of both levels, which passes (run
+       record "Top sign-off after the reset and grid changes")
+     - closed
    * - L4
      - The specification said that the request credits and queues are
        sized for two spine stages, while the merge queues take their depth

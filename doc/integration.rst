@@ -223,18 +223,22 @@ own flops are not on any chain.
 Power
 -----
 
-The block's grid is an M8 and M9 mesh of 1.6 um straps, one of each net
-every 20 um, fed from a bump array. The bumps sit on the M9 straps in
-staggered columns, one every 40 um along a strap, over the whole die but
-the notch, because the bank rows of each slice draw about 2.8 W/mm2. M8
+The block's grid is an M8 and M9 mesh fed from a bump array: M8 straps
+0.6 um wide with one of each net every 3.205 um, and M9 straps 1.6 um wide
+alternating between the nets every 2.857 um. The bumps are 16 um pads on
+a 20 um grid over the whole die but the notch, each net's pads 40 um apart
+along a row and rows of both nets every 20 um, because the bank rows of
+each slice draw about 2.8 W/mm2. The array is in
+``signoff/l2pc_top.bumps.toml``, written by ``flow/l2pc_top/bumps.tcl``. M8
 and M9 carry only power, and the block routes signals on M1 to M7.
 
 The static IR drop limit of 2.5% a rail is shared as 2.0% in the top's
 mesh and 0.5% inside each slice, so the chip's own drop down to the bumps
 is not part of that figure. Inside a slice the drop is 0.244% on VDD
 (run record "Slice: static drop beside the register file", an estimate
-on the memories' Liberty power). The top's drop has not been run on its
-final layout yet. A slice takes 92.2 mW on the testbench's workload in the
+on the memories' Liberty power). The top's mesh drops 1.53% on VDD and 1.28% on
+VSS at 754 mW (run record "Top sign-off after the reset and grid
+changes"). A slice takes 92.2 mW on the testbench's workload in the
 same run, and the SRAMs of all eight take about 224 mW (estimate, at
 1.5 mW an entry SRAM and 4 mW a tag SRAM, active every cycle).
 

@@ -800,10 +800,14 @@ slice      M1 and M2 rails, and M5 straps 0.12 um wide in VDD and VSS
            file (six pairs, x = 4.3 to 19.1 um). The M5 straps are the
            slice's supply pins.
 top        M1 and M2 rails, M5 straps every 10.8 um over the top's own
-           rows, and an M8 and M9 mesh of 1.6 um straps, one of each net
-           every 20 um, with via stacks down to the slices' M5 straps.
-           Bumps sit on the M9 straps in staggered columns, one every
-           40 um along a strap, over the whole die but the notch.
+           rows, M8 straps 0.6 um wide with one of each net every
+           3.205 um, and M9 straps 1.6 um wide alternating between the nets
+           every 2.857 um. Stacks into the slices' M5 straps keep eight
+           rows of cuts (M6 pads 0.60 um tall, under the 0.64 um limit);
+           the top's own keep two. Bumps are 16 um pads on a 20 um grid
+           over the whole die but the notch, each net's pads 40 um apart
+           along a row and rows of both nets every 20 um, and each pad
+           covers three M9 straps of its net.
 ========== ============================================================
 
 The register file's tap halo cuts the rails above it short, so the rails
@@ -814,7 +818,7 @@ The static IR drop limit of 2.5% a rail is shared between the levels,
 because their drops add: 0.5% inside a slice and 2.0% at the top. Each
 entry SRAM is taken at 1.5 mW and each tag SRAM at 4 mW, active every
 cycle. A slice's bank rows thus draw 16 x 1.5 = 24 mW over two rows of
-104 x 42 um, about 2.8 W/mm2, which sets the 40 um bump pitch. The eight
+104 x 42 um, about 2.8 W/mm2, which sets the 40 um bump pitch of each net. The eight
 slices' SRAMs take 8 x (24 + 4) = 224 mW in all.
 
 ================ ================ ========================================
@@ -823,9 +827,17 @@ level            static drop      source
 slice, VDD       0.244% (1.71 mV) run record "Slice: static drop beside
                                   the register file", at the register file
 slice, VSS       0.19% (1.33 mV)  same run
-top              not run yet      the top's sign-off drop has not run on
-                                  its final layout
+top, VDD         1.53% (10.7 mV)  run record "Top sign-off after the
+                                  reset and grid changes", at 754 mW
+top, VSS         1.28% (8.96 mV)  same run
 ================ ================ ========================================
+
+The M8 pitch is 1/85 of the 272.43 um between the slice rows' middle
+lines, so that a strap of each net lies 0.8 um from both lines. The top's
+drop analysis takes a slice's current at the middle and ends of each of
+its strap pins, and the distance from those points to the nearest stack
+set most of the first mesh's drop. If the slice rows move, the pitch and
+the first bump row must be worked out again.
 
 The slice's figures rest on the memories' Liberty power and the allowances
 above, so they are estimates. The same run reads 92.2 mW for a slice on
