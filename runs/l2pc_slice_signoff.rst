@@ -108,3 +108,22 @@ Liberty and the specification's power allowances, so those figures are
 estimates. The deck checked 44 of the die's 220 windows, as the command
 draws them, and its markers of the classes that stock blocks also break are
 not judged.
+
+Rerun on the reset-path RTL
+---------------------------
+
+The two RTL changes of the reset path (the bypass cells in the top's
+reset synchronizer and the assertions enabled from each unit's first
+reset) leave the slice's synthesized netlist unchanged, byte for byte, so
+its layout, GDS and views stand. The top's ``levels`` check needs the
+slice's whole run on the same RTL, so it was run again on the new RTL:
+
+.. code-block:: text
+
+    PASS  gatesim      22 of 22 items passed, 1523 s
+    PASS  mutants      2 of 2 items passed, 1678 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS l2pc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every figure is within the recorded 2% of ``runs/signoff.csv``, with the
+same slack, power and cell area as above.
