@@ -164,3 +164,23 @@ and fix.
      - 0
      - 11,863 (cells and taps)
      - ``l2pc_top_signoff``
+   * - top
+     - reset bypass as kit cells in the RTL, assertions from each unit's first reset
+     - routed
+     - 0 (+30.8)
+     - 0
+     - +13.0
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_top_signoff2``
+   * - top
+     - M8 strap of each net every 3.2 um, M9 every 2.9 um, eight-row stacks into the slices, 16 um pads on a 20 um grid
+     - routed
+     - 0 (+79.5)
+     - 0
+     - +13.0
+     - 0 (1,298 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 11,637 (cells and taps)
+     - ``l2pc_top_signoff2``

@@ -25,3 +25,31 @@ l2pc_slice,setup_slack_ns,0.018413
 l2pc_slice,synth_cells,25537
 l2pc_slice,timed_endpoints,33242
 l2pc_slice,wire_length_um,389662
+l2pc_top,bench_fill_round_trip_cycles,250
+l2pc_top,bench_hit_latency_cycles,9
+l2pc_top,bench_invalidate_requests_per_cycle,1
+l2pc_top,bench_miss_entries,10
+l2pc_top,bench_miss_interval_cycles,25
+l2pc_top,bench_port_requests_per_cycle,4
+l2pc_top,bench_replacement_reset_handshakes,366
+l2pc_top,bench_saturation_line_writes,207
+l2pc_top,bench_slice_requests_per_cycle,1
+l2pc_top,bench_workload_cycles,7664
+l2pc_top,bench_workload_line_reads,1435
+l2pc_top,bench_workload_line_writes,231
+l2pc_top,bench_workload_requests,12000
+l2pc_top,bench_writeback_lookups,27
+l2pc_top,cell_area_um2,11297.5
+l2pc_top,core_area_um2,324793
+l2pc_top,die_area_um2,329839
+l2pc_top,excepted_endpoints,394
+l2pc_top,exceptions,16
+l2pc_top,hold_slack_ns,0.012814
+l2pc_top,max_delays_ns,0.909
+l2pc_top,miss_entries_round_trip,250
+l2pc_top,period_ns,0.909
+l2pc_top,power_mw,753.651
+l2pc_top,setup_slack_ns,0.075061
+l2pc_top,synth_cells,42566
+l2pc_top,timed_endpoints,76336
+l2pc_top,wire_length_um,1.52458e+06
