@@ -193,9 +193,12 @@ control output unknown after reset.
        synchronizers' flops are asynchronous, and they are off the chains.
        Clock gates are open in reset.
      - scan shift simulation of the routed netlists (``tests/scan``):
-       36 chains and 77,360 scan flops shift 256 bits each without error,
-       with no run record yet; ``resets`` at the minimum length
-     - written
+       36 chains and 77,360 scan flops shift 256 bits each without error
+       on the final netlists of both levels; ``resets`` at the minimum
+       length, also in gate simulation of both netlists from random start
+       states (run record "Top sign-off after the reset and grid
+       changes")
+     - closed
    * - R13
      - A slice fed at every strap drops about 0.2%, so a 0.75% share was
        mostly unused, while the bank rows draw 2.8 W/mm2 under the top's

@@ -181,3 +181,24 @@ the slices by their Liberty views, so paths inside a slice are not in its
 figure; flat timing of both levels (``make flat-timing`` on the same
 build) reads +24.4 ps of setup at SS and +8.2 ps of hold at FF, both
 inside a slice.
+
+Own checks
+----------
+
+The project's own scripts ran on the same build (the top's final layout
+after the grid change):
+
+.. code-block:: text
+
+   scan shift: 36 chains, 77360 scan flops PASS          (make top-scan-sim)
+   flat slow func: setup 24.4 ps (TNS 0.0), hold 18.2 ps (TNS 0.0) ... PASS
+   flat fast func: setup 225.1 ps (TNS 0.0), hold 8.2 ps (TNS 0.0) ... PASS
+   flat slow shift / fast shift ... PASS                 (make flat-timing)
+   netlist latency: 9 cycles, at most 11 PASS            (make netlist-latency)
+   x_after_reset: PASS, no control output unknown after reset
+   check_slvt_share: pass build/top_flow/6_final.def: 2964 of 75084 cells SLVT (3.9%, limit 28%)
+   check_top_floorplan: all passed                       (make top-checks)
+   Verdict: EQUIVALENT (exit 0)                          (make top-eqcheck, final netlist)
+
+The worst flat paths lie inside a slice, so they are the same as before
+the top's changes.
