@@ -25,3 +25,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 105.84 x 192.24 um, from the measured areas at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20347

@@ -98,3 +98,8 @@ min = 250
 figure = "miss_entries_round_trip"
 value = "bench_miss_interval_cycles * bench_miss_entries"
 max = 250
+
+# outline at RTL freeze: 703.296 x 468.990 um box with the northeast notch, from the slice outline, the 12 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 329840
