@@ -31,18 +31,22 @@ module scan_shift_tb;
 
   // The pattern opens with a 1 against the flushed 0s, so the first change
   // at scan_out marks the chain's length. Then 0011 runs and random bits.
-  logic pattern [PATTERN_BITS];
+  // Every chain takes its own stretch of the random sequence, because with
+  // one pattern for all, two chains crossed at equal depth would pass.
+  logic pattern [CHAINS][PATTERN_BITS];
 
   initial begin
     int unsigned lfsr;
     lfsr = 32'hACE1_2468;
-    pattern[0] = 1'b1;
-    for (int bit_index = 1; bit_index < PATTERN_BITS; bit_index++) begin
-      if (bit_index < 64) begin
-        pattern[bit_index] = bit_index[1];
-      end else begin
-        lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
-        pattern[bit_index] = lfsr[0];
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      pattern[chain][0] = 1'b1;
+      for (int bit_index = 1; bit_index < PATTERN_BITS; bit_index++) begin
+        if (bit_index < 64) begin
+          pattern[chain][bit_index] = bit_index[1];
+        end else begin
+          lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+          pattern[chain][bit_index] = lfsr[0];
+        end
       end
     end
   end
@@ -75,7 +79,7 @@ module scan_shift_tb;
       scan_in = '0;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle < PATTERN_BITS) begin
-          scan_in[chain] = pattern[cycle];
+          scan_in[chain] = pattern[chain][cycle];
         end
       end
       @(posedge clock);
@@ -96,7 +100,7 @@ module scan_shift_tb;
           continue;
         end
         if (cycle - length[chain] < PATTERN_BITS) begin
-          if (scan_out[chain] !== (pattern[cycle - length[chain]] ^ inverted[chain])) begin
+          if (scan_out[chain] !== (pattern[chain][cycle - length[chain]] ^ inverted[chain])) begin
             errors[chain]++;
           end
         end else begin
