@@ -7,16 +7,20 @@
 CHECKS := build/checks
 SIGNOFF_JOBS ?= $(THREADS)
 
+-include tests/cases/cases.mk
+
 .PHONY: ci ci-function ci-slice ci-top signoff signoff-build signoff-slice signoff-top own-checks top-checks
 
 ci: ci-function ci-slice ci-top
 	@echo "ci: every check passed"
 
-# function: lock, design description, testbench, coverage and mutants on the RTL
+# function: lock, design description, testbench, coverage and mutants on the
+# RTL, and the project's checks on their bad inputs
 ci-function:
 	signoff run signoff/l2pc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECKS)/top-function
 	signoff run signoff/l2pc_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECKS)/slice-function
 	$(MAKE) x-after-reset
+	$(MAKE) check-cases
 
 # slice: full-size flow through detailed routing and its own checks
 ci-slice:
@@ -59,6 +63,7 @@ own-checks:
 	$(MAKE) slice-scan-sim top-scan-sim
 	$(MAKE) flat-timing
 	$(MAKE) netlist-latency
+	$(MAKE) check-cases-build
 
 # the top's floorplan, scan, memory-shape and threshold-voltage checks
 top-checks:

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Four-state run of the testbench that fails when a control output is unknown after reset.
 # Usage: tests/x_after_reset.sh [FILE_LIST]. The simulator command comes from
-# SIM_FOUR_STATE, which tb/bench.mk sets (make x-after-reset).
+# SIM_FOUR_STATE, which tb/bench.mk sets (make x-after-reset), and the log goes
+# to X_AFTER_RESET_DIR (build/tb/x_after_reset by default).
 set -euo pipefail
 
 if [[ -z "${SIM_FOUR_STATE:-}" ]]; then
@@ -9,7 +10,7 @@ if [[ -z "${SIM_FOUR_STATE:-}" ]]; then
   exit 2
 fi
 
-out=build/tb/x_after_reset
+out=${X_AFTER_RESET_DIR:-build/tb/x_after_reset}
 mkdir -p "$out"
 list=${1:-}
 

@@ -87,8 +87,9 @@ and OpenROAD. Which tool runs each step, with versions, is in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design description, testbench and mutants, the four-state reset check, both levels' full-size flows through detailed routing with zero negative slack and router violations unless pending, floorplan and scan checks, equivalence of each level's last netlist with its RTL, scan shift simulation through all 36 chains, and the early sign-off run of each level |
+| `make ci` | the landing checks: lock, design description, testbench and mutants, the four-state reset check, the project's checks on their bad inputs (`make check-cases`), both levels' full-size flows through detailed routing with zero negative slack and router violations unless pending, floorplan and scan checks, equivalence of each level's last netlist with its RTL, scan shift simulation through all 36 chains, and the early sign-off run of each level |
 | `make signoff` | rebuilds every level to GDS, runs the whole sign-off of the slice and then of the top, and the project's own scripts (flat timing, netlist hit latency, scan shift, floorplan checks) |
+| `make check-cases-build` | the checks that need a whole build (scan shift, netlist hit latency, flat timing) on bad inputs derived from it; `make signoff` runs it last |
 | `make model` | the two protocol models of the miss handling (outside CI) |
 | `make slice-final slice-gds slice-views` | the slice to its final layout, GDS, abstract and per-corner timing views |
 | `make top-final` | the top on those views to its final layout and merged GDS |
@@ -112,6 +113,7 @@ content of its inputs changes.
 | `flow/` | floorplan, power grid, placement, clock tree, routing and final stages of each level |
 | `tools/` | the tool layer: synthesis script, make include, equivalence jobs, tool notes |
 | `scripts/` | the project's own checks |
+| `tests/` | the four-state reset check, the scan shift testbench, and the check cases: a bad input for every own check |
 | `model/` | protocol models |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, protocol model notes, integration notes |
