@@ -1,6 +1,6 @@
 # Equivalence of each level's last netlist with its RTL, and the scan shift simulation
 
-.PHONY: slice-eqcheck top-eqcheck slice-scan-sim top-scan-sim
+.PHONY: slice-equivalence top-equivalence slice-scan-sim top-scan-sim
 
 EQCHECK_WALL_S ?= 900
 
@@ -52,10 +52,10 @@ define stage_hints
 		cat $(3)/ref/$(1).v.boxes >> $(3)/stages/$$stage; done
 endef
 
-slice-eqcheck:
+slice-equivalence:
 	$(call equivalence,l2pc_slice,$(SLICE_RTL),,$(SLICE_LIBS),core_clk,$(SLICE_FINAL_NETLIST),$(EQCHECK_DIR)/l2pc_slice)
 
-top-eqcheck:
+top-equivalence:
 	$(call equivalence,l2pc_top,$(TOP_RTL),l2pc_slice,$(call cell_libs,SS),core_clk cfg_clk,$(TOP_FINAL_NETLIST),$(EQCHECK_DIR)/l2pc_top,$(TOP_STAGES))
 
 # $(call scan_shift,TOP,CHAINS,NETLISTS,DIR): the top's netlist first, then NETLIST:COPIES of its partitions
