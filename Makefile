@@ -170,6 +170,6 @@ slice-checks: $(SLICE)/place.odb
 -include tb/bench.mk
 
 FORCE:
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include tools/own_checks.mk
 -include checks.mk

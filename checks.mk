@@ -28,7 +28,7 @@ ci-slice:
 	python3 scripts/check_stage_result.py l2pc_slice build/l2pc_slice/reports/final.slack.rpt \
 		--drc build/l2pc_slice/reports/route.drc.rpt
 	$(MAKE) slice-checks
-	$(MAKE) slice-eqcheck
+	$(MAKE) slice-equivalence
 	$(MAKE) slice-scan-sim
 	signoff run signoff/l2pc_slice.toml --early build/l2pc_slice/place.def --out $(CHECKS)/slice-early
 
@@ -38,7 +38,7 @@ ci-top:
 	python3 scripts/check_stage_result.py l2pc_top build/top_flow/reports/6_final.slack.rpt \
 		--drc build/top_flow/reports/6_final_drc.rpt
 	$(MAKE) top-checks
-	$(MAKE) top-eqcheck
+	$(MAKE) top-equivalence
 	$(MAKE) top-scan-sim
 	signoff run signoff/l2pc_top.toml --early build/top_flow/3_place.def --out $(CHECKS)/top-early
 

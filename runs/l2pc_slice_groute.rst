@@ -8,12 +8,10 @@ every leaf is behind a clock gate, so the pins landed on two leaves up to
 at the entry SRAMs' write data, and hold repair stopped at its buffer limit
 (6,534 buffers, hold still -307 ps). With the pins left on the tree, the tree
 builder gave each memory a buffer of its own and clocked it with the
-registers, so we kept that.
-
-::
-
-    CTS-0901  Latency 200.6 - 226.8 ps, skew 26.2 ps, wire 31186 um
-    memory clock pins at SS: 184.3 to 204.8 ps (flops 200.6 to 226.8)
+registers, so we kept that. At SS the memory clock pins then arrive at
+184.3 to 204.8 ps and the flops at 200.6 to 226.8 ps, with 26.2 ps of skew
+and 31,186 um of clock wire (the tree builder's line is in the tool notes,
+Layout log excerpts, section Slice clock tree).
 
 The first global route overflowed badly. The tag SRAM stood in the middle of
 the port edge with the register file under it, a wall 73 um tall that left a

@@ -5,10 +5,10 @@ The first detailed route of the slice stopped with 15,972 violations, nearly
 all on M2 and M4 in one area above the middle bank columns, below and west
 of the tag SRAM. Placement had packed that area to 90-95% once the tree,
 hold repair (1,956 delay cells there alone) and setup repair had added their
-cells. The router gave up on it::
-
-    [WARNING DRT-9910] 15972 violations are left after 9 rounds; this layout does not close.
-    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (14592 to 12097 in 16 passes).
+cells. The router gave up on it after 9 rounds with 15,972 violations
+left, because the count fell too slowly to reach zero (14,592 to 12,097 in
+16 passes). Its messages are in the tool notes (Layout log excerpts, section
+Slice detailed route).
 
 We lowered the placement density from 0.70 to 0.62 and the hold margin from
 12 to 8 ps, which left 3,117 violations in the same place. The tag SRAM's
@@ -44,7 +44,9 @@ A setup margin at global route and high repair effort each made it worse
     Startpoint: mem_fill_id[3] (input port clocked by core_clk)
     Endpoint: u_miss.g_entry[6].g_word[4].u_gate.u_icg
               (rising clock gating-check end-point clocked by core_clk)
-    [INFO RCX-0911] Round 1 kept: setup slack -7.177, total -44.077, hold slack 8.099
+
+After extraction the repair kept its first round, at -7.177 ps of setup
+slack (-44.077 ps in all) and +8.099 ps of hold.
 
 The final layout has 36,378 cells besides fill and taps (5,591 um2, 66.0% of
 the core with the macros), no router violation and no antenna violation (the

@@ -207,6 +207,6 @@ The equivalence check of the final netlist first ended without an answer
 after 665 s, because no relation was found between the registers. Each scan
 flop keeps only the complement of its RTL register, and the check had not
 been given the stages of the synthesis run. With them the final netlist is
-proved equal to the RTL in 9 s, with scan held off (``make top-eqcheck``),
+proved equal to the RTL in 9 s, with scan held off (``make top-equivalence``),
 and a copy with one NAND2 changed into a NOR2 fails in 53 s at
 ``rsp_ppn[82]``.

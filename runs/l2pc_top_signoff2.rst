@@ -198,7 +198,10 @@ after the grid change):
    x_after_reset: PASS, no control output unknown after reset
    check_slvt_share: pass build/top_flow/6_final.def: 2964 of 75084 cells SLVT (3.9%, limit 28%)
    check_top_floorplan: all passed                       (make top-checks)
-   Verdict: EQUIVALENT (exit 0)                          (make top-eqcheck, final netlist)
+
+The final netlist was proved equal to the RTL (``make top-equivalence``).
+The checker's verdict is kept with the tool notes (Equivalence log excerpts,
+section Top, final netlist).
 
 The worst flat paths lie inside a slice, so they are the same as before
 the top's changes.
