@@ -173,3 +173,4 @@ FORCE:
 -include tools/eqcheck.mk
 -include tools/own_checks.mk
 -include checks.mk
+-include records.mk
