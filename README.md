@@ -92,6 +92,7 @@ and OpenROAD. Which tool runs each step, with versions, is in
 | `make model` | the two protocol models of the miss handling (outside CI) |
 | `make slice-final slice-gds slice-views` | the slice to its final layout, GDS, abstract and per-corner timing views |
 | `make top-final` | the top on those views to its final layout and merged GDS |
+| `make records` | from the final layouts and sign-off runs as they stand: layout pictures (`make pictures`), a cell census by class (`make cell-census`) and the worst setup and hold paths of each mode (`make worst-paths`), all in `build/records/` |
 
 The test command that CI runs is `make ci`. On a fresh clone of commit
 `5f33777` with an empty build folder and no HOME it passed in 25 minutes.
@@ -111,7 +112,7 @@ content of its inputs changes.
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, clock tree, routing and final stages of each level |
 | `tools/` | the tool layer: synthesis script, make include, equivalence jobs, tool notes |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the scripts behind `make records` |
 | `model/` | protocol models |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, protocol model notes, integration notes |
