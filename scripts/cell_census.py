@@ -115,20 +115,46 @@ def clock_drivers(path, components, masters):
 
 
 def read_netlist(path):
-    """Instance name to master from a flat Verilog netlist."""
+    """Instance name to master and pin connections from a flat Verilog netlist."""
     try:
         text = open(path).read()
     except OSError as error:
         raise Failure(f"cannot read {path}: {error.strerror}")
     instances = {}
     keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
-    for master, name in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w.$\[\]]*)\s*\(", text, re.M):
+    pattern = r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w.$\[\]]*)\s*\((.*?)\);"
+    for master, name, body in re.findall(pattern, text, re.M | re.S):
         if master in keywords:
             continue
-        instances[name.lstrip("\\").replace("\\", "")] = master
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        instances[name.lstrip("\\").replace("\\", "")] = (master, pins)
     if not instances:
         raise Failure(f"{path}: no instances")
     return instances
+
+
+def scan_link_holds(netlist, masters):
+    """Hold cells whose chain of hold cells ends on scan inputs (SI) alone."""
+    loads = collections.defaultdict(list)
+    for name, (master, pins) in netlist.items():
+        outputs = masters.get(master, {}).get("outputs", ())
+        for pin, net in pins.items():
+            if pin not in outputs:
+                loads[net].append((name, pin))
+    count = 0
+    for name, (master, pins) in netlist.items():
+        if not name.startswith("hold"):
+            continue
+        net = next((net for pin, net in pins.items() if pin in masters[master]["outputs"]), None)
+        for _ in range(100):
+            sinks = loads.get(net, [])
+            if len(sinks) != 1 or not sinks[0][0].startswith("hold"):
+                break
+            chained, (chained_master, chained_pins) = sinks[0][0], netlist[sinks[0][0]]
+            net = next((net for pin, net in chained_pins.items() if pin in masters[chained_master]["outputs"]), None)
+        if sinks and all(pin == "SI" for _, pin in sinks):
+            count += 1
+    return count
 
 
 def physical(master_name, master):
@@ -173,7 +199,8 @@ def census(level, def_path, netlist_path, masters):
     def logical(instances):
         return {name: master for name, master in instances.items()
                 if master in masters and not physical(master, masters[master])}
-    netlist = logical(read_netlist(netlist_path))
+    connected = read_netlist(netlist_path)
+    netlist = logical({name: master for name, (master, _) in connected.items()})
     placed = logical(components)
     if netlist != placed:
         apart = set(netlist.items()) ^ set(placed.items())
@@ -198,7 +225,8 @@ def census(level, def_path, netlist_path, masters):
             odd["hold cells that are buffers, not HB cells"] += 1
         if group == "logic" and sources[name] == "TIMING":
             odd[f"layout-inserted {re.sub(r'_ASAP7.*', '', master_name)} in other logic"] += 1
-    return {"level": level, "counts": counts, "areas": areas, "blocks": blocks, "odd": odd}
+    return {"level": level, "counts": counts, "areas": areas, "blocks": blocks, "odd": odd,
+            "scan_holds": scan_link_holds(connected, masters)}
 
 
 def rst_table(header, rows, widths=None):
@@ -301,6 +329,10 @@ def main():
                         "that repair adds"],
         ["macros", "SRAMs and register files, and at the top the slices"],
     ], widths=[25, 75]))
+    lines.append("Hold delay cells on the scan links, whose chain of hold cells ends on scan inputs "
+                 "(SI) alone: " + ", ".join(f"{level['scan_holds']:,} of {level['counts']['hold']:,} in "
+                                           f"{level['level']}" for level in levels) + ".")
+    lines.append("")
     notes = []
     for level in levels:
         for what, count in sorted(level["odd"].items()):
