@@ -5,3 +5,8 @@
 # passing for a path at speed. scan_en stays free, so the shift paths get
 # their hold repair.
 set_case_analysis 0 [get_ports test_mode]
+
+# Hold on the port paths is repaired 3 ps beyond what sign-off asks, because
+# the budgets' reference register is chosen at both corners here and at the
+# fast corner alone in sign-off, which reads these paths up to 7 ps worse.
+set port_hold_margin 3

@@ -20,6 +20,9 @@ set period [get_property [get_clocks core_clk] period]
 set outside [at_mean_arrival core_clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max [expr {0.6 * $period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+if {![info exists port_hold_margin]} {
+    set port_hold_margin 0
+}
+set_input_delay {*}$outside -min [expr {-$port_hold_margin}] $inputs
 set_output_delay {*}$outside -max [expr {0.6 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

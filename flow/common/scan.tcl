@@ -128,3 +128,223 @@ proc stitch_scan_chains {chains band} {
         puts "scan: chain $chain has [llength $order] flops"
     }
 }
+
+# Reordering the chains on the built tree
+#
+# After the tree is built, each chain keeps its flops but takes them leaf by
+# leaf: a link between two flops on one leaf buffer sees no skew and needs no
+# hold delay, while a link between leaves can lose the whole skew of the
+# tree. Leaves follow the chain's old order (the mean position of their flops
+# in it), and inside a leaf the flops are taken nearest first.
+
+proc repeater_cell {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[regexp {^(BUF|INV|HB)} $master] && [llength [$inst getITerms]] <= 4}]
+}
+
+# Scan inputs and output ports reached from a net, through repeaters
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach bterm [$current getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found [list port $bterm]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend found [list flop $inst]
+                }
+            } elseif {[repeater_cell $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc trace_chain {block chain} {
+    set head [$block findBTerm "scan_in\[$chain\]"]
+    if {$head eq "NULL" || [$head getNet] eq "NULL"} {
+        error "scan: scan_in\[$chain\] is not connected"
+    }
+    set flops {}
+    set net [$head getNet]
+    while 1 {
+        set loads [scan_loads $net]
+        set next [lsearch -all -inline -index 0 $loads flop]
+        if {[llength $next] == 1} {
+            set flop [lindex $next 0 1]
+            if {$flop in $flops} {
+                error "scan: chain $chain loops at [$flop getName]"
+            }
+            lappend flops $flop
+            set net [[$flop findITerm QN] getNet]
+            continue
+        }
+        set ports [lmap load [lsearch -all -inline -index 0 $loads port] {[lindex $load 1] getName}]
+        if {[llength $next] == 0 && "scan_out\[$chain\]" in $ports} {
+            return $flops
+        }
+        error "scan: chain $chain forks or ends without its port after [llength $flops] flops ([lmap load $loads {list [lindex $load 0] [[lindex $load 1] getName]}])"
+    }
+}
+
+# The sink on a net that leads, through repeaters, to the chain's output port
+proc tail_sink {net port} {
+    foreach bterm [$net getBTerms] {
+        if {$bterm eq $port} {
+            return [list bterm $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![repeater_cell $inst]} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"
+                && [llength [tail_sink [$out getNet] $port]]} {
+                return [list iterm $iterm]
+            }
+        }
+    }
+    return {}
+}
+
+proc leaf_order {flops} {
+    set leaves {}
+    set index 0
+    foreach flop $flops {
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $index $flop]
+        incr index
+    }
+    set ranked {}
+    dict for {leaf members} $leaves {
+        set sum 0
+        foreach member $members {
+            incr sum [lindex $member 0]
+        }
+        lappend ranked [list [expr {double($sum) / [llength $members]}] [lmap member $members {lindex $member 1}]]
+    }
+
+    set order {}
+    set last ""
+    foreach group [lsort -real -index 0 $ranked] {
+        set left [lindex $group 1]
+        if {$last eq ""} {
+            set last [lindex $left 0]
+            lappend order $last
+            set left [lrange $left 1 end]
+        }
+        while {[llength $left]} {
+            lassign [$last getLocation] x0 y0
+            set best 0
+            set best_distance ""
+            set position 0
+            foreach flop $left {
+                lassign [$flop getLocation] x y
+                set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $position
+                    set best_distance $distance
+                }
+                incr position
+            }
+            set last [lindex $left $best]
+            lappend order $last
+            set left [lreplace $left $best $best]
+        }
+    }
+
+    # no chain may end on a synchronizer's first stage
+    for {set turn 0} {$turn < [llength $order]} {incr turn} {
+        set tail [lindex $order end]
+        if {![string match *sync.stage1* [$tail getName]]} break
+        set order [linsert [lrange $order 0 end-1] 0 $tail]
+    }
+    return $order
+}
+
+proc reorder_scan_chains {chains} {
+    set block [ord::get_db_block]
+    set crossings_before 0
+    set crossings_after 0
+    foreach chain $chains {
+        set flops [trace_chain $block $chain]
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set head [[[lindex $flops 0] findITerm SI] getNet]
+        set tail [tail_sink [[[lindex $flops end] findITerm QN] getNet] $port]
+        if {![llength $tail]} {
+            error "scan: chain $chain has no path to its output port"
+        }
+        set order [leaf_order $flops]
+
+        set previous $head
+        set previous_leaf ""
+        foreach flop $order {
+            set leaf [[$flop findITerm CLK] getNet]
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+                incr crossings_after
+            }
+            set previous_leaf $leaf
+            set input [$flop findITerm SI]
+            $input disconnect
+            $input connect $previous
+            set previous [[$flop findITerm QN] getNet]
+        }
+        lassign $tail kind sink
+        $sink disconnect
+        $sink connect $previous
+
+        set previous_leaf ""
+        foreach flop $flops {
+            set leaf [[$flop findITerm CLK] getNet]
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+                incr crossings_before
+            }
+            set previous_leaf $leaf
+        }
+        if {[trace_chain $block $chain] ne $order} {
+            error "scan: chain $chain does not read back in its new order"
+        }
+    }
+
+    # repeaters that served old links and now drive nothing
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![repeater_cell $inst] || [[$inst getMaster] isBlock]} continue
+            set used 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set net [$iterm getNet]
+                if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+                    set used 1
+                }
+            }
+            if {!$used} {
+                set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+                odb::dbInst_destroy $inst
+                foreach net $nets {
+                    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                        odb::dbNet_destroy $net
+                    }
+                }
+                incr removed
+                set again 1
+            }
+        }
+    }
+    puts "scan: chains reordered by leaf, links between leaves $crossings_before -> $crossings_after, $removed repeaters removed"
+}

@@ -19,6 +19,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL \
 estimate_parasitics -placement
 detailed_placement
 
+# scan chains taken leaf by leaf
+reorder_scan_chains {0 1 2 3}
+
 # constraints again, port budgets on the built tree
 set ::clock_tree_built 1
 read_constraints

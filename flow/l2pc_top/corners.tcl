@@ -52,5 +52,9 @@ proc set_layers {} {
 # hold repair
 # The small HB delay cells, which the platform bars, come back for hold repair,
 # because a chain of buffers costs far more area.
+#
+# On one routed layout, sign-off's fast corner read hold at most 5.6 ps below
+# this flow's on register-to-register paths and 6.9 ps below on paths from the
+# ports, so the margin is 7 ps.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_margin 10
+set hold_margin 7

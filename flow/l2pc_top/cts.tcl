@@ -19,6 +19,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL \
 estimate_parasitics -placement
 detailed_placement
 
+# the top's own scan chains taken leaf by leaf
+source [file dirname $::env(TOP_FLOW)]/common/scan.tcl
+reorder_scan_chains {32 33 34 35}
+
 # constraints again, with port budgets on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

@@ -81,7 +81,7 @@ $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call layout,$(TOP_FLOW)/place.tcl,$(TOP)/3_place.log)
 
 $(TOP)/cts.stamp: $(TOP)/3_place.odb FORCE
-	@scripts/stamp.sh $@ '$(TOOL_VERSIONS)' $(TOP)/place.stamp $(SLICE_LIB_FF) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/cts.tcl
+	@scripts/stamp.sh $@ '$(TOOL_VERSIONS)' $(TOP)/place.stamp $(SLICE_LIB_FF) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/cts.tcl flow/common/scan.tcl
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call layout,$(TOP_FLOW)/cts.tcl,$(TOP)/4_cts.log)
