@@ -7,6 +7,9 @@
 CHECKS := build/checks
 SIGNOFF_JOBS ?= $(THREADS)
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 -include tests/cases/cases.mk
 
 .PHONY: ci ci-function ci-slice ci-top signoff signoff-build signoff-slice signoff-top own-checks top-checks
@@ -52,10 +55,10 @@ signoff-build:
 	$(MAKE) top-final
 
 signoff-slice:
-	signoff run signoff/l2pc_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/l2pc_slice
+	signoff run signoff/l2pc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/l2pc_slice
 
 signoff-top:
-	signoff run signoff/l2pc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/l2pc_top
+	signoff run signoff/l2pc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/l2pc_top
 
 own-checks:
 	$(MAKE) x-after-reset
