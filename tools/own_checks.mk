@@ -5,29 +5,31 @@
 # ---------------------------------------------------------------- flat timing
 
 FLAT_DIR := build/flat
-FLAT_CORNERS := slow fast
+FLAT_CORNERS := slow typical fast
 FLAT_MODES := func shift
 
-# CORNER stands for slow or fast
+# CORNER stands for slow or fast. ASAP7 has one set of extraction rules, so
+# the typical corner reads the slow SPEF.
 FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP)/6_final_CORNER.spef
 FLAT_SLICE_NETLIST ?= $(SLICE)/final.v
 FLAT_SLICE_SPEF ?= $(SLICE)/final_CORNER.spef
 FLAT_SDC ?= $(TOP_SDC)
 
-# One session of the layout tool for each corner and mode. All four run even
+# One session of the layout tool for each corner and mode. All six run even
 # when one fails, so that every line is printed.
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for corner in $(FLAT_CORNERS); do \
-		if [ $$corner = slow ]; then libs='$(SLICE_LIBS)'; else libs='$(SLICE_LIBS_FF)'; fi; \
+		case $$corner in slow) libs='$(SLICE_LIBS)';; typical) libs='$(SLICE_LIBS_TT)';; *) libs='$(SLICE_LIBS_FF)';; esac; \
+		spef=$$corner; [ $$corner = typical ] && spef=slow; \
 		for mode in $(FLAT_MODES); do \
 			log=$(FLAT_DIR)/$${corner}_$$mode.log; \
 			L2PC_CORNER=$$corner L2PC_MODE=$$mode L2PC_LIBS="$$libs" L2PC_LEFS='$(SLICE_LEFS)' \
 			L2PC_SDC=$(FLAT_SDC) L2PC_REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
-			L2PC_TOP_NETLIST=$(FLAT_TOP_NETLIST) L2PC_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) \
-			L2PC_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) L2PC_SLICE_SPEF=$(subst CORNER,$$corner,$(FLAT_SLICE_SPEF)) \
+			L2PC_TOP_NETLIST=$(FLAT_TOP_NETLIST) L2PC_TOP_SPEF=$(subst CORNER,$$spef,$(FLAT_TOP_SPEF)) \
+			L2PC_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) L2PC_SLICE_SPEF=$(subst CORNER,$$spef,$(FLAT_SLICE_SPEF)) \
 			$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 			grep '^flat ' $$log || { grep -m 3 'ERROR' $$log; echo "flat $$corner $$mode: no result (log $$log) FAIL"; status=1; }; \
 		done; \
