@@ -46,9 +46,10 @@ ci-top:
 	signoff run signoff/l2pc_top.toml --early build/top_flow/3_place.def --out $(CHECKS)/top-early
 
 # Sign-off: every level rebuilt to GDS, the whole sign-off run of each, one at
-# a time, then the project's own scripts. The runs end SIGNOFF OPEN while
+# a time, then the project's own scripts and the records (pictures, cell
+# census, worst paths). The runs end SIGNOFF OPEN while
 # signoff/pending lists misses; only SIGNOFF PASS on both is signed off.
-signoff: signoff-build signoff-slice signoff-top own-checks
+signoff: signoff-build signoff-slice signoff-top own-checks records
 
 signoff-build:
 	$(MAKE) slice-final slice-gds slice-views
