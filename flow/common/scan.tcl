@@ -199,25 +199,35 @@ proc trace_chain {block chain} {
     }
 }
 
-# The sink on a net that leads, through repeaters, to the chain's output port
-proc tail_sink {net port} {
-    foreach bterm [$net getBTerms] {
-        if {$bterm eq $port} {
-            return [list bterm $bterm]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![repeater_cell $inst]} continue
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"
-                && [llength [tail_sink [$out getNet] $port]]} {
-                return [list iterm $iterm]
+# The input that carries a chain to its output port: the port itself, or the
+# input of the repeater string in front of it. A repeater whose output also
+# drives logic is never taken, because moving its input would hand that logic
+# another flop's value.
+proc tail_sink {port} {
+    set sink [list bterm $port]
+    set net [$port getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
             }
         }
+        if {$driver eq "" || ![repeater_cell $driver] || $loads != 1} break
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        if {$input eq "" || [$input getNet] eq "NULL"} break
+        set sink [list iterm $input]
+        set net [$input getNet]
     }
-    return {}
+    return $sink
 }
 
 proc leaf_order {flops} {
@@ -274,18 +284,45 @@ proc leaf_order {flops} {
     return $order
 }
 
+# Whether a repeater's output reaches nothing but output ports, through repeaters
+proc feeds_ports_only {inst} {
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach iterm [[$out getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {![repeater_cell $load] || ![feeds_ports_only $load]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Every input other than a scan input, with its net, to show that the
+# reordering touched nothing but the chains
+proc logic_connections {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || [$iterm getNet] eq "NULL"} continue
+            dict set found "[$inst getName]/[[$iterm getMTerm] getName]" [[$iterm getNet] getName]
+        }
+    }
+    return $found
+}
+
 proc reorder_scan_chains {chains} {
     set block [ord::get_db_block]
+    set logic [logic_connections $block]
+    set moved {}
     set crossings_before 0
     set crossings_after 0
     foreach chain $chains {
         set flops [trace_chain $block $chain]
         set port [$block findBTerm "scan_out\[$chain\]"]
         set head [[[lindex $flops 0] findITerm SI] getNet]
-        set tail [tail_sink [[[lindex $flops end] findITerm QN] getNet] $port]
-        if {![llength $tail]} {
-            error "scan: chain $chain has no path to its output port"
-        }
+        set tail [tail_sink $port]
         set order [leaf_order $flops]
 
         set previous $head
@@ -302,6 +339,9 @@ proc reorder_scan_chains {chains} {
             set previous [[$flop findITerm QN] getNet]
         }
         lassign $tail kind sink
+        if {$kind eq "iterm"} {
+            lappend moved "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+        }
         $sink disconnect
         $sink connect $previous
 
@@ -344,6 +384,16 @@ proc reorder_scan_chains {chains} {
                 incr removed
                 set again 1
             }
+        }
+    }
+    dict for {pin net} [logic_connections $block] {
+        if {$pin ni $moved && (![dict exists $logic $pin] || [dict get $logic $pin] ne $net)} {
+            error "scan: the reordering changed $pin, which is outside the chains"
+        }
+    }
+    foreach pin $moved {
+        if {![feeds_ports_only [$block findInst [file dirname $pin]]]} {
+            error "scan: the reordering moved $pin, whose repeater also drives logic"
         }
     }
     puts "scan: chains reordered by leaf, links between leaves $crossings_before -> $crossings_after, $removed repeaters removed"
