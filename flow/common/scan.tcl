@@ -142,15 +142,17 @@ proc repeater_cell {inst} {
     return [expr {[regexp {^(BUF|INV|HB)} $master] && [llength [$inst getITerms]] <= 4}]
 }
 
-# Scan inputs and output ports reached from a net, through repeaters
+# Scan inputs and output ports reached from a net through repeaters, each
+# with the number of inverters on the way
 proc scan_loads {net} {
     set found {}
-    set nets [list $net]
+    set nets [list [list $net 0]]
     while {[llength $nets]} {
-        set nets [lassign $nets current]
+        set nets [lassign $nets entry]
+        lassign $entry current inversions
         foreach bterm [$current getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend found [list port $bterm]
+                lappend found [list port $bterm $inversions]
             }
         }
         foreach iterm [$current getITerms] {
@@ -158,12 +160,13 @@ proc scan_loads {net} {
             set inst [$iterm getInst]
             if {[string match SDFH* [[$inst getMaster] getName]]} {
                 if {[[$iterm getMTerm] getName] eq "SI"} {
-                    lappend found [list flop $inst]
+                    lappend found [list flop $inst $inversions]
                 }
             } elseif {[repeater_cell $inst]} {
+                set step [string match INV* [[$inst getMaster] getName]]
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend nets [$out getNet]
+                        lappend nets [list [$out getNet] [expr {$inversions + $step}]]
                     }
                 }
             }
@@ -172,37 +175,44 @@ proc scan_loads {net} {
     return $found
 }
 
+# A chain's flops from its input port, and the number of inverters between
+# them, ports included
 proc trace_chain {block chain} {
     set head [$block findBTerm "scan_in\[$chain\]"]
     if {$head eq "NULL" || [$head getNet] eq "NULL"} {
         error "scan: scan_in\[$chain\] is not connected"
     }
     set flops {}
+    set inverters 0
     set net [$head getNet]
     while 1 {
         set loads [scan_loads $net]
         set next [lsearch -all -inline -index 0 $loads flop]
         if {[llength $next] == 1} {
-            set flop [lindex $next 0 1]
+            lassign [lindex $next 0] kind flop inversions
             if {$flop in $flops} {
                 error "scan: chain $chain loops at [$flop getName]"
             }
             lappend flops $flop
+            incr inverters $inversions
             set net [[$flop findITerm QN] getNet]
             continue
         }
-        set ports [lmap load [lsearch -all -inline -index 0 $loads port] {[lindex $load 1] getName}]
-        if {[llength $next] == 0 && "scan_out\[$chain\]" in $ports} {
-            return $flops
+        foreach load [lsearch -all -inline -index 0 $loads port] {
+            lassign $load kind port inversions
+            if {[llength $next] == 0 && [$port getName] eq "scan_out\[$chain\]"} {
+                return [list $flops [expr {$inverters + $inversions}]]
+            }
         }
-        error "scan: chain $chain forks or ends without its port after [llength $flops] flops ([lmap load $loads {list [lindex $load 0] [[lindex $load 1] getName]}])"
+        error "scan: chain $chain forks or ends without its port after [llength $flops] flops"
     }
 }
 
 # The input that carries a chain to its output port: the port itself, or the
-# input of the repeater string in front of it. A repeater whose output also
+# input of the buffer string in front of it. A repeater whose output also
 # drives logic is never taken, because moving its input would hand that logic
-# another flop's value.
+# another flop's value, and neither is an inverter, whose partner would stay
+# behind and turn the chain's polarity.
 proc tail_sink {port} {
     set sink [list bterm $port]
     set net [$port getNet]
@@ -216,7 +226,8 @@ proc tail_sink {port} {
                 incr loads
             }
         }
-        if {$driver eq "" || ![repeater_cell $driver] || $loads != 1} break
+        if {$driver eq "" || ![repeater_cell $driver] || [string match INV* [[$driver getMaster] getName]]
+            || $loads != 1} break
         set input ""
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} {
@@ -319,7 +330,7 @@ proc reorder_scan_chains {chains} {
     set crossings_before 0
     set crossings_after 0
     foreach chain $chains {
-        set flops [trace_chain $block $chain]
+        lassign [trace_chain $block $chain] flops inverters
         set port [$block findBTerm "scan_out\[$chain\]"]
         set head [[[lindex $flops 0] findITerm SI] getNet]
         set tail [tail_sink $port]
@@ -353,8 +364,12 @@ proc reorder_scan_chains {chains} {
             }
             set previous_leaf $leaf
         }
-        if {[trace_chain $block $chain] ne $order} {
+        lassign [trace_chain $block $chain] read_back inverters_after
+        if {$read_back ne $order} {
             error "scan: chain $chain does not read back in its new order"
+        }
+        if {($inverters - $inverters_after) % 2} {
+            error "scan: chain $chain changed its polarity ($inverters inverters before, $inverters_after after)"
         }
     }
 
