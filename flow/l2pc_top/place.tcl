@@ -84,6 +84,26 @@ proc drop_guides {} {
 # the buffer of rsp_ready[3] out again.
 buffer_ports -inputs -outputs
 
+# Ports whose net touches only buffers, inputs and outputs alike
+proc buffered_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
+    set buffered 1
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+    if {$buffered} {
+      lappend found [$bterm getName]
+    }
+  }
+  return $found
+}
+set port_buffered [buffered_ports]
+
 guide_spine_registers 30.24 24.0
 
 # DRAM port registers
@@ -186,6 +206,20 @@ guide_dram_registers 30.0
 # spreads them further into the spine.
 global_placement -timing_driven -density 0.50 -pad_left 1 -pad_right 1
 drop_guides
+
+# Timing-driven placement can take a port buffer out again (reg_req in one
+# layout, which sign-off's electrical check then failed), so every port that
+# had one gets a new one.
+set still_buffered [buffered_ports]
+set rebuffered 0
+foreach name $port_buffered {
+  if {$name in $still_buffered} continue
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+    -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name port_buffer -net_name port_net
+  incr rebuffered
+}
+puts "port buffers put back: $rebuffered"
 
 # scan chains of the top's own registers, by location
 source $::env(TOP_FLOW)/scan.tcl
