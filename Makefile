@@ -174,3 +174,4 @@ FORCE:
 -include tools/own_checks.mk
 -include checks.mk
 -include records.mk
+-include handoff.mk
