@@ -245,36 +245,114 @@ same run, and the SRAMs of all eight take about 224 mW (estimate, at
 Hand-off views
 --------------
 
-The views are built under ``build/`` and none is committed. Both levels
-are scripted through detailed routing, extraction and GDS, and the top is
-built on the slice's own views and layout. Neither level is signed off.
-The top's DRC and LVS have not run on its merged GDS, and the open items
-stand in the sign-off pending list.
+``make handoff`` builds both levels to their final layouts and gathers
+every view in ``build/handoff/``, one folder a level. Nothing of it is
+committed. ``build/handoff/MANIFEST`` names each file with the make target
+that built it, its sha256 checksum and the commit it was built from, and
+says whether the work tree held uncommitted changes.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - slice
-     - top
+     - files of each level
+     - make target, slice
+     - make target, top
    * - GDS
-     - ``make slice-gds``
-     - ``make top-final``, merged with the slice's GDS
-   * - LEF
-     - ``make slice-views``
-     - not scripted yet
+     - ``LEVEL.gds``
+     - ``slice-gds``
+     - ``top-final``, merged with the slice's GDS
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - ``slice-views``
+     - ``top-views``
    * - Liberty
-     - ``make slice-views`` (SS, FF, TT)
-     - not scripted yet
+     - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``, ``LEVEL_tt.lib``
+     - ``slice-views``
+     - ``top-views``
    * - netlist
-     - routed netlist of ``make slice-final``
-     - routed netlist of ``make top-final``
+     - ``LEVEL.v``
+     - ``slice-final``
+     - ``top-final``
    * - SPEF
-     - by corner from ``make slice-final``
-     - by corner from ``make top-final``
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - ``slice-final``
+     - ``top-final``
    * - SDC
-     - ``constraints/l2pc_slice_*.sdc``
-     - ``constraints/l2pc_top.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``handoff-sdc``
+     - ``handoff-sdc``
+   * - pin order
+     - ``pins/EDGE.csv``
+     - ``handoff-pins``
+     - ``handoff-pins``
+
+The netlists are those of the final layouts, so they also list the fill
+and tap cells, which have no timing view. ASAP7 has one set of extraction
+rules, so both SPEF files of a level hold the same parasitics, and the
+typical corner uses them too.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's Liberty is written in a session of its own, from the
+functional mode (``scan_en`` and ``test_mode`` low) with the port drivers
+left out, so the arcs start at the pins. The port registers are clocked
+well after the ``core_clk`` pin, which the view gives as the clock tree
+path of ``core_clk`` (at SS, 329 to 402 ps at the pin's fastest slew). The
+input hold checks are therefore large and positive: data at an input must
+stay about 280 ps past the edge at the pin at SS.
+
+The clock-to-output arcs are written without derates, and the setup and
+hold arcs with the block's own 5% cell and wire derates. The chip must
+derate the block's cell as it derates its own cells
+(``set_timing_derate -early -cell_delay 0.95`` and ``-late -cell_delay
+1.05``), or its clock-to-output times come out about 5% short late and 5%
+long early, about 30 ps at SS on both sides. With that derate the view
+agrees with full timing of the final netlist within 1 ps at the ports
+checked (run record "Top timing views and hand-off constraints").
+
+The view keeps a setup arc to each ``scan_out`` pin, which the top's
+functional constraints leave untimed, because the timing model drops
+exceptions given with ``-to``. The chip should leave these paths untimed
+in its functional mode as well.
+
+The top's abstract is as large as the die's bounding box, 703.296 x
+468.990 um, and blocks each layer in use only over the notched outline.
+The kit's technology LEF has no OVERLAP layer, so the outline can't be
+declared. A placer that takes the macro as its bounding box will see the
+notch as taken, so the DRAM controller must be placed there by hand.
+
+Constraints
+~~~~~~~~~~~
+
+The project's SDCs count every port budget from the mean clock arrival at
+the block's registers, through a helper of the sign-off tool that the chip
+does not have. The hand-off SDCs give the same constraints with each input
+and output delay tied to a ``-reference_pin``, the register clock pin that
+the helper chose on the final layout with both corners loaded. Their
+header names that pin and the mean arrival of its clock at SS and FF. They
+must be read with propagated clocks and the block's SPEF.
+
+Each hand-off SDC is timed against the project's constraints in OpenROAD
+on the final DEF, with both corners in one session, and ``make handoff``
+fails on a difference of worst setup or hold slack over 0.5 ps, on any
+error or new warning, and on a path of the build machine in the file.
+Read one corner at a time, as the sign-off reads them, the helper may pick
+another pin for each corner, and ``make handoff-sdc-corners`` shows the
+difference (up to 2.3 ps).
+
+Pin lists
+~~~~~~~~~
+
+Each ``pins/EDGE.csv`` lists the signal pins of one edge from the final
+DEF, with layer and position in um from the edge's south or west end. The
+edges of the bounding box are called ``west``, ``north``, ``east`` and
+``south``, and the two edges of the notch ``notch_west`` (at x = 422.064
+um, facing east) and ``notch_south`` (at y = 234.36 um, facing north). A
+file is written only for an edge that has pins. ``make handoff`` also
+fails if a pin of the final DEF has left the place where the floorplan put
+it.
 
 Rebanked and assumed floorplans
 -------------------------------

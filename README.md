@@ -94,6 +94,7 @@ and OpenROAD. Which tool runs each step, with versions, is in
 | `make slice-final slice-gds slice-views` | the slice to its final layout, GDS, abstract and per-corner timing views |
 | `make top-final` | the top on those views to its final layout and merged GDS |
 | `make records` | from the final layouts and sign-off runs as they stand: layout pictures (`make pictures`), a cell census by class (`make cell-census`) and the worst setup and hold paths of each mode (`make worst-paths`), all in `build/records/` |
+| `make handoff` | both levels to their final layouts, then every hand-off view of both (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, an SDC for each mode, pin lists) in `build/handoff/` with a `MANIFEST`, each SDC and the top's Liberty checked against full timing (see the integration notes, section Hand-off views) |
 
 The test command that CI runs is `make ci`. On a fresh clone of commit
 `5f33777` with an empty build folder and no HOME it passed in 25 minutes.
