@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Write a hand-off SDC and time it against the project's constraints on the final layout.
-
-Each set of constraints is read in OpenROAD on the final DEF and its SPEF
-(scripts/handoff_sdc.tcl), with all corners in one session (--together), or
-one session a corner, as the sign-off reads the project's SDC. With --write,
-the session of the project's constraints, all corners together, first
-writes the hand-off SDC. Worst setup and hold slack must agree within the
-tolerance. A session that fails, prints an error or leaves out a figure fails
-the check, and so does a warning of a hand-off session that the original's
-does not give.
-"""
+"""Write a hand-off SDC and time it against the project's constraints on the final layout."""
 import argparse
 import os
 import re
@@ -62,7 +52,7 @@ def main():
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "LIBS", "SPEF"))
-    parser.add_argument("--together", action="store_true", help="all corners in one session")
+    parser.add_argument("--together", action="store_true", help="all corners in one session, else one a session")
     parser.add_argument("--write", action="store_true", help="write the hand-off SDC first, all corners together")
     parser.add_argument("--tolerance", type=float, default=0.5, help="ps")
     parser.add_argument("--threads", type=int, default=1)
@@ -92,6 +82,8 @@ def main():
             warnings[(corner, label)] = found
         faults += [f"{args.name} {label}: {problem} (log {log})" for problem in problems]
 
+    # A warning that only the hand-off session gives, such as a pin not found,
+    # means that a constraint was lost on the way.
     names = [name for name, _, _ in args.corner]
     for corner in names:
         for warning in sorted(warnings[(corner, "handoff")] - warnings[(corner, "original")]):

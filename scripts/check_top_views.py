@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Set the top's timing view beside full timing of its final netlist, port by port.
-
-wrapper: writes a netlist that places the view's cell once, with every port
-of the final netlist wired straight through, so that the view can be timed
-like the netlist. compare: reads the 'port' lines of the sessions of
-scripts/check_top_views.tcl and prints each figure of the view against full
-timing. A figure that is missing on either side fails, and so does a
-difference over the tolerance.
-"""
+"""Set the top's timing view beside full timing of its final netlist, port by port."""
 import argparse
 import re
 import sys
@@ -88,11 +80,11 @@ def compare(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
-    make = commands.add_parser("wrapper")
+    make = commands.add_parser("wrapper", help="a netlist that holds the view's cell, every port wired through")
     make.add_argument("netlist")
     make.add_argument("design")
     make.add_argument("out")
-    check = commands.add_parser("compare")
+    check = commands.add_parser("compare", help="the figures of scripts/check_top_views.tcl, view against full")
     check.add_argument("logs", nargs="+")
     check.add_argument("--tolerance", type=float, default=5.0, help="ps")
     args = parser.parse_args()

@@ -1,8 +1,4 @@
 # Port timing of the top at one corner, from the final netlist or from its timing view
-#
-# Both sessions take the same clocks, case analysis, derates, loads and port
-# delays of zero, so that setup and hold at an input and the clock-to-output
-# time of an output can be set side by side.
 
 set view $::env(L2PC_VIEW)
 set corner $::env(L2PC_CORNER)
@@ -25,7 +21,9 @@ if {$view eq "full"} {
   read_spef $::env(L2PC_SPEF)
 }
 
-# clocks and test controls as in the functional mode
+# Both views take the same clocks, case analysis, derates, loads and port
+# delays of zero, so that their figures can be set side by side. The chip
+# derates the view's cell as it derates its own cells.
 create_clock -name core_clk -period 909 [get_ports core_clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_propagated_clock [all_clocks]
@@ -40,7 +38,7 @@ if {$view eq "full"} {
   read_spef $::env(L2PC_SPEF)
 }
 
-# ports: name, clock
+# port delays of zero
 foreach {port clock} $::env(L2PC_PORTS) {
   set object [get_ports $port]
   if {[get_property $object direction] eq "input"} {

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Write the signal pins of each die edge from a final DEF, in order along the edge.
-
-One list per edge that holds pins, OUT/EDGE.csv: pin, layer and position in
-um from the edge's south or west end. The edges of the die's bounding box are
-west, north, east and south. The other edges of a notched outline are named
-after the side of the notch that they form, so the notch's west edge, which
-faces east, is notch_west. With --reference, every pin must lie on the same
-edge and layer at the same position as in that DEF (the floorplan's, where
-the pin script placed them).
-"""
+"""Write the signal pins of each die edge from a final DEF, in order along the edge."""
 import argparse
 import re
 import sys
@@ -74,7 +65,12 @@ def read_def(path):
 
 
 def edges_of(outline, units):
-    """Each edge as (name, vertical, fixed coordinate, start, end) in um."""
+    """Each edge as (name, vertical, fixed coordinate, start, end) in um.
+
+    The edges of the bounding box take the name of their side. The others are
+    named after the side of the notch that they form, so the notch's west
+    edge, which faces east, is notch_west.
+    """
     area = sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(outline, outline[1:] + outline[:1]))
     xs = [x for x, _ in outline]
     ys = [y for _, y in outline]
@@ -123,7 +119,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("design")
     parser.add_argument("def_file")
-    parser.add_argument("out")
+    parser.add_argument("out", help="folder for one EDGE.csv for each edge that holds pins")
     parser.add_argument("--reference", help="DEF whose pin placement the final DEF must keep")
     args = parser.parse_args()
 

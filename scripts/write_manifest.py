@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Write the MANIFEST of the hand-off folder: each view, its make target and sha256.
-
-Views are given as TARGET:PATH, with PATH under the hand-off folder. A view
-that is missing or empty fails, and so does a file in the folder that no
-entry names, since it would go out unlisted.
-"""
+"""Write the MANIFEST of the hand-off folder: each view, its make target and sha256."""
 import argparse
 import hashlib
 import re
@@ -68,6 +63,7 @@ def main():
                 rows.append((name, kind_of("/" + name), target, path.stat().st_size, sha256(path)))
             except ValueError as error:
                 faults.append(str(error))
+    # A file in the folder that no entry names would go out unlisted.
     listed = {row[0] for row in rows} | {entry.partition(":")[2] for entry in args.views}
     for path in sorted(folder.rglob("*")):
         name = path.relative_to(folder).as_posix()

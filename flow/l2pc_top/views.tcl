@@ -1,10 +1,10 @@
 # Top level: abstract and timing view of one corner, from the final database
-#
-# Each corner is written in a session of its own: with several corners loaded,
-# the fast view would get the slow clock-to-output and hide hold at the chip.
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(TOP_BUILD)
+
+# One corner a session: with several loaded, the fast view would get the slow
+# clock-to-output and hide hold at the chip.
 set corner $::env(L2PC_VIEW_CORNER)
 set views_dir $::env(TOP_VIEWS)
 file mkdir $views_dir
