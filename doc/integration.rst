@@ -246,7 +246,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds both levels to their final layouts and gathers
-every view in ``build/handoff/``, one folder a level. Nothing of it is
+every view in ``build/handoff/``, one folder a level (``l2pc_slice/`` and
+``l2pc_top/``, whose files are named after the level). Nothing of it is
 committed. ``build/handoff/MANIFEST`` names each file with the make target
 that built it, its sha256 checksum and the commit it was built from, and
 says whether the work tree held uncommitted changes.
@@ -299,9 +300,9 @@ Each corner's Liberty is written in a session of its own, from the
 functional mode (``scan_en`` and ``test_mode`` low) with the port drivers
 left out, so the arcs start at the pins. The port registers are clocked
 well after the ``core_clk`` pin, which the view gives as the clock tree
-path of ``core_clk`` (at SS, 329 to 402 ps at the pin's fastest slew). The
-input hold checks are therefore large and positive: data at an input must
-stay about 280 ps past the edge at the pin at SS.
+path of ``core_clk`` (about 300 to 400 ps at SS). The input hold checks are
+therefore large and positive: data at an input must stay about 270 ps past
+the edge at the pin at SS.
 
 The clock-to-output arcs are written without derates, and the setup and
 hold arcs with the block's own 5% cell and wire derates. The chip must
@@ -340,7 +341,9 @@ fails on a difference of worst setup or hold slack over 0.5 ps, on any
 error or new warning, and on a path of the build machine in the file.
 Read one corner at a time, as the sign-off reads them, the helper may pick
 another pin for each corner, and ``make handoff-sdc-corners`` shows the
-difference (up to 2.3 ps).
+difference. On the build of the run record the hand-off files read up to
+3.8 ps more setup slack than the originals at SS and up to 5.1 ps less at
+FF, and the same hold slack.
 
 Pin lists
 ~~~~~~~~~

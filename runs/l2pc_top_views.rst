@@ -4,9 +4,11 @@ Top timing views and hand-off constraints
 The top's abstract and its Liberty at SS, FF and TT are now written from
 the final database, one session a corner, and ``make handoff`` gathers them
 in ``build/handoff/`` with the rest of both levels' views. Every figure
-below comes from ``make handoff`` on the build of commit ``8f1dd93``, whose
-layouts are those of commit ``9ea366d`` (no layout script, constraint or
-RTL changed). It ran in 16 min 48 s with both flows current.
+below comes from ``make handoff`` on the build of commit ``6293478``,
+which rebuilt both levels from synthesis in 24 min 32 s. A fresh clone of
+the same commit with an empty build folder ran it in 22 min 1 s with
+``THREADS=4``, and all 25 files came out the same byte for byte, except
+for the dates in the GDS structure headers.
 
 Timing view against full timing
 -------------------------------
@@ -20,15 +22,15 @@ then be set side by side. We took 25 ports across the interfaces
 (``req_*``, ``rsp_*``, the AR, R, AW, W and B channels and the register
 port on ``cfg_clk``) at SS and FF.
 
-The first comparison had the view's clock-to-output about 5% off on both
-sides, for example at SS::
+Without derates on the view, its clock-to-output times came out about 5%
+off on both sides, for example at SS::
 
-    SS  axi_bready    clock to output, late    705.8 (full)   672.8 (view)   -32.9
-    SS  axi_bready    clock to output, early   615.1 (full)   647.2 (view)   +32.1
+    SS  axi_bready    clock to output, late    736.3 (full)   701.9 (view)   -34.4
+    SS  axi_bready    clock to output, early   630.9 (full)   663.6 (view)   +32.8
 
-The ratios are 1.05 and 0.95. The timing model writes its
-clock-to-output arcs without the 5% derates of the top's constraints, and
-its setup and hold arcs with them. A chip that derates every cell
+The ratios are 1.05 and 0.95. The timing model writes its clock-to-output
+arcs without the 5% derates of the top's constraints, and its setup and
+hold arcs with them. A chip that derates every cell
 (``set_timing_derate -cell_delay``, as the top's own SDC does) derates the
 view's arcs too, which puts the clock-to-output back and leaves the checks
 alone, because a cell-delay derate does not touch timing checks. With the
@@ -41,23 +43,22 @@ same derates in both sessions the view agrees with full timing:
 ==================  ==========================  ===========  ============  ===========
 port                figure (ps)                 full         no derate     derate
 ==================  ==========================  ===========  ============  ===========
-``req_ready[0]``    SS clock to output, late    600.5        572.2         600.9
-``req_ready[0]``    SS clock to output, early   518.3        545.3         518.0
-``axi_araddr[39]``  SS clock to output, late    680.1        648.6         681.0
-``axi_araddr[39]``  SS clock to output, early   581.2        611.6         581.0
-``axi_bready``      FF clock to output, late    451.7        430.5         452.0
-``axi_bready``      FF clock to output, early   390.4        410.6         390.0
-``reg_rdata[5]``    SS clock to output, late    787.6        750.8         788.3
-``reg_rdata[5]``    SS clock to output, early   688.1        724.2         688.0
+``req_ready[0]``    SS clock to output, late    619.8        590.8         620.4
+``req_ready[0]``    SS clock to output, early   535.7        563.8         535.6
+``axi_araddr[39]``  SS clock to output, late    710.8        678.0         711.9
+``axi_araddr[39]``  SS clock to output, early   612.1        644.4         612.1
+``axi_bready``      FF clock to output, late    448.9        427.8         449.2
+``axi_bready``      FF clock to output, early   390.7        410.9         390.3
+``reg_rdata[5]``    SS clock to output, late    771.5        735.4         772.1
+``reg_rdata[5]``    SS clock to output, early   666.0        701.1         666.0
 ==================  ==========================  ===========  ============  ===========
 
 Setup and hold at all 12 inputs agree to 0.05 ps at both corners, with or
-without the derate. The clock-to-output times agree within -0.4 and +1.0 ps.
-The input hold
-figures are large and negative against a port delay of zero (-280.3 ps at
-``req_valid[0]`` at SS) because the port registers are clocked about
-387 ps after the ``core_clk`` pin. The view carries that insertion delay
-as the clock tree path of ``core_clk``.
+without the derate. The clock-to-output times agree within -0.4 and +1.1
+ps. The input hold figures are large and negative against a port delay of
+zero (-272.9 ps at ``req_valid[0]`` at SS) because the port registers are
+clocked about 396 ps after the ``core_clk`` pin. The view carries that
+insertion delay as the clock tree path of ``core_clk``.
 
 The integration notes now ask the chip to derate the block's cell like its
 own. The model also drops the exceptions given with ``-to`` (the session
@@ -77,32 +78,48 @@ session, all four files give the same worst slacks to the 0.01 ps printed:
 file            corner  setup     hold      setup     hold
                         original  original  hand-off  hand-off
 ==============  ======  ========  ========  ========  ========
-slice, func     SS      19.08     18.19     19.08     18.19
-slice, func     FF      143.59    7.33      143.59    7.33
-slice, shift    SS      3281.79   18.19     3281.79   18.19
-slice, shift    FF      3600.91   6.39      3600.91   6.39
-top, func       SS      73.88     32.60     73.88     32.60
-top, func       FF      223.96    12.95     223.96    12.95
-top, shift      SS      289.68    34.92     289.68    34.92
-top, shift      FF      574.28    12.95     574.28    12.95
+slice, func     SS      12.57     22.06     12.57     22.06
+slice, func     FF      142.72    6.69      142.72    6.69
+slice, shift    SS      3273.10   27.34     3273.10   27.34
+slice, shift    FF      3581.91   9.39      3581.91   9.39
+top, func       SS      46.67     25.99     46.67     25.99
+top, func       FF      208.19    9.93      208.19    9.93
+top, shift      SS      326.35    25.99     326.35    25.99
+top, shift      FF      585.76    9.93      585.76    9.93
 ==============  ======  ========  ========  ========  ========
 
 Read one corner a session, as the sign-off reads the originals
 (``make handoff-sdc-corners``), the helper picks a pin for each corner
-alone. The largest differences were in the slice's functional mode at SS,
-where the original gives 16.75 ps of setup and 17.01 ps of hold slack and
-the hand-off file 19.08 and 18.19 (+2.33 and +1.18 ps). Both pins lie
-within 0.05 ps of the mean arrival of 203.8 ps, but the original's spans
-186.20 to 221.33 ps between early and late and the hand-off's 188.59 to
-219.00 ps. Elsewhere the differences were 0.31 ps at most.
+alone, and the port paths move. Hold did not move in any file, and setup
+moved by:
+
+==============  ==========  ==========
+file            SS (ps)     FF (ps)
+==============  ==========  ==========
+slice, func     +3.47       +1.64
+slice, shift    +2.55       +0.41
+top, func       +3.76       -5.07
+top, shift      0.00        0.00
+==============  ==========  ==========
+
+A positive figure means more slack with the hand-off file. Pins equally
+near the mean arrival can differ in their early and late arrivals, which
+follow the share of wire and cell delay on their derated clock paths. On
+the earlier layouts of commit ``9ea366d``, in the slice's functional mode
+at SS, the original's pin and the hand-off's both lay within 0.05 ps of the
+mean of 203.8 ps, but spanned 186.20 to 221.33 ps and 188.59 to 219.00 ps
+from early to late, and setup read 16.75 ps against 19.08 ps. The target
+holds these differences to 5 ps and failed on the top's functional setup at
+FF, where the hand-off file is the more pessimistic.
 
 The first hand-off files were written in the layout tool, whose own choice
-of pin differed from OpenROAD's in the slice's shift mode: -3.90 ps of
-setup at SS and +1.47 ps of hold at FF against the originals in OpenROAD.
-Its ``write_sdc`` with two corners loaded also named the slow corner's
-library in every ``set_driving_cell``, which the FF session could not
-read. The files are now written in OpenROAD, where the sign-off and the
-chip time them.
+of pin differed from OpenROAD's in the slice's shift mode on the layouts of
+commit ``9ea366d``: -3.90 ps of setup at SS and +1.47 ps of hold at FF
+against the originals in OpenROAD, both corners loaded. Its ``write_sdc``
+with two corners loaded also named the slow corner's library in every
+``set_driving_cell``, which a session at FF alone could not read. The
+files are now written in OpenROAD, where the sign-off and the chip time
+them.
 
 Pin order
 ---------
@@ -130,6 +147,5 @@ Not checked
 
 The TT views were not compared with full timing, and no view was written
 for the shift mode. The abstract's notch rests on its obstructions alone,
-since the kit has no OVERLAP layer. The hand-off files were not read in a
-tool other than OpenROAD and the layout tool, and ``make handoff`` has not
-been timed on a fresh clone in this record.
+since the kit has no OVERLAP layer. The hand-off files were read only in
+OpenROAD and the layout tool.

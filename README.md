@@ -98,6 +98,8 @@ and OpenROAD. Which tool runs each step, with versions, is in
 
 The test command that CI runs is `make ci`. On a fresh clone of commit
 `5f33777` with an empty build folder and no HOME it passed in 25 minutes.
+`make handoff` took 22 minutes on a fresh clone of commit `6293478` with an
+empty build folder and `THREADS=4`, both flows included.
 The top's whole sign-off run took 1 h 25 min with `SIGNOFF_JOBS=12`, most
 of it in DRC and the clocks check. `build/` holds everything made;
 link it to a cache folder if you like, since every stage reruns when the
