@@ -915,6 +915,10 @@ reset bypass as kit cells in ``l2pc_reset_sync``   sign-off ``crossings`` of the
 assertions enabled from a unit's first reset       sign-off ``gatesim`` of the top: slice assertions
                                                    fired from random start states before the reset
                                                    had reached the slices
+assertions enabled after eight cycles of reset     sign-off ``gatesim`` of the top at commit 05a9b44:
+                                                   from one random start state the reset pipeline
+                                                   gave slice 4 a low of a few cycles before the
+                                                   real reset, which armed its credit assertion
 =================================================  ==========================================
 
 The outline below joins the sign-off limits at the

@@ -239,11 +239,19 @@ module l2pc_writeback
   // checks
   // The assertions hold only once a reset has reached this unit. Before that the
   // registers start from any value, and the reset comes through the spine some
-  // cycles after power-up.
-  logic reset_seen = 1'b0;
+  // cycles after power-up. The reset pipeline itself starts from any value too,
+  // so a low of a few cycles can pass before the real reset: the checks start
+  // only after eight cycles of reset in a row, far below the 40 ns minimum.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst_n == 1'b0) reset_seen <= 1'b1;
+    if (rst_n != 1'b0) reset_cycles <= 4'd0;
+    else if (reset_cycles != 4'd8) reset_cycles <= reset_cycles + 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd8) reset_seen <= 1'b1;
   end
 
   alloc_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) alloc |-> slot_free_any);
