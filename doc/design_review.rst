@@ -398,3 +398,60 @@ worked. Four statements of the documents did not match the built layout.
      - ``throughput`` at one spine stage; the credit loop measured at two
        (0.800 with 8 credits, 1.000 with 10)
      - closed
+
+Closure findings
+----------------
+
+A reading of the landed layouts, constraints and run records before the
+run of record raised four more findings. Each is fixed at its cause and
+covered by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 17 5
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - C1
+     - Hold repair ran with margins of 8 ps (slice) and 10 ps (top) beyond
+       the 8 ps hold uncertainty, without a measured reason, and the
+       routed design carried about 52,700 hold delay cells, nearly one a
+       scan link. Every link that needed one joined two flops on
+       different leaves of the clock tree.
+     - major
+     - The chains are reordered leaf by leaf on the built tree, and the
+       margins are set from the measured difference between the flow and
+       sign-off at FF (5 ps in the slice with 3 ps more on its port paths,
+       7 ps at the top).
+     - run record "Hold delay cells and scan chain order"; scan shift,
+       netlist workload and sign-off timing of the run of record
+     - closed
+   * - C2
+     - The README counted 354,612 placed cells and the specification about
+       366,000, from different runs and with different classes of cell.
+     - minor
+     - One figure from the run of record's cell census, by class, in both
+       documents.
+     - ``make cell-census`` in the run of record
+     - closed
+   * - C3
+     - The slice's picture showed the M5 straps and signal wires over
+       everything, so its bank rows, pin channels, tag SRAM, register file
+       and port edge could not be seen.
+     - minor
+     - ``make pictures`` draws each level's placement with the macros
+       outlined and named, blockages hatched and pin groups marked on the
+       edges, beside its signal routing without the supply nets.
+     - ``runs/l2pc_slice_layout.png``, ``runs/l2pc_top_layout.png``
+     - closed
+   * - C4
+     - The sign-off records gave slacks but no paths.
+     - minor
+     - ``make worst-paths`` lists the five worst setup paths at SS and
+       hold paths at FF of each mode and level, with what limits each.
+     - ``runs/l2pc_slice_paths.rst``, ``runs/l2pc_top_paths.rst``
+     - closed

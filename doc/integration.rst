@@ -389,6 +389,36 @@ die                                   663 x 442 um         703.3 x 469.0 um
 The rebank costs a longer bank row, which sets the slice's 103.68 um core
 width, and twice the pin channels, which come out of the free area at 62%
 utilization. It adds 88 signal pins a slice and a 16:1 select of 32 bits
-after the read, which the read cycle holds at about 700 ps of 909
-(estimate). The requirement that hit latency stay at eleven cycles or less
-is met unchanged, and no 256x64 appears in any netlist or layout.
+after the read. The requirement that hit latency stay at eleven cycles or
+less is met unchanged, and no 256x64 appears in any netlist or layout.
+
+The final layouts of the run of record give these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - run
+   * - entry read path, SRAM clock to the response register, at SS
+     - 711.7 ps of the 909 ps cycle, slack +152.7 ps (``u_data.g_macro[7]``
+       to ``u_rsp.rsp_ppn[30]``)
+     - extracted timing of the final slice in the layout tool, slow corner
+   * - entry SRAM signal pins
+     - 1,200 a slice (16 x 75)
+     - the SRAM's LEF, 16 instances in the final DEF
+   * - bank row
+     - 8 SRAMs at a 12.96 um pitch over the 103.68 um core
+     - final DEF of the slice
+   * - slice outline
+     - 105.84 x 192.24 um (20,346.7 um2)
+     - sign-off ``size`` of the slice
+   * - die
+     - 703.296 x 468.990 um box with the notch (329,839 um2)
+     - sign-off ``size`` of the top
+   * - hit latency, sustained workload
+     - 9 cycles on the RTL and on the final netlists
+     - sign-off ``bench`` and ``make netlist-latency``
+   * - 256x64 instances
+     - none in any netlist, DEF or GDS
+     - ``scripts/check_no_256x64.sh`` in ``make signoff``
