@@ -47,9 +47,11 @@ ci-top:
 
 # Sign-off: every level rebuilt to GDS, the whole sign-off run of each, one at
 # a time, then the project's own scripts and the records (pictures, cell
-# census, worst paths). The runs end SIGNOFF OPEN while
+# census, worst paths), in a make of its own so that it finds the slice's
+# views. The runs end SIGNOFF OPEN while
 # signoff/pending lists misses; only SIGNOFF PASS on both is signed off.
-signoff: signoff-build signoff-slice signoff-top own-checks records
+signoff: signoff-build signoff-slice signoff-top own-checks
+	$(MAKE) records
 
 signoff-build:
 	$(MAKE) slice-final slice-gds slice-views
