@@ -184,3 +184,73 @@ and fix.
      - 0
      - 11,637 (cells and taps)
      - ``l2pc_top_signoff2``
+   * - slice
+     - scan chains reordered leaf by leaf on the built tree, first version, hold margin still 8 ps
+     - routed
+     - 0 (+4.2)
+     - 0
+     - +9.1 FF
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_hold_cells`` (workload on the final netlists failed: a chain's end moved a buffer that also drove logic)
+   * - slice
+     - hold margin 5 ps, 3 ps more on the port paths; chain ends moved through buffers only
+     - routed
+     - 0 (+11.7)
+     - 0
+     - +6.7 FF
+     - n/a
+     - 0
+     - 5,340
+     - ``l2pc_hold_cells`` (one version before this one failed scan shift: chain 3 inverted)
+   * - top
+     - scan chains reordered leaf by leaf on the built tree, hold margin 7 ps
+     - routed
+     - 0 (+57.3)
+     - 0
+     - +9.9 FF
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_hold_cells``
+   * - top
+     - run of record at 2a3de97
+     - sign-off
+     - passed, stopped before its figures
+     - 0
+     - passed
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_signoff_record`` (electrical failed: ``reg_req`` without a port buffer)
+   * - top
+     - port buffers put back after timing-driven placement
+     - routed
+     - 0 (+61.1)
+     - 0
+     - +9.4 FF
+     - n/a
+     - 0
+     - 10,972 (cells and taps)
+     - ``l2pc_signoff_record`` (run of record at 05a9b44: gatesim failed from one start state, fixed in the RTL's assertions)
+   * - slice
+     - run of record at 03e84fb
+     - sign-off
+     - +10.1
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 5,340
+     - ``l2pc_signoff_record``, SIGNOFF PASS
+   * - top
+     - run of record at 03e84fb
+     - sign-off
+     - +49.0
+     - 0
+     - +9.4
+     - n/a
+     - 0
+     - 10,972 (cells and taps)
+     - ``l2pc_signoff_record``, SIGNOFF PASS

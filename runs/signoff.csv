@@ -13,18 +13,18 @@ l2pc_slice,bench_workload_line_reads,1435
 l2pc_slice,bench_workload_line_writes,231
 l2pc_slice,bench_workload_requests,12000
 l2pc_slice,bench_writeback_lookups,27
-l2pc_slice,cell_area_um2,5512.79
+l2pc_slice,cell_area_um2,5340
 l2pc_slice,core_area_um2,10637.6
 l2pc_slice,die_area_um2,20346.7
 l2pc_slice,excepted_endpoints,0
 l2pc_slice,exceptions,4
-l2pc_slice,hold_slack_ns,0.006196
+l2pc_slice,hold_slack_ns,0.006174
 l2pc_slice,period_ns,0.909
-l2pc_slice,power_mw,92.3309
-l2pc_slice,setup_slack_ns,0.018413
+l2pc_slice,power_mw,92.3742
+l2pc_slice,setup_slack_ns,0.010134
 l2pc_slice,synth_cells,25537
 l2pc_slice,timed_endpoints,33242
-l2pc_slice,wire_length_um,389662
+l2pc_slice,wire_length_um,407309
 l2pc_top,bench_fill_round_trip_cycles,250
 l2pc_top,bench_hit_latency_cycles,9
 l2pc_top,bench_invalidate_requests_per_cycle,1
@@ -39,17 +39,17 @@ l2pc_top,bench_workload_line_reads,1435
 l2pc_top,bench_workload_line_writes,231
 l2pc_top,bench_workload_requests,12000
 l2pc_top,bench_writeback_lookups,27
-l2pc_top,cell_area_um2,11297.5
+l2pc_top,cell_area_um2,10633.2
 l2pc_top,core_area_um2,324793
 l2pc_top,die_area_um2,329839
 l2pc_top,excepted_endpoints,394
 l2pc_top,exceptions,16
-l2pc_top,hold_slack_ns,0.012814
+l2pc_top,hold_slack_ns,0.009448
 l2pc_top,max_delays_ns,0.909
 l2pc_top,miss_entries_round_trip,250
 l2pc_top,period_ns,0.909
-l2pc_top,power_mw,753.651
-l2pc_top,setup_slack_ns,0.075061
-l2pc_top,synth_cells,42566
+l2pc_top,power_mw,753.993
+l2pc_top,setup_slack_ns,0.048988
+l2pc_top,synth_cells,42573
 l2pc_top,timed_endpoints,76336
-l2pc_top,wire_length_um,1.52458e+06
+l2pc_top,wire_length_um,1.59661e+06
