@@ -11,6 +11,10 @@ integration needs beyond the port and register behaviour, which is
 specified in the interface document. Sizes and
 budgets are derived in the specification.
 
+Every figure below comes from release 1.0, whose layouts are those of the
+run of record (``make signoff`` from a clean checkout at commit 03e84fb,
+run record "Run of record"), where both levels end SIGNOFF PASS.
+
 Ports by edge
 -------------
 
@@ -105,25 +109,26 @@ The top's tree drives the eight slice clock pins and the top's own
 registers. Each slice's insertion delay is read from its timing view, and
 the top's tree is balanced so that the slices' internal registers and the
 top's registers meet at one arrival. The port registers are kept near the
-mean arrival of the top, which is the reference of every port budget. The
-chip's tree should treat the block's ``core_clk`` pin as one sink whose
-insertion delay is in the top's timing view. On the routed top with
-extracted wires, the clock reaches the block's 17,105 ``core_clk``
-registers at a mean of 458.3 ps after the pin at SS and 295.7 ps at FF
-(run record "Top level routing: the spine and the notch"):
+mean arrival of the top's registers, which is the reference of every port
+budget. The chip's tree should treat the block's ``core_clk`` pin as one
+sink whose insertion delay is in the top's timing view. On the final top
+with extracted wires the clocks reach the top's registers at these mean
+arrivals after their pins (sign-off's ``clocks`` check of the run of
+record):
 
-====== ========== ============================== ============================
-corner mean (ps)  lookup port registers (ps)     latest DRAM port register (ps)
-====== ========== ============================== ============================
-SS     458.3      -31.1 to -15.5 from the mean   +37.2 from the mean
-FF     295.7      -25.0 to -14.1 from the mean   +30.9 from the mean
-====== ========== ============================== ============================
+========== ============ ============ ==========================================
+clock      mean at SS   mean at FF   port registers at SS, farthest from the mean
+========== ============ ============ ==========================================
+core_clk   398.2 ps     253.2 ps     24.3 ps (limit 45.5 ps)
+cfg_clk    224.0 ps     155.5 ps     6.6 ps (limit 250 ps)
+========== ============ ============ ==========================================
 
-The lookup port registers are clocked early, which counts in the chip's
-favour on the lookup ports. The latest DRAM port registers are the AW and
-W registers behind their clock gates in the strip by the notch. Their
-+37.2 ps is over the 30 ps that sign-off's clocks check allows at port
-registers, and it is listed as open in the sign-off pending list.
+Sign-off's ``clocks`` check holds every port register within 5% of the
+period of that mean at SS. The block's budgets count from the same mean,
+so the chip's registers at the other end of each port should be clocked
+near it. The hand-off SDCs name the register nearest the mean at both
+corners as their reference, whose arrival differs from these means by a
+few picoseconds (see Constraints below).
 
 Resets
 ------
@@ -234,13 +239,12 @@ and M9 carry only power, and the block routes signals on M1 to M7.
 
 The static IR drop limit of 2.5% a rail is shared as 2.0% in the top's
 mesh and 0.5% inside each slice, so the chip's own drop down to the bumps
-is not part of that figure. Inside a slice the drop is 0.244% on VDD
-(run record "Slice: static drop beside the register file", an estimate
-on the memories' Liberty power). The top's mesh drops 1.53% on VDD and 1.28% on
-VSS at 754 mW (run record "Top sign-off after the reset and grid
-changes"). A slice takes 92.2 mW on the testbench's workload in the
-same run, and the SRAMs of all eight take about 224 mW (estimate, at
-1.5 mW an entry SRAM and 4 mW a tag SRAM, active every cycle).
+is not part of that figure. Inside a slice the drop is 0.244% on VDD, and
+the top's mesh drops 1.53% on VDD and 1.28% on VSS at 754.0 mW (sign-off
+``ir`` of the run of record, estimates on the memories' Liberty power). A
+slice takes 92.4 mW on the testbench's workload, and the SRAMs of all eight
+take about 224 mW (estimate, at 1.5 mW an entry SRAM and 4 mW a tag SRAM,
+active every cycle).
 
 Hand-off views
 --------------

@@ -893,12 +893,30 @@ flop count. At 4 the block falls to about 200,000 cells from about 300,000
 cycles. The slice is instanced with no parameter override, so the value
 is a package constant and every slice is the same.
 
-At 10 the slice synthesizes to 25,555 cells with 7,523 registers (the
-slice's synthesis report) and the top to 42,565 with 17,180. Routed, a slice holds 36,378 cells besides
-fill and taps (run record "Slice: detailed route") and the top 75,309
-(run record "Top level routing: the spine and the notch"), about 366,000
-in all. Most of the growth is hold delay cells on the scan links between
-neighbouring flops.
+At 10 the slice synthesizes to 25,537 cells with 7,523 registers and the
+top to 42,566 with 17,180 (the synthesis reports of the run of record).
+Routed, the design holds 320,331 placed cells besides fill, taps and macros
+(``make cell-census`` in the run of record at commit 03e84fb), 7% over the
+estimate of about 300,000:
+
+=================== ============ ========= ==============
+cells               slice        top       design
+=================== ============ ========= ==============
+registers           7,523        17,180    77,364
+clock gates         135          151       1,231
+clock buffers       829          1,433     8,065
+hold delay cells    920          4,238     11,598
+port buffers        817          1,194     7,730
+repair buffers      4,014        13,977    46,089
+other logic         17,871       25,286    168,254
+placed, in all      32,109       63,459    320,331
+=================== ============ ========= ==============
+
+The design counts eight slices and the top. Most of the growth over the
+synthesized cells is repair buffering on the long wires of the spine and
+the slices' port edges. The hold delay cells were about 52,700 before the
+scan chains were ordered leaf by leaf on the built clock tree (run record
+"Hold delay cells and scan chain order").
 
 RTL freeze
 ----------
