@@ -128,3 +128,17 @@ Pictures
 and named, placement blockages hatched and the pin groups marked on the
 edges, beside the signal routing with the supply nets hidden
 (``runs/l2pc_slice_layout.png``, ``runs/l2pc_top_layout.png``).
+
+Release 1.0
+-----------
+
+Release 1.0 rests on this run. For the release we ran, besides it:
+``make handoff`` from a clean clone of commit 74aa082, whose design inputs
+equal those of the run of record but for the last RTL change, which left
+both netlists the same, byte for byte (24 min 27 s, every view and check
+passed, final DEFs of both levels identical to the run of record's), and
+``.ci/run`` with no HOME on clean clones of 03e84fb (26 min 52 s) and of
+the release commit 0b4aa64 (28 min 1 s), both passed. We did not run ``make handoff`` again at the
+release commit, the per-corner comparison of the hand-off SDCs
+(``make handoff-sdc-corners``, which fails on the top's func FF setup by
+0.07 ps beyond its 5 ps bound), or ``signoff run --release``.
