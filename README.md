@@ -15,7 +15,7 @@ eight times.
 
 ## Release 1.0
 
-Release 1.0 is declared at the commit that adds this section. Its design
+Release 1.0 is commit `0b4aa64` (tag `release-1.0`), which added this section. Its design
 inputs are those of commit `03e84fb`, on which `make signoff` ran from a clean
 checkout with an empty build folder (the run of record,
 `runs/l2pc_signoff_record.rst`): both levels end SIGNOFF PASS, the slice with
