@@ -175,3 +175,4 @@ FORCE:
 -include checks.mk
 -include records.mk
 -include handoff.mk
+-include eco.mk
