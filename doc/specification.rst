@@ -23,6 +23,11 @@ interface document. This document explains how the
 design produces that behaviour and how it is sized, timed and placed. The
 findings that shaped it are listed in the design review.
 
+The text describes release 1.0. Release 1.1 is a functional ECO of the
+slice that makes a line dirty again when DRAM fails the write of a flush
+step. It is described in the section Release 1.1 at the end, and each place
+below where 1.1 behaves differently says so.
+
 Data flow
 ---------
 
@@ -79,6 +84,8 @@ cycle. A new request takes it straight from the input register when
 nothing else claims it. Otherwise the request waits in an eight-entry input
 buffer, and the slot goes to the reset sweep, a fill, a flush step, a
 target answer or a replay from the retry queue, in that order of priority.
+From 1.1 a re-dirty comes right after the slots that a fill or flush step
+already holds, ahead of a new fill.
 Requests leave the buffer in arrival order, and the slice returns a
 request credit to the router for each one it issues, so the router's eight
 credits a slice match the buffer. A hit spends four cycles in the slice,
@@ -359,17 +366,23 @@ DRAM answers, while the slot stays until the write response returns. The
 slot number is the low part of the write's AXI ID. AXI orders neither a
 read after a write nor two writes with different IDs, so a miss to a
 pending line waits for the response before its read is sent, and a buffer
-waits while an earlier write of its line is still unanswered.
+waits while an earlier write of its line is still unanswered. From 1.1 a
+flush step's slot whose write fails stays taken, marked, until the line's
+re-dirty has passed the loop, and a marked slot takes no part in either
+wait.
 
 Errors
 ~~~~~~
 
 A fill that returns an AXI error installs nothing. Its entry is released,
 and every target is answered with ERROR, updates and invalidates included,
-which then take no effect. A later request fetches the line again. A write
-that returns an error loses that line's write. The slice reports the line
-address, and the top counts the error and keeps the first one's address
-(``WR_ERR_COUNT``, ``WR_ERR_LINE_LO`` and ``WR_ERR_LINE_HI``).
+which then take no effect. A later request fetches the line again. In 1.0
+a write that returns an error loses that line's write. From 1.1 this holds
+for an eviction's write, while a flush step's write that fails makes its
+line dirty again if the line is still cached. In both releases the slice
+reports the line address, and the top counts the error and keeps the first
+one's address (``WR_ERR_COUNT``, ``WR_ERR_LINE_LO`` and
+``WR_ERR_LINE_HI``).
 
 Reset sweep
 ~~~~~~~~~~~
@@ -484,16 +497,19 @@ starts only once the synchronized acknowledge of the last one has fallen.
 
 Writing ``CTRL.FLUSH`` first stops the ports. Once every request already
 taken has left the ports and the request spine, the top raises
-``mem_flush`` to every slice, which then takes no request. A slice walks
-its sets from the lowest that holds a dirty line. Each flush step takes
-two slots, reads a dirty line into a writeback buffer and marks it clean,
-and the line stays cached. Fills go ahead of flush steps. A slice raises
+``mem_flush`` to every slice, which then takes no request. Each flush step
+takes two slots, reads a dirty line into a writeback buffer and marks it
+clean, and the line stays cached. Fills go ahead of flush steps. In 1.0 a
+slice walks its sets from the lowest that holds a dirty line, and raises
 ``mem_flush_done`` when it has no dirty line, no outstanding miss, nothing
-in its pipeline or queues, no writeback and no pending write.
+in its pipeline or queues, no writeback and no pending write. From 1.1 the
+walk moves forward over sets and ways in passes, and done no longer asks
+for the absence of dirty lines (see Release 1.1).
 ``STATUS.FLUSH_DONE`` rises when every slice reports done and the ports,
 router, merge and DRAM port are idle, which includes B responses still
-owed. A flush done this way is complete in DRAM, so software can then
-assert the core reset without losing updates.
+owed. In 1.0 a flush done this way is complete in DRAM, so software can
+then assert the core reset without losing updates. From 1.1 that holds
+when ``WR_ERR_COUNT`` did not rise during the flush.
 
 Throughput
 ----------
@@ -878,9 +894,9 @@ that the models needed are built as follows:
   allocates, and the next one replays at once.
 
 The notes also ask that a write error on a line that a flush left cached
-make the line dirty again. The RTL does not do that: the write is lost and
-counted, and the line stays cached and clean, as the interface document
-says for every write error.
+make the line dirty again. The 1.0 RTL does not do that. The write is lost
+and counted, and the line stays cached and clean, as the interface document
+says for every write error in 1.0. Release 1.1 adds it (see Release 1.1).
 
 Sizing parameter
 ----------------
@@ -1039,3 +1055,368 @@ u_slice5   (32.400, 274.590)     MX
 u_slice6   (149.904, 274.590)    MX
 u_slice7   (267.408, 274.590)    MX
 ========== ===================== ===========
+
+Release 1.1: write error during a flush
+---------------------------------------
+
+In 1.0 a flush step's write that DRAM answers with an error is lost. The
+line stays cached and clean, so DRAM keeps the older data and nothing
+writes the line again. Release 1.1 makes such a line dirty again, as the
+protocol model notes asked. It is a functional ECO of the routed slice
+(the architecture, section Release 1.1). The top's RTL, layout and pins
+stay those of 1.0. Without write errors nothing changes that the ports can
+show, and the figures stay those of 1.0: a hit answers in 9 cycles, the
+ports take 4.0 requests a cycle and a slice 1.0, and a slice sustains a
+miss every 25 cycles at 10 entries.
+
+Behaviour
+~~~~~~~~~
+
+A slice writes a line for one of two reasons, as the victim of a fill (an
+eviction) or in a flush step. A write response with ``BRESP`` 2 (SLVERR)
+or 3 (DECERR) is an error.
+
+============ ======== ==========================================================
+write        response outcome
+============ ======== ==========================================================
+eviction     OKAY     slot freed, line in DRAM (as in 1.0)
+eviction     error    write lost and counted (as in 1.0)
+flush step   OKAY     slot freed, line in DRAM (as in 1.0)
+flush step   error    line dirty again and the error counted if the line is
+                      still cached when its re-dirty reads the tag row,
+                      otherwise write lost and counted (1.0 always loses it)
+============ ======== ==========================================================
+
+A line that is dirty again is written once more by a later pass of the same
+flush, by the next flush or by its eviction, whichever comes first. An
+eviction during a flush is still an eviction, so an error on its write
+loses the line.
+
+In 1.0 each flush step took the lowest set that held a dirty line, and a
+slice was done when no dirty line was left. With re-dirty added to that
+walk, a DRAM that fails every write would have the same line written
+forever, and ``FLUSH_DONE`` would never rise (the plan review, row E1).
+From 1.1 a slice walks forward over its lines in set and way order, one
+pass at a time. A pass starts at set 0, way 0, and ends after set 63, and
+the walk never goes back within a pass, so each line is written at most
+once a pass.
+
+A forward walk alone misses dirty lines made behind it (the plan review,
+row E2). A request that was still in the slice's input buffer when the
+flush began can update a line in a set that the walk has passed, and a
+fill for an earlier miss can install a dirty line there. Such a write sets
+a flag, and a pass that ends with the flag set is followed by another
+pass from set 0. A re-dirty never sets the flag. A slice reports done after
+a pass that ended with the flag clear, once nothing is left in its
+pipeline, buffers, miss table or pending-write table.
+
+A flush therefore ends even when DRAM fails every write. The first pass
+writes each dirty line once, every write fails, and each re-dirty lands
+behind the walk. A later pass needs a write from a request that was already
+inside the slice when the flush began, and the slice's input buffer, retry
+queue and miss table hold only a bounded number of those. The lines whose
+last write failed are still dirty after the flush.
+
+``WR_ERR_COUNT`` counts every write answered with an error, and
+``WR_ERR_LINE_LO``/``HI`` keep the first one's line, as in 1.0. The count
+mixes lines that were kept and lines that were lost (the plan review, row
+E4). Suppose a flush of 100 dirty lines during which 3 writes fail. Two of
+the three lines are still cached and become dirty again. The third was
+replaced by a late fill before its re-dirty and is lost. The count reads
+3, and the registers cannot say which line was lost unless it was the
+first. A second flush writes the two kept lines, but the third line's
+updates are gone.
+
+From 1.1 ``STATUS.FLUSH_DONE`` means that every slice has ended its walk
+and nothing is outstanding. It means that every update is in DRAM only if
+``WR_ERR_COUNT`` did not rise during the flush. Software that sees the
+count rise can drop ``CTRL.FLUSH`` and set it again to start another flush,
+which writes every line that is still dirty. The interface document gives
+the procedure. Any rise may still mean that a line was lost.
+
+A flush of a cache with no dirty line now takes one pass over the 64 sets,
+about 64 cycles, where 1.0 reported done at once. Each failed flush write
+costs the slice one issue slot for its re-dirty. The walk's order differs
+from 1.0's, but without errors DRAM sees the same lines written.
+
+Mechanism
+~~~~~~~~~
+
+The change is confined to the slice's pending-write table
+(``l2pc_writeback``), its pipeline control (``l2pc_slice_pipe``), the
+inputs of the re-reference loop (``l2pc_rrip``) and the wiring between
+them (``l2pc_slice``).
+
+Pending-write slots
+  Each slot gains two bits. ``slot_flush`` is set when a flush step
+  allocates the slot (``alloc_flush``) and cleared when the slot's re-dirty
+  is issued. ``slot_marked`` is set when the response to a slot with
+  ``slot_flush`` is an error (``mem_wdone_error``), and the slot then stays
+  valid instead of being freed. A marked slot still counts for allocation
+  (``room``) and for ``empty``, so it holds off flush done. It is left out
+  of the pending-line compares (``issue_match`` and ``head_match``) and out
+  of the check that holds a writeback buffer while an earlier write of its
+  line is open. Its write has been answered, so there is nothing left to
+  order against it, and a miss to its line need not wait (the plan review,
+  row E3). ``write_done`` still pulses for a marked slot, which releases
+  any miss that was already waiting for that write. Every error is
+  reported on ``mem_werr_valid`` and ``mem_werr_line`` as in 1.0. An
+  eviction's slot is freed on an error, as in 1.0.
+
+Candidate
+  A registered candidate (valid, slot number and the line's set) holds a
+  marked slot whose re-dirty has not been issued. It is loaded with the
+  lowest such slot whenever it is empty or its re-dirty issues, so marked
+  slots are re-dirtied one in each free issue slot. The tag SRAM's address
+  takes the re-dirty's set from these flops rather than through a select of
+  ten slot lines, because that path already gains a priority level for the
+  re-dirty. The plan review left its slack unchecked, so the ECO's timing
+  is what covers it. The line itself is selected by the registered slot
+  number into the stage-3 record, away from the address path.
+
+Re-dirty operation
+  A re-dirty is issued when the candidate is valid, the reset sweep is
+  done and no fill or flush step holds the slot. It goes ahead of installs,
+  flush steps, replays and new requests, and it does not wait for
+  writeback room, because it takes neither a buffer nor a slot. Marked
+  slots count against room, so a re-dirty that waited for room could be
+  blocked by the slots it is meant to free. A re-dirty never takes the
+  middle slot of a fill, the fill's tag-write slot or a flush step's second
+  slot. The tag SRAM's output must hold the row that the fill or step read
+  until its stage 4 has taken the address of the line to write back. The
+  fill's tag write then rebuilds the row from that held output, and its
+  slot uses the SRAM's port.
+
+  The re-dirty reads the tag row and the register-file row of its set like
+  a lookup. A stage-3 flop, ``s3_redirty``, decoded at issue, is the only
+  new control into the loop. The loop compares the tag row with the line's
+  tag and on a hit sets that way's dirty bit and nothing else. No
+  re-reference value changes, nothing is answered, and no event goes to the
+  tenant policy. The new row goes through the two-deep same-set bypass like
+  an update's, so a request, fill or flush step right behind the re-dirty
+  sees the bit. Its path through the loop is that of an update hit, a tag
+  compare and an OR into the dirty bits. The line counts as still cached if its tag is in the set at the
+  re-dirty's tag read. If it was evicted or replaced before that, the write
+  is lost.
+
+  The slot is freed when the re-dirty leaves the loop at stage 4, hit or
+  miss. Until then the slot stands for the re-dirty in ``room`` and
+  ``empty``, and from then on the dirty bit is in the loop's flops.
+
+Flush walk
+  A 9-bit pointer (6 bits of set and 3 of way), a busy bit (a pass is
+  on) and an again bit replace 1.0's search for the lowest set with a dirty
+  line. A pass starts at set 0, way 0, when the flush is requested and again is
+  set. Again is held set while no flush is requested, so a flush always
+  runs at least one full pass.
+
+  At the pointer's set, if the slice's per-set dirty summary (``set_dirty``,
+  as in 1.0) shows no dirty line, the pointer moves to the next set, one
+  set a cycle. Otherwise a flush step is issued. It picks the first dirty
+  way at or after the pointer's way through a way mask, which is decoded
+  from the way pointer at issue and enters the loop as stage-3 flops like
+  ``s3_redirty``. When the step finds way v, the pointer moves to way v+1,
+  or to the next set after way 7. When it finds none, the pointer moves to
+  the next set. After set 63 the pass ends.
+
+  Again is set by a dirty-bit write other than a re-dirty (an update or
+  invalidate hit, or a fill that installs a dirty line) whose set is at or
+  behind the pointer's set while a pass is on, and by such a write in any
+  set once the pass has ended while the flush is still requested. The
+  pointer's own set counts as behind, because the walk can leave that set
+  on the summary as it stood before the write, in the cycle that the write
+  lands. A write ahead of the pointer needs no flag, since the walk reaches
+  it in this pass. A pass that ends with again set is followed by a new
+  pass from set 0.
+
+  A re-dirty never starts a pass. A line made dirty again behind the
+  pointer stays dirty until the next pass, flush or eviction, and one ahead
+  of the pointer is written once more in this pass.
+
+Flush done
+  ``mem_flush_done`` is registered from the flush request, no pass on,
+  again clear, nothing in the pipeline (re-dirties included), the input
+  buffer and retry queue empty, the miss table idle and the writeback side
+  empty (marked slots included). The 1.0 term for no dirty line is gone.
+  The top forms ``STATUS.FLUSH_DONE`` from the slices' done as in 1.0.
+
+Core reset
+  A core reset clears the slots and their marks, the candidate and the
+  walk. A re-dirty not yet done is dropped. Nothing is lost by that beyond
+  what the reset loses anyway, since it discards every cached line, dirty
+  ones too, and clears ``WR_ERR_COUNT``.
+
+Outcomes on one set, line or slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the table, X is a line whose flush write failed and R is its re-dirty.
+"After R" means issued in a later slot than R. The last column names the
+bench run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 45 15
+
+   * - meets
+     - case
+     - outcome
+     - bench run
+   * - fill
+     - a fill for X's set issues its first slot after R
+     - The fill's victim choice sees X dirty, through the bypass if it is
+       one or two slots after R. If X is the victim it is written back as
+       an eviction, and an error on that write loses it. Otherwise X stays
+       dirty.
+     - not run
+   * - fill
+     - the error response for X and an install for X's set reach the slice
+       in one cycle
+     - The install can issue before R, which issues only once the
+       registered candidate holds X's slot. If the install picks X as its
+       victim, X is clean (its flush step took the dirty bit) and is
+       replaced without a write. R then misses and the write is lost. If
+       the install picks another way, R reads the row that the fill wrote
+       and sets X dirty.
+     - ``redirty_install_same_set``
+   * - fill
+     - R and the slots that a fill or flush step holds
+     - R never takes them. It waits and issues in the next free slot.
+     - not run
+   * - fill
+     - X is evicted, fetched again and installed before R
+     - R finds X and sets it dirty. X holds DRAM's data plus any merged
+       updates, so its next write repeats DRAM's data or carries updates
+       that would have made it dirty anyway. This needs DRAM to answer the
+       new read within the few cycles before R.
+     - not run
+   * - eviction
+     - X is updated after its flush step and evicted before R
+     - The eviction writes X with the update. An error on that write loses
+       X and is counted too. R misses.
+     - not run
+   * - eviction
+     - an eviction's write fails during a flush that also has flush write
+       errors
+     - The eviction's line is lost and the flush lines are kept. The count
+       holds both.
+     - ``evict_write_error``
+   * - flush step
+     - X is behind the pointer when R sets it, which is the usual case,
+       since the walk passed X when it wrote it
+     - X stays dirty after the pass. A later pass writes it if again is
+       set, otherwise the next flush or its eviction does.
+     - ``flush_write_error``
+   * - flush step
+     - a step on X's set issues after R while the way pointer is at or
+       before X's way (a later pass)
+     - The step sees X dirty, through the bypass if it is one or two slots
+       after R, and writes it again in this pass with a new slot.
+     - not run
+   * - flush step
+     - every write of the flush fails
+     - Each line is written once a pass and made dirty again behind the
+       pointer. The flush ends with the lines dirty, and ``WR_ERR_COUNT``
+       equals the number of failed writes.
+     - ``flush_all_errors``
+   * - flush step
+     - a step of a later pass writes X again while X's old slot is still
+       marked (X was updated after its first flush step)
+     - The new write is not held by the marked slot. R then sets X dirty
+       even if the new write succeeds, which costs one extra write later.
+     - not run
+   * - flush step
+     - a fill installs a dirty line, or a buffered update hits, at or
+       behind the pointer (no re-dirty involved)
+     - Again is set and another pass writes the line. A core reset after
+       ``FLUSH_DONE`` loses nothing.
+     - ``flush_late_dirty``
+   * - miss
+     - a miss to X (evicted) while X's slot is marked
+     - The miss does not wait for the slot and reads X at once. DRAM
+       returns the data from before the failed write. R misses and the
+       write is lost.
+     - ``redirty_miss``
+   * - miss
+     - a miss to X that was already waiting for X's flush write when the
+       error came back
+     - ``write_done`` releases it and its read goes out. R misses, because
+       X is not cached, and the write is lost.
+     - not run
+   * - miss
+     - the retry queue's head for X takes a released entry while X's slot
+       is marked
+     - The hand-over's pending-write check leaves the marked slot out, so
+       the new entry does not wait.
+     - not run
+   * - request
+     - an update or invalidate hit to X one or two slots before or after R
+     - Both reach the row through the bypass, and X ends dirty with the
+       update. The update sets again if X's set is at or behind the
+       pointer during a pass.
+     - not run
+   * - request
+     - a lookup hit in X's set one or two slots before or after R
+     - R writes back the values it read, through the bypass, so the
+       lookup's promotion is kept. R sends no response and no policy event.
+     - not run
+   * - slot
+     - a flush slot's write fails
+     - The slot is marked and stays taken until R leaves the loop.
+     - ``flush_write_error``
+   * - slot
+     - all ten slots are marked at once
+     - There is no room, so fills and flush steps wait. The re-dirties need
+       no room and free the slots, one in each free issue slot.
+     - ``redirty_all_slots``
+   * - slot
+     - a new write takes the slot that R has just freed
+     - The slot can be allocated again once R has left the loop. Its AXI
+       ID has no transaction outstanding, because the old write was
+       answered.
+     - not run
+   * - slot
+     - a flush slot's write fails after ``CTRL.FLUSH`` was dropped before
+       ``FLUSH_DONE``
+     - The slot keeps ``slot_flush``, so X is made dirty again with no flush
+       on. No pass starts.
+     - not run
+   * - slot
+     - a core reset while a slot is marked or R is in the pipeline, then
+       an access in the first cycle after the reset
+     - R is dropped, and the reset clears the cache and the count as any
+       core reset does. The access waits for the sweep, as after any core
+       reset, and misses.
+     - ``redirty_reset``
+
+Of the cases marked not run, those on one set that depend on the exact
+slot (a fill, flush step or request next to R) are the subject of the 1.1
+pipeline model. No run checks the others.
+
+Protocol models of 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The message and pipeline models of 1.1 are written beside those of 1.0, and
+their results are added here with the models.
+
+RTL change
+~~~~~~~~~~
+
+The RTL change is the patch ``eco/rtl.patch``, which ``make eco-rtl``
+applies to a copy of ``rtl/`` in ``build/eco/rtl``. ``rtl/`` stays as it
+was frozen for 1.0, so make still rebuilds the 1.0 database from it, and
+the ECO starts from that database. The testbench change is
+``eco/tb.patch``, applied the same way by ``make eco-tb``. The RTL patch
+adds one assertion, ``redirty_of_marked``, which requires that a re-dirty
+issues only from a valid candidate whose slot is marked and still carries
+``slot_flush``.
+
+The ECO synthesizes the patched RTL and copies into the routed slice the
+fan-in cones of the changed registers and of the changed macro inputs
+(the tag SRAM's and register file's address and enables). Copying only
+register cones would miss the macro inputs, and copying the loop's own
+cones would re-place the re-reference loop, so the change enters the loop
+only at the decoded stage-3 flops (the plan review, row E6). The new cells
+are placed in free space without moving any other cell, new flops become
+scan flops on the nearest chain, and only the changed nets are routed
+again. The slice's outline, pins, macros, grid and clock tree stay, apart
+from new flops on existing leaves.
