@@ -9,7 +9,9 @@ lines over one AXI4 manager port. Software configures the block and reads
 its status through a register port on its own clock.
 
 This document gives everything that can be seen at the ports and
-registers. The testbench and its reference model are written from it.
+registers. The testbench and its reference model are written from it. It
+describes release 1.0, and marks the places where release 1.1 differs. The
+pins are the same in both releases.
 
 Ports
 -----
@@ -243,12 +245,15 @@ responses may return in any order. ``axi_rready`` and ``axi_bready`` are 1
 whenever the core is out of reset. The write data beat may come before,
 with or after its address, and the neighbour must accept either order.
 ``axi_rresp`` and ``axi_bresp`` values 2 and 3 are errors. A read error is
-answered as above and counted in ``RD_ERR_COUNT``. A write error loses that
-line's write, is counted in ``WR_ERR_COUNT``, and the first one's line
-address is kept in ``WR_ERR_LINE_LO``/``WR_ERR_LINE_HI``. This holds for a
-flush too: a flushed line stays cached and clean after its write fails, so
-DRAM keeps the older data until the line is written again. Software that sees
-``WR_ERR_COUNT`` rise after a flush must treat the recorded line as lost.
+answered as above and counted in ``RD_ERR_COUNT``. A write error is counted
+in ``WR_ERR_COUNT``, and the first one's line address is kept in
+``WR_ERR_LINE_LO``/``WR_ERR_LINE_HI``. In 1.0 every write error loses that
+line's write, a flush's too. A flushed line stays cached and clean after
+its write fails, so DRAM keeps the older data until the line is written
+again, and software that sees ``WR_ERR_COUNT`` rise after a flush must
+treat the recorded line as lost. From 1.1 an eviction's write error still
+loses the line, while a flush's write that fails leaves its line dirty if
+the line is still cached (see Write errors during a flush).
 
 At most ``MISS_ENTRIES`` reads (10) and 10 writes are outstanding per slice.
 Under a pure miss load each slice sustains one miss every 25 cycles, so the
@@ -300,7 +305,7 @@ nothing. Every access is acknowledged.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``READY``: the line sweep after reset is done; bit 1 ``FLUSH_DONE``: ``FLUSH`` is 1 and no dirty line, miss, writeback or write remains anywhere in the block
+     - bit 0 ``READY``: the line sweep after reset is done; bit 1 ``FLUSH_DONE``: ``FLUSH`` is 1 and no miss, writeback or write remains anywhere in the block, in 1.0 with no dirty line left; from 1.1 every slice has also ended its walk, and a line whose last write failed can still be dirty (see Write errors during a flush)
    * - ``0x000C``
      - ``MAP_BASE``
      - RW
@@ -320,7 +325,7 @@ nothing. Every access is acknowledged.
      - ``WR_ERR_COUNT``
      - RW
      - 0
-     - bits [15:0]: line writes that returned an error, saturating; any write clears it together with the two registers below
+     - bits [15:0]: line writes that returned an error, evictions and flushes alike, saturating; any write clears it together with the two registers below
    * - ``0x001C``
      - ``WR_ERR_LINE_LO``
      - RO
@@ -372,13 +377,87 @@ Writing ``CTRL.FLUSH`` = 1 stops the ports from accepting requests.
 Requests already accepted are answered. Every slice then writes back each
 dirty line, which stays cached and becomes clean. ``STATUS.FLUSH_DONE``
 rises once every write has been answered on B and nothing is outstanding
-anywhere in the block. Software then writes ``CTRL.FLUSH`` = 0 to accept
-requests again, or may assert the core reset. A core reset before
-``FLUSH_DONE`` can lose updates. Writing ``CTRL.FLUSH`` = 0 before
-``FLUSH_DONE`` reopens the ports at once. Lines already written stay clean,
-and the rest stay dirty. ``MAP_BASE`` must be written only while no line is
-cached, that is after a core reset and before the first request, because
-lines already cached keep the address that they were read from.
+anywhere in the block. In 1.0 the flush is then complete in DRAM. From 1.1
+it is complete if ``WR_ERR_COUNT`` did not rise during the flush (see
+below). Software then writes ``CTRL.FLUSH`` = 0 to accept requests again,
+or may assert the core reset. A core reset before ``FLUSH_DONE`` can lose
+updates. Writing ``CTRL.FLUSH`` = 0 before ``FLUSH_DONE`` reopens the ports
+at once. Lines already written stay clean, and the rest stay dirty. From
+1.1 a line whose flush write fails after that is still made dirty again.
+``MAP_BASE`` must be written only while no line is cached, that is after a
+core reset and before the first request, because lines already cached keep
+the address that they were read from.
+
+From 1.1 a flush with no dirty line takes about 64 ``core_clk`` cycles in
+the slices before ``FLUSH_DONE`` can rise, where 1.0 reports it at once.
+
+Write errors during a flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section is new in 1.1. In 1.0 every write error loses its line (see
+DRAM port).
+
+A write answered with ``axi_bresp`` 2 or 3 has one of these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - outcome
+   * - eviction of a line, during a flush or not
+     - the write is lost and counted
+   * - flush write of a line that is still cached when its slice handles
+       the error
+     - the line is dirty again and the error counted
+   * - flush write of a line that was evicted before its slice handled the
+       error
+     - the write is lost and counted
+
+A slice handles the error a few cycles after the B transfer, or a few
+more when several errors of one slice wait together. For an
+eviction of the line that starts between the B transfer and that point,
+both outcomes are allowed. A line that is dirty again is written by a later
+pass of the same flush, by the next flush or by its eviction. A lookup of
+a cached line always returns its newest entry. A line whose write was lost
+returns the older data from DRAM once it is fetched again.
+
+A flush always ends, even when DRAM fails every write. Each slice writes a
+line at most once in each pass over its sets, and it makes another pass
+only after a request accepted before the flush has dirtied a line in a set
+that the pass had already reached. A line can therefore be written more than once in
+one flush. Lines whose last write failed are still dirty when
+``FLUSH_DONE`` rises.
+
+``WR_ERR_COUNT`` counts every write error, whether its line was kept or
+lost, and ``WR_ERR_LINE_LO``/``HI`` hold the first one's line, which may be
+either. If the count rose during a flush, some line may be lost, and a
+second flush recovers only the lines that were kept. For example, a flush
+in which three writes fail leaves the count at 3, with two lines dirty
+again and one evicted before its slice handled the error. A second flush
+writes the two dirty lines. The third line's updates are gone, and the
+registers name it only if it was the first error.
+
+To make sure that the kept lines reach DRAM, software repeats the flush:
+
+#. Write ``WR_ERR_COUNT`` (any value) to clear it and the two line
+   registers.
+#. Write ``CTRL.FLUSH`` = 1 and read ``STATUS`` until ``FLUSH_DONE`` is 1.
+#. Read ``WR_ERR_COUNT``. At 0, every update accepted before this flush is
+   in DRAM, apart from lines that an earlier flush lost, and software may
+   continue or assert the core reset.
+#. Otherwise read ``WR_ERR_LINE_LO``/``HI`` if the line is to be logged,
+   write ``CTRL.FLUSH`` = 0 and start again at step 1, as many times as
+   software allows.
+
+The clear in step 1 comes between the write of 0 and the next write of 1.
+That one access is long enough for every slice to see the flush end, so
+the write of 1 starts a new flush from the first set. While
+``CTRL.FLUSH`` is 0 the ports accept requests, so the front-end should send
+none until the repeated flush is done. An eviction in that time would
+write a kept line as an eviction, whose error loses it.
+
+A core reset clears ``WR_ERR_COUNT`` and the line registers with the rest,
+so software must read them before it asserts the core reset.
 
 Resets
 ------
