@@ -13,7 +13,9 @@ budgets are derived in the specification.
 
 Every figure below comes from release 1.0, whose layouts are those of the
 run of record (``make signoff`` from a clean checkout at commit 03e84fb,
-run record "Run of record"), where both levels end SIGNOFF PASS.
+run record "Run of record"), where both levels end SIGNOFF PASS. Release
+1.1 changes the slice only, and the section Release 1.1 at the end says
+what that means for the chip.
 
 Ports by edge
 -------------
@@ -155,8 +157,10 @@ after it.
 
 A core reset discards dirty lines. For an orderly shutdown, software must
 first write ``CTRL.FLUSH`` = 1 and wait for ``STATUS.FLUSH_DONE``, which
-rises only after every write has been answered on B. Only then may the
-core reset be asserted without losing updates.
+rises only after every write has been answered on B. In 1.0 the core reset
+may then be asserted without losing updates. From 1.1 that holds if
+``WR_ERR_COUNT`` did not rise during the flush, and otherwise software
+repeats the flush first (see Release 1.1).
 
 DRAM port
 ---------
@@ -426,3 +430,114 @@ The final layouts of the run of record give these figures:
    * - 256x64 instances
      - none in any netlist, DEF or GDS
      - ``scripts/check_no_256x64.sh`` in ``make signoff``
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of the slice. When DRAM fails a flush's
+write and the line is still cached, the slice makes the line dirty again
+instead of leaving it clean, and its flush walk now moves forward in
+passes, so that a flush ends even if every write fails. The interface
+document gives the behaviour in its section Write errors during a flush.
+Nothing changes at the pins. The pin order, port budgets, clocks, resets,
+scan ports and power grid are those of 1.0.
+
+At the DRAM port the signals, IDs, latency assumptions and load are those
+of 1.0. A line whose flush write failed can be written again later in the
+same flush or in the next one, so the controller can see one line written
+more than once in a flush. Without write errors it sees the same writes as
+in 1.0, in another order within a flush. A slice still keeps at most 10
+writes outstanding.
+
+The register map is that of 1.0, and two meanings change. From 1.1
+``STATUS.FLUSH_DONE`` says that every slice has ended its walk and nothing
+is outstanding, and the data is complete in DRAM only if ``WR_ERR_COUNT``
+did not rise during the flush. ``WR_ERR_COUNT`` counts the lost lines and
+the lines kept for another write together. The firmware's shutdown should
+follow the procedure of the interface document, which repeats the flush
+after a rise and reads the error registers before the core reset. A flush
+takes about 64 ``core_clk`` cycles (58 ns) more than in 1.0.
+
+The slice's layout is the 1.0 layout with the ECO's cells added in free
+space and only the changed nets routed again, so its outline, pins,
+macros, grid and clock tree are those of 1.0, with the new flops on leaves
+of that tree. The new flops join the
+slice's existing scan chains, so the 36 chains keep their ports but the
+slice's chains are longer. The top's netlist, placement, routing, pins and
+abstract are those of 1.0, and it takes the new slice views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - slice
+     - top
+   * - GDS
+     - new, from the ECO layout
+     - 1.0's layout, merged with the new slice GDS
+   * - LEF abstract
+     - 1.0's outline and pins
+     - 1.0's
+   * - Liberty
+     - new
+     - written again on the new slice views
+   * - netlist
+     - new
+     - 1.0's, instancing the new slice
+   * - SPEF
+     - new
+     - 1.0's
+   * - SDC
+     - 1.0's constraints
+     - 1.0's constraints, written again on the new slice views
+   * - pin order
+     - 1.0's
+     - 1.0's
+
+The figures that only the ECO run can give are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - cells added to each slice by the ECO
+     - none
+     - TBD-1.1
+   * - flops added to each slice's scan chains
+     - none
+     - TBD-1.1
+   * - slice setup slack at SS
+     - +10.1 ps
+     - TBD-1.1
+   * - slice hold slack at FF
+     - +6.2 ps
+     - TBD-1.1
+   * - top setup slack at SS, both modes
+     - +49.0 ps
+     - TBD-1.1
+   * - top hold slack at FF
+     - +9.4 ps
+     - TBD-1.1
+   * - ``core_clk`` mean arrival at the top's registers, SS and FF
+     - 398.2 ps, 253.2 ps
+     - TBD-1.1
+   * - ``core_clk`` port registers at SS, farthest from the mean
+     - 24.3 ps (limit 45.5 ps)
+     - TBD-1.1
+   * - hit latency on the final netlists
+     - 9 cycles
+     - TBD-1.1
+   * - static IR drop inside a slice, VDD
+     - 0.244%
+     - TBD-1.1
+   * - equivalence of the slice's ECO netlist with the patched RTL
+     - not applicable
+     - TBD-1.1
+   * - sign-off of each level
+     - SIGNOFF PASS
+     - TBD-1.1
+   * - release commit
+     - 0b4aa64
+     - TBD-1.1
