@@ -6,6 +6,8 @@ who had no part in it and were given only the requirements and the plan.
 They worked concrete cases through it and recomputed its budgets, and they
 reported only faults that they could show. R1 to R14 come from the first
 review (the Adelaide-L2PC plan review), S1 to S6 from the second. The plan
+of release 1.1 got a review of the same kind, whose findings E1 to E6 are
+at the end. The plan
 was fixed as stated in each row, and the specification describes the
 fixed design. The bench runs are named by their ``+test=`` argument of the
 top-level testbench, and the protocol models' runs and broken variants by
@@ -455,3 +457,132 @@ covered by a run.
        hold paths at FF of each mode and level, with what limits each.
      - ``runs/l2pc_slice_paths.rst``, ``runs/l2pc_top_paths.rst``
      - closed
+
+Release 1.1 plan review
+-----------------------
+
+The architecture's section Release 1.1 was given, with the requirements and
+the documents and RTL of 1.0, to one reviewer who had no part in it. Each
+finding was checked against the 1.0 RTL, in particular the flush walk's
+per-set dirty summary and its done condition in the slice's pipeline
+control, and the plan was fixed as stated. The specification, section
+Release 1.1, describes the change as built. The state of each row follows
+the rule at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 17 5
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - E1
+     - One dirty line X, and DRAM fails every write. With re-dirty added to
+       1.0's walk, which takes the lowest set with a dirty line and is done
+       when none is left, X is written, fails, becomes dirty again and is
+       written again without end. ``FLUSH_DONE`` never rises.
+     - serious
+     - The walk moves forward over set and way with a 9-bit pointer, one
+       pass at a time from set 0. Done follows a pass instead of the
+       absence of dirty lines, and a re-dirty never starts a pass, so a
+       line is written at most once a pass.
+     - message model of 1.1 with persistent write errors (the flush ends);
+       ``flush_all_errors``
+     - open
+   * - E2
+     - A forward walk alone misses dirt made behind it. A fill for an
+       update that missed just before the flush installs U dirty in set 2
+       after the walk has passed it, or a buffered update hits late. Done
+       then rises with U dirty, and the core reset that it permits drops U.
+     - serious
+     - An again bit is set by any dirty-bit write other than a re-dirty at
+       or behind the pointer's set during a pass, and by one in any set
+       after the pass while the flush is still on. Another pass from set 0
+       follows, and done needs a pass that ended with the bit clear.
+     - message model of 1.1 with late installs; ``flush_late_dirty`` (an
+       install and a buffered update behind the walk, a core reset after
+       ``FLUSH_DONE``, DRAM checked)
+     - open
+   * - E3
+     - A marked slot still matches its line as an outstanding write. A miss
+       to X then waits for a response that has already come, possibly
+       until an unrelated write reuses the slot, and flush done stays low.
+     - moderate
+     - A marked slot is left out of the pending-line compares and of the
+       writeback buffer's same-line check. It still counts for slot
+       allocation and for flush done, and ``write_done`` still pulses for
+       it, so a miss that was already waiting is released.
+     - ``redirty_miss``
+     - open
+   * - E4
+     - An eviction's write error (lost) and a flush write error (kept) both
+       raise ``WR_ERR_COUNT``, so software cannot tell whether a second
+       flush saved everything.
+     - moderate
+     - No change to the count. The interface says that it mixes both
+       kinds, that another flush saves only the lines still cached and
+       that any rise may mean a loss, and it gives the procedure that
+       repeats the flush.
+     - interface, section Write errors during a flush;
+       ``evict_write_error`` (both kinds in one flush)
+     - open
+   * - E5
+     - With fills ahead of the re-dirty, an install can evict X after its
+       error has returned but before the re-dirty reads its tag, so "still
+       cached" at the response is not honoured.
+     - minor
+     - The re-dirty takes a free slot ahead of installs, flush steps,
+       replays and new requests, never a fill's second or third slot or a
+       flush step's second slot, and it does not wait for writeback room.
+       "Still cached" is judged at its tag read, and the interface says so.
+     - ``redirty_install_same_set`` (an error response and an install for
+       one set in the same cycle)
+     - open
+   * - E6
+     - Copying only the fan-in cones of registers misses the changed macro
+       inputs (the tag SRAM's and register file's address and enables), and
+       copying the loop's own cones would re-place the re-reference loop.
+     - minor
+     - The ECO copies the cones of the changed macro inputs too. The change
+       enters the loop only at stage-3 flops decoded at issue
+       (``s3_redirty`` and the flush step's way mask), and the re-dirty's
+       set comes from a registered candidate.
+     - equivalence of the slice's ECO netlist with the patched RTL, macro
+       inputs compared; routed timing of the slice after the ECO, the loop
+       and the tag SRAM's address path included
+     - open
+
+The reviewer found no fault in these cases: the same-set bypass carries a
+re-dirty to the victim choice of a fill right behind it, the in-flight miss
+bypass is not disturbed, all ten slots marked at once drain one a slot, no
+stage is added so hit latency and rates stand, and the re-dirty's path
+through the loop is no deeper than an update hit's. The slack of the issue
+path into the tag SRAM's address, which gains a priority level and a slot
+select, was not checked. The registered candidate takes the slot select
+off that path, and the ECO's routed timing covers the rest.
+
+Review of the 1.1 change
+------------------------
+
+The built change gets a review of its own, and its findings are entered
+here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 17 5
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * -
+     -
+     -
+     -
+     -
+     -
