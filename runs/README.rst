@@ -254,3 +254,13 @@ and fix.
      - 0
      - 10,972 (cells and taps)
      - ``l2pc_signoff_record``, SIGNOFF PASS
+   * - slice
+     - ECO layout stages on a stand-in edit (210 cells in, 20 out)
+     - routed
+     - 0 (+2.3)
+     - 0
+     - +5.8 FF
+     - n/a
+     - 0
+     - 5,363
+     - ``l2pc_slice_eco_trial`` (sign-off slack and electrical alone: +10.8, +6.2)
