@@ -47,7 +47,9 @@ Hold at FF                             +5.8        +5.8
 The final layout has no router violation or antenna fault and passes the
 placement check. Sign-off's slack and electrical checks, run alone on its DEF,
 pass in both modes at all three corners, with +10.8 ps of setup and +6.2 ps
-of hold (1.0's run of record: +10.1 and +6.2).
+of hold (1.0's run of record: +10.1 and +6.2). Its placement, grid, macro and
+routing checks pass as well, and so does DRC on the GDS, which the deck ran
+on 44 of the die's 220 windows.
 
 ==========================================  =======
 What changed against 1.0 (``changes.rpt``)  Count
@@ -76,9 +78,9 @@ Views (three corners)    11.2
 Change report            4.5
 =======================  ========
 
-Not checked: the other sign-off checks (DRC, LVS, frozen placement, clock
-tree, equivalence) on this layout, because the stand-in edit is not a
-function of the design. Hold in scan shift is not repaired by these stages.
+Not checked: the other sign-off checks (LVS, frozen placement, clock tree,
+equivalence) on this layout, because the stand-in edit is not a function of
+the design. Hold in scan shift is not repaired by these stages.
 The flow's constraints leave ``scan_en`` free, so the new scan links get
 their hold repair in the functional constraints, and sign-off's shift mode
 passed here.
