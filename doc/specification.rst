@@ -1064,10 +1064,12 @@ line stays cached and clean, so DRAM keeps the older data and nothing
 writes the line again. Release 1.1 makes such a line dirty again, as the
 protocol model notes asked. It is a functional ECO of the routed slice
 (the architecture, section Release 1.1). The top's RTL, layout and pins
-stay those of 1.0. Without write errors nothing changes that the ports can
-show, and the figures stay those of 1.0: a hit answers in 9 cycles, the
+stay those of 1.0. Requests see no change: a hit answers in 9 cycles, the
 ports take 4.0 requests a cycle and a slice 1.0, and a slice sustains a
-miss every 25 cycles at 10 entries.
+miss every 25 cycles at 10 entries. The flush itself changes even without
+write errors, in how long it takes, in the order of its writes and in how
+often it writes a line that changes during the flush (see Flush without
+write errors).
 
 Behaviour
 ~~~~~~~~~
@@ -1088,9 +1090,9 @@ flush step   error    line dirty again and the error counted if the line is
 ============ ======== ==========================================================
 
 A line that is dirty again is written once more by a later pass of the same
-flush, by the next flush or by its eviction, whichever comes first. An
-eviction during a flush is still an eviction, so an error on its write
-loses the line.
+flush if one follows and reaches it, by the next flush or by its eviction,
+whichever comes first. An eviction during a flush is still an eviction, so
+an error on its write loses the line.
 
 In 1.0 each flush step took the lowest set that held a dirty line, and a
 slice was done when no dirty line was left. With re-dirty added to that
@@ -1110,46 +1112,84 @@ pass from set 0. A re-dirty never sets the flag. A slice reports done after
 a pass that ended with the flag clear, once nothing is left in its
 pipeline, buffers, miss table or pending-write table.
 
-A flush therefore ends even when DRAM fails every write. The first pass
-writes each dirty line once, every write fails, and each re-dirty lands
-behind the walk. A later pass needs a write from a request that was already
-inside the slice when the flush began, and the slice's input buffer, retry
-queue and miss table hold only a bounded number of those. The lines whose
-last write failed are still dirty after the flush.
+Termination rests on the ports, which stay closed during a flush as in
+1.0. Writing ``CTRL.FLUSH`` = 1 clears ``accept_enable`` in the top, and every
+port's ``req_ready`` falls two cycles after the write. The top raises
+``flush_q``, which reaches each slice as ``mem_flush``, only once the
+ports and the router are empty (``port_empty``, ``router_idle``). From then
+on a line can be dirtied only by a request that is already inside a slice
+(its input register and buffer, pipeline and retry queue) or by the fill
+of a miss that is already outstanding. A slice therefore makes at most one
+pass more than it sees such writes during its flush, and a flush ends even
+when DRAM fails every write. The first pass writes each dirty line once,
+every write fails, and each re-dirty lands behind the walk or, if it lands
+ahead, is written once more in that pass. The lines whose last write
+failed are still dirty after the flush.
 
 ``WR_ERR_COUNT`` counts every write answered with an error, and
-``WR_ERR_LINE_LO``/``HI`` keep the first one's line, as in 1.0. The count
-mixes lines that were kept and lines that were lost (the plan review, row
-E4). Suppose a flush of 100 dirty lines during which 3 writes fail. Two of
-the three lines are still cached and become dirty again. The third was
-replaced by a late fill before its re-dirty and is lost. The count reads
-3, and the registers cannot say which line was lost unless it was the
-first. A second flush writes the two kept lines, but the third line's
-updates are gone.
+``WR_ERR_LINE_LO``/``HI`` keep the line of the first one since
+``WR_ERR_COUNT`` was last written or the core was reset, as in 1.0. The
+count mixes lines that were kept and lines that were lost (the plan
+review, row E4). Suppose a flush of 100 dirty lines during which 3 writes
+fail. Two of the three lines are still cached and become dirty again. The
+third was replaced by a late fill before its re-dirty and is lost. The
+count reads 3, and the registers cannot say which line was lost unless it
+was the first. A second flush writes the two kept lines, but the third
+line's updates are gone, and a second flush that ends with the count at 0
+does not show that. A count of lost writes would need a change of the top,
+so it stays outside this ECO (the design review, row F8).
 
 From 1.1 ``STATUS.FLUSH_DONE`` means that every slice has ended its walk
 and nothing is outstanding. It means that every update is in DRAM only if
-``WR_ERR_COUNT`` did not rise during the flush. Software that sees the
-count rise can drop ``CTRL.FLUSH`` and set it again to start another flush,
-which writes every line that is still dirty. The interface document gives
-the procedure. Any rise may still mean that a line was lost.
+``WR_ERR_COUNT`` did not rise during the flush. Both are ``core_clk``
+registers in ``l2pc_regs``, so no clock crossing lies between them. The
+count rises one cycle after a failed write's B transfer, while
+``FLUSH_DONE`` needs the DRAM port to hold no write and no B response
+(``dram_idle``) and every pending-write slot to be free, so it rises at
+least five cycles after the last B transfer. Software that reads
+``FLUSH_DONE`` as 1 and then reads the count sees every error of the
+flush. Any rise means that at least one write failed and that its line may
+be lost. Software that sees a rise can drop ``CTRL.FLUSH`` and set it again
+to start another flush, which writes every line that is still dirty. The
+interface document gives the procedure.
 
-A flush of a cache with no dirty line now takes one pass over the 64 sets,
-about 64 cycles, where 1.0 reported done at once. Each failed flush write
-costs the slice one issue slot for its re-dirty. The walk's order differs
-from 1.0's, but without errors DRAM sees the same lines written.
+Flush without write errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without write errors a flush writes the same lines as in 1.0 and leaves
+the same data in DRAM, but the ports show three differences (the design
+review, row F13).
+
+The flush takes longer. A pass spends one cycle on each set without a
+dirty line, where 1.0 went straight to the next dirty set, and one cycle
+to start. On a cache with no dirty line ``FLUSH_DONE`` therefore rises 65
+cycles later than in 1.0. A flush step still takes three cycles from issue
+to the next step.
+
+The order changes only for lines made dirty during the flush. Each slice
+writes the lines that are dirty when its flush begins in order of set and
+then way, as 1.0 did. A line made dirty behind the walk is written in the
+next pass, after the rest of the current one, where 1.0 went back to it at
+its next step.
+
+A line that a request changes after its flush write is written once more
+in the next pass, however many updates reach it before that pass does,
+where 1.0 could write it again after each of them. A line that nothing
+changes during the flush is written exactly once, as in 1.0.
 
 Mechanism
 ~~~~~~~~~
 
 The change is confined to the slice's pending-write table
 (``l2pc_writeback``), its pipeline control (``l2pc_slice_pipe``), the
-inputs of the re-reference loop (``l2pc_rrip``) and the wiring between
-them (``l2pc_slice``).
+re-reference loop (``l2pc_rrip``) and the wiring between them
+(``l2pc_slice``).
 
 Pending-write slots
-  Each slot gains two bits. ``slot_flush`` is set when a flush step
-  allocates the slot (``alloc_flush``) and cleared when the slot's re-dirty
+  Each slot gains two bits. ``slot_flush`` is written at every allocation
+  from ``alloc_flush`` (``s4_flush``), 1 for a flush step and 0 for an
+  eviction, so an eviction that takes a slot after a flush step used it
+  never inherits the flush's mark. It is cleared when the slot's re-dirty
   is issued. ``slot_marked`` is set when the response to a slot with
   ``slot_flush`` is an error (``mem_wdone_error``), and the slot then stays
   valid instead of being freed. A marked slot still counts for allocation
@@ -1164,15 +1204,26 @@ Pending-write slots
   eviction's slot is freed on an error, as in 1.0.
 
 Candidate
-  A registered candidate (valid, slot number and the line's set) holds a
-  marked slot whose re-dirty has not been issued. It is loaded with the
-  lowest such slot whenever it is empty or its re-dirty issues, so marked
-  slots are re-dirtied one in each free issue slot. The tag SRAM's address
-  takes the re-dirty's set from these flops rather than through a select of
-  ten slot lines, because that path already gains a priority level for the
-  re-dirty. The plan review left its slack unchecked, so the ECO's timing
-  is what covers it. The line itself is selected by the registered slot
-  number into the stage-3 record, away from the address path.
+  A registered candidate (``redirty_valid``, ``redirty_id`` and
+  ``redirty_set``) holds a marked slot whose re-dirty has not been issued.
+  It is loaded whenever it is empty or its re-dirty issues, with the lowest
+  slot that is marked and still carries ``slot_flush``. In the cycle in
+  which a re-dirty issues (``redirty_take``), the issuing slot is taken out
+  of that choice (``waiting[redirty_id]`` is cleared), and its
+  ``slot_flush`` clears at the same edge. Each marking therefore gives
+  exactly one re-dirty, and marked slots are re-dirtied one in each free
+  issue slot. The assertion ``redirty_of_marked`` would fail on a second
+  issue. The tag SRAM's address takes the re-dirty's set from these flops
+  rather than through a select of ten slot lines, because that path
+  already gains a priority level for the re-dirty. The plan review left its
+  slack unchecked, so the ECO's timing is what covers it.
+
+  The slot number travels with the re-dirty. At issue ``redirty_id`` goes
+  into ``s3_entry`` and the slot's line (``redirty_line``, selected by the
+  registered ``redirty_id``) into the stage-3 record, away from the
+  address path. ``s4_entry`` follows, and at stage 4 it names the slot to
+  free (``redirty_free_id``). The candidate may have been reloaded by
+  then, so the slot to free is never taken from it.
 
 Re-dirty operation
   A re-dirty is issued when the candidate is valid, the reset sweep is
@@ -1187,64 +1238,169 @@ Re-dirty operation
   fill's tag write then rebuilds the row from that held output, and its
   slot uses the SRAM's port.
 
+  After a B transfer with an error at edge T, the top passes the response
+  to the slice at T+1, the slice registers it at T+2 and marks the slot at
+  T+3, and an empty candidate loads at T+4. The re-dirty then reads the
+  tag row at T+5 at the earliest. A fill that has just started holds it
+  back by up to two cycles, and each other marked slot of the slice that
+  goes first by one. The interface document gives the resulting bound.
+
   The re-dirty reads the tag row and the register-file row of its set like
-  a lookup. A stage-3 flop, ``s3_redirty``, decoded at issue, is the only
-  new control into the loop. The loop compares the tag row with the line's
-  tag and on a hit sets that way's dirty bit and nothing else. No
-  re-reference value changes, nothing is answered, and no event goes to the
-  tenant policy. The new row goes through the two-deep same-set bypass like
-  an update's, so a request, fill or flush step right behind the re-dirty
-  sees the bit. Its path through the loop is that of an update hit, a tag
-  compare and an OR into the dirty bits. The line counts as still cached if its tag is in the set at the
-  re-dirty's tag read. If it was evicted or replaced before that, the write
-  is lost.
+  a lookup. The loop compares the tag row with the line's tag and on a hit
+  sets that way's dirty bit and nothing else. No re-reference value
+  changes, nothing is answered, and no event goes to the tenant policy. The
+  new row goes through the two-deep same-set bypass like an update's, so a
+  request, fill or flush step right behind the re-dirty sees the bit. Its
+  path through the loop is that of an update hit, a tag compare and an OR
+  into the dirty bits. The line counts as still cached if its tag is in the
+  set at the re-dirty's tag read. If it was evicted or replaced before
+  that, the write is lost.
+
+  A line that was evicted after its flush step cannot be fetched and
+  installed again before its re-dirty reads the tag row. The fetch waits
+  for the flush write's response, because the miss matches the slot while
+  it is not yet marked (``issue_match``, then ``wait_write`` in the miss
+  table), so its read leaves no earlier than the edge that marks the slot.
+  From the next edge the candidate stays valid until every marked slot has
+  issued, and no install issues while it is (``maintenance_ok`` needs
+  ``redirty_valid`` low). A re-dirty that finds its line therefore finds
+  the copy whose write failed, never a copy read back from DRAM (the
+  design review, row F17).
 
   The slot is freed when the re-dirty leaves the loop at stage 4, hit or
   miss. Until then the slot stands for the re-dirty in ``room`` and
   ``empty``, and from then on the dirty bit is in the loop's flops.
 
+Loop, tag SRAM and register file
+  The loop gains two stage-3 inputs, both registered at issue:
+  ``s3_redirty`` (``op_redirty``) and the flush step's way mask
+  ``s3_ways`` (``op_ways``). Three inputs that it had in 1.0 take new
+  sources: ``op_set`` (``s3_set``, now also from ``redirty_set`` and the
+  walk's set), ``op_tag`` (the re-dirty's line in the stage-3 record) and
+  the tag row, which the tag SRAM now also reads for re-dirties and at the
+  walk's set. Inside the loop four functions change: a tag compare for the
+  re-dirty (``redirty_match``), the way mask in the flush candidate, the OR
+  of ``redirty_match`` into the next dirty bits, and the re-dirty in the
+  write flag (``near_valid``). The loop's flops ``near_dirty``,
+  ``near_valid``, ``pick_dirty``, ``pick_way`` and ``way_index`` therefore
+  compute new functions.
+
+  At the tag SRAM and the register file the read enable (``tag_read``) and
+  the read address (``tag_addr``) gain the re-dirty and the walk. The
+  register file's write enable and write data come from ``near_valid``
+  and ``near_dirty``, so they gain the re-dirty's dirty bit and the flush
+  step's masked pick. The write address (``state_set``) follows
+  ``op_set``. The ECO's equivalence check must compare all of them, that
+  is the whole patched slice and not only the new flops (the design
+  review, row F14).
+
 Flush walk
-  A 9-bit pointer (6 bits of set and 3 of way), a busy bit (a pass is
-  on) and an again bit replace 1.0's search for the lowest set with a dirty
-  line. A pass starts at set 0, way 0, when the flush is requested and again is
-  set. Again is held set while no flush is requested, so a flush always
-  runs at least one full pass.
+  A 9-bit pointer (``walk_set``, 6 bits, and ``walk_way``, 3 bits), a busy
+  bit ``walk_busy`` (a pass is on) and an again bit ``walk_again`` replace
+  1.0's search for the lowest set with a dirty line. The slice registers
+  ``mem_flush`` as ``flush_request``. A core reset sets the pointer to set
+  0, way 0, busy to 0 and again to 1, and the walk holds these values in
+  every cycle in which ``flush_request`` is 0. A pass therefore starts only
+  while the flush is requested, and dropping ``CTRL.FLUSH`` ends a pass at
+  once, wherever the pointer is. A step that was already issued completes,
+  and its write goes out as usual.
 
-  At the pointer's set, if the slice's per-set dirty summary (``set_dirty``,
-  as in 1.0) shows no dirty line, the pointer moves to the next set, one
-  set a cycle. Otherwise a flush step is issued. It picks the first dirty
-  way at or after the pointer's way through a way mask, which is decoded
-  from the way pointer at issue and enters the loop as stage-3 flops like
-  ``s3_redirty``. When the step finds way v, the pointer moves to way v+1,
-  or to the next set after way 7. When it finds none, the pointer moves to
-  the next set. After set 63 the pass ends.
+  A pass starts in a cycle with ``flush_request`` 1, busy 0 and again 1.
+  At that edge busy is set, the pointer goes to set 0, way 0, and again
+  takes the value of ``dirty_write`` in that cycle. A dirty-bit write in
+  that cycle thus wins over the clear, and this is the only place where
+  again clears.
 
-  Again is set by a dirty-bit write other than a re-dirty (an update or
-  invalidate hit, or a fill that installs a dirty line) whose set is at or
-  behind the pointer's set while a pass is on, and by such a write in any
-  set once the pass has ended while the flush is still requested. The
-  pointer's own set counts as behind, because the walk can leave that set
-  on the summary as it stood before the write, in the cycle that the write
-  lands. A write ahead of the pointer needs no flag, since the walk reaches
-  it in this pass. A pass that ends with again set is followed by a new
-  pass from set 0.
+  At the pointer's set, if the per-set dirty summary (``set_dirty``, as in
+  1.0) shows no dirty line and no step is in flight, the pointer moves to
+  the next set, one set a cycle. Otherwise a flush step is issued. It picks
+  the first dirty way at or after the pointer's way through the way mask,
+  which is decoded from the way pointer at issue. A step issued in cycle c
+  reads the tag row and the register-file row at the end of c, passes the
+  loop in c+1 and is in stage 4 in c+2. At the end of c+2 the pointer
+  moves, to way v+1 when the step found way v below 7, and otherwise to way
+  0 of the next set, and ``set_dirty`` takes the step's write at the same
+  edge. Until then no other step issues (``issue_flush`` needs no step in
+  stage 3 or 4 and the slot sequencer idle) and the pointer stays
+  (``walk_next_set`` needs ``flush_in_flight`` low), so one step at most is
+  in flight, and the next step can issue from c+3 with both the new
+  pointer and the new summary. A step that finds no dirty way at or after
+  the way pointer moves the pointer to the next set. That happens when the
+  set's only dirty lines lie behind the way pointer.
 
-  A re-dirty never starts a pass. A line made dirty again behind the
-  pointer stays dirty until the next pass, flush or eviction, and one ahead
-  of the pointer is written once more in this pass.
+  Busy clears at the edge at which the pointer leaves set 63. In the next
+  cycle a new pass starts if again is set. Otherwise the walk waits with
+  the pointer at set 0, and a dirty-bit write in any set sets again and
+  starts another pass.
+
+  During a pass, again is set by a dirty-bit write other than a re-dirty
+  (``dirty_write``: an update or invalidate hit, or a fill that installs a
+  dirty line) whose set is at or behind the pointer's set in the write's
+  stage-4 cycle. ``set_dirty`` takes the write at the end of that cycle,
+  while the walk may leave the pointer's set in the same cycle on the old
+  summary, so the pointer's own set counts as behind. A write ahead of the
+  pointer needs no flag, since the pointer moves one set a cycle at most
+  and reads the new summary when it gets there.
+
+  A re-dirty never sets again. Its bit reaches the same-set bypass at its
+  stage 3 and ``set_dirty`` at the end of its stage 4. The walk writes the
+  line once more in the same pass only if, in the re-dirty's stage-4
+  cycle, the pointer is below the line's set, or is in the line's set at
+  or before its way and does not leave the set in that cycle. Every step
+  of that set is then issued after the re-dirty and sees the bit through
+  the bypass. In any other case the line stays dirty until the next pass,
+  flush or eviction. For example, if the pointer is at set 20, way 0 in
+  that cycle and no other line of set 20 is dirty, the walk leaves set 20
+  on the old summary, and the line waits.
 
 Flush done
-  ``mem_flush_done`` is registered from the flush request, no pass on,
-  again clear, nothing in the pipeline (re-dirties included), the input
-  buffer and retry queue empty, the miss table idle and the writeback side
-  empty (marked slots included). The 1.0 term for no dirty line is gone.
-  The top forms ``STATUS.FLUSH_DONE`` from the slices' done as in 1.0.
+  ``mem_flush_done`` is registered from the flush request (``mem_flush``
+  and ``flush_request``), no pass on, again clear, nothing in the pipeline
+  (re-dirties included), the input buffer and retry queue empty, the miss
+  table idle and the writeback side empty (marked slots included). The 1.0
+  term for no dirty line is gone. The top forms ``STATUS.FLUSH_DONE`` from
+  the slices' done as in 1.0.
+
+  When ``CTRL.FLUSH`` is written 0, the top's ``flush_done`` falls at the
+  next edge, ``flush_q`` too, ``mem_flush`` reaches the slices one spine
+  register later, and each slice's walk takes its reset values at the
+  fourth edge after the write. The next register write lands at least six
+  ``cfg_clk`` cycles later, because each access passes both synchronizers
+  of the bridge, so a drop of ``CTRL.FLUSH`` followed by a new write of 1
+  always reaches every slice and restarts its walk from set 0. A
+  ``FLUSH_DONE`` read after that write belongs to the new flush.
 
 Core reset
-  A core reset clears the slots and their marks, the candidate and the
-  walk. A re-dirty not yet done is dropped. Nothing is lost by that beyond
-  what the reset loses anyway, since it discards every cached line, dirty
-  ones too, and clears ``WR_ERR_COUNT``.
+  A core reset clears the slots and their marks, the candidate and the walk
+  (set 0, way 0, busy 0, again 1). The register file ``l2pc_regs`` and the
+  top's flush control are reset by the core reset only, so it also clears
+  ``CTRL.FLUSH``, ``WR_ERR_COUNT``, the line registers and ``flush_done``.
+  The flush is over, and ``FLUSH_DONE`` stays 0 until ``CTRL.FLUSH`` is
+  written 1 again. A re-dirty not yet done is dropped. Nothing is lost by
+  that beyond what the reset loses anyway, since it discards every cached
+  line, dirty ones too.
+
+  The walk does not wait for the reset sweep, and it need not. ``set_dirty``
+  is reset to 0, so a flush requested during the sweep finds no dirty set,
+  and flush steps and re-dirties issue only after the sweep
+  (``sweep_done``).
+
+  As in 1.0, the core reset is also the reset of the AXI link, and DRAM
+  drops every transaction outstanding at it. ``axi_bready`` is 0 during the
+  reset (``link_up``), and no B response of a write issued before the reset
+  arrives after it, so a slot used again after the reset never receives
+  the response of an older write. The block relies on that rule and does
+  not check it. A stale B response would free a new write's slot early, or
+  mark it if the new write were a flush step's.
+
+Register-port reset
+  ``CTRL.FLUSH``, ``STATUS.FLUSH_DONE`` and the error registers are
+  ``core_clk`` registers, and neither the flush request nor the write-error
+  event crosses a clock. A register-port reset alone clears only the
+  bridge's ``cfg_clk`` side, so a flush goes on, the counts keep their
+  values and ``FLUSH_DONE`` rises as it would have. A write of ``CTRL``
+  that the reset cuts short has been performed on the core side or has
+  not, as for any register.
 
 Outcomes on one set, line or slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1267,7 +1423,7 @@ bench run that covers the case.
        one or two slots after R. If X is the victim it is written back as
        an eviction, and an error on that write loses it. Otherwise X stays
        dirty.
-     - not run
+     - ``redirty_install_same_set``
    * - fill
      - the error response for X and an install for X's set reach the slice
        in one cycle
@@ -1283,12 +1439,12 @@ bench run that covers the case.
      - R never takes them. It waits and issues in the next free slot.
      - not run
    * - fill
-     - X is evicted, fetched again and installed before R
-     - R finds X and sets it dirty. X holds DRAM's data plus any merged
-       updates, so its next write repeats DRAM's data or carries updates
-       that would have made it dirty anyway. This needs DRAM to answer the
-       new read within the few cycles before R.
-     - not run
+     - X is evicted and fetched again before R
+     - The fetch waits for X's flush write to be answered, and from the
+       edge after the slot is marked no install issues until R has. R
+       misses, and the write is lost. The new fetch reads the data from
+       before the failed write.
+     - ``redirty_miss``
    * - eviction
      - X is updated after its flush step and evicted before R
      - The eviction writes X with the update. An error on that write loses
@@ -1306,6 +1462,13 @@ bench run that covers the case.
      - X stays dirty after the pass. A later pass writes it if again is
        set, otherwise the next flush or its eviction does.
      - ``flush_write_error``
+   * - flush step
+     - R lands in a later pass while the pointer has not yet passed X
+     - X is written again in this pass if the pointer is below X's set in
+       R's stage-4 cycle, or in X's set at or before X's way and staying
+       there. If the pointer leaves X's set in that cycle, X waits for the
+       next pass, flush or eviction.
+     - not run
    * - flush step
      - a step on X's set issues after R while the way pointer is at or
        before X's way (a later pass)
@@ -1341,7 +1504,7 @@ bench run that covers the case.
        error came back
      - ``write_done`` releases it and its read goes out. R misses, because
        X is not cached, and the write is lost.
-     - not run
+     - ``redirty_miss``
    * - miss
      - the retry queue's head for X takes a released entry while X's slot
        is marked
@@ -1373,30 +1536,31 @@ bench run that covers the case.
      - The slot can be allocated again once R has left the loop. Its AXI
        ID has no transaction outstanding, because the old write was
        answered.
-     - not run
+     - ``redirty_all_slots``
    * - slot
      - a flush slot's write fails after ``CTRL.FLUSH`` was dropped before
        ``FLUSH_DONE``
      - The slot keeps ``slot_flush``, so X is made dirty again with no flush
        on. No pass starts.
-     - not run
+     - ``redirty_miss``
    * - slot
      - a core reset while a slot is marked or R is in the pipeline, then
        an access in the first cycle after the reset
-     - R is dropped, and the reset clears the cache and the count as any
-       core reset does. The access waits for the sweep, as after any core
-       reset, and misses.
+     - R is dropped, and the reset clears the cache, the count and
+       ``CTRL.FLUSH`` as any core reset does. The access waits for the
+       sweep, as after any core reset, and misses.
      - ``redirty_reset``
 
-Of the cases marked not run, those on one set that depend on the exact
-slot (a fill, flush step or request next to R) are the subject of the 1.1
-pipeline model. No run checks the others.
+No run covers the cases marked not run yet. Those on one set that depend
+on the exact slot (a fill, flush step or request next to R) are the
+subject of the 1.1 pipeline model.
 
 Protocol models of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The message and pipeline models of 1.1 are written beside those of 1.0, and
-their results are added here with the models.
+The message and pipeline models of 1.1 are still to be written beside
+those of 1.0. Their results will be added here, and until then the rows
+above that no run covers rest on review alone.
 
 RTL change
 ~~~~~~~~~~
@@ -1412,11 +1576,19 @@ issues only from a valid candidate whose slot is marked and still carries
 
 The ECO synthesizes the patched RTL and copies into the routed slice the
 fan-in cones of the changed registers and of the changed macro inputs
-(the tag SRAM's and register file's address and enables). Copying only
-register cones would miss the macro inputs, and copying the loop's own
-cones would re-place the re-reference loop, so the change enters the loop
-only at the decoded stage-3 flops (the plan review, row E6). The new cells
-are placed in free space without moving any other cell, new flops become
-scan flops on the nearest chain, and only the changed nets are routed
-again. The slice's outline, pins, macros, grid and clock tree stay, apart
-from new flops on existing leaves.
+(the tag SRAM's and register file's address, enables and write data).
+Copying only register cones would miss the macro inputs. The plan review
+(row E6) wanted the change to enter the loop only at decoded stage-3
+flops, so that the loop would not be placed again. As built, it also
+changes the functions of the loop's own stage-4 flops (see Loop, tag SRAM
+and register file), and the ECO's plan lists ``near_dirty``,
+``near_valid``, ``pick_dirty``, ``pick_way`` and ``way_index`` among its
+changed endpoints. The ECO keeps every gate of the layout that it can
+match to the new netlist, so the loop's cells stay where they are and the
+gates of the changed functions are added beside them. The loop's timing
+after the ECO is read from the routed slice like the rest. New cells are
+placed in
+free space without moving any other cell, new flops become scan flops on
+the nearest chain, and only the changed nets are routed again. The
+slice's outline, pins, macros, grid and clock tree stay, apart from new
+flops on existing leaves.
