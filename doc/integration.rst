@@ -445,9 +445,10 @@ scan ports and power grid are those of 1.0.
 At the DRAM port the signals, IDs, latency assumptions and load are those
 of 1.0. A line whose flush write failed can be written again later in the
 same flush or in the next one, so the controller can see one line written
-more than once in a flush. Without write errors it sees the same writes as
-in 1.0, in another order within a flush. A slice still keeps at most 10
-writes outstanding.
+more than once in a flush. Without write errors it sees the same lines
+written as in 1.0, in the same order apart from lines that requests
+already in the block dirty during the flush, which a later pass writes. A
+slice still keeps at most 10 writes outstanding.
 
 The register map is that of 1.0, and two meanings change. From 1.1
 ``STATUS.FLUSH_DONE`` says that every slice has ended its walk and nothing
@@ -456,7 +457,9 @@ did not rise during the flush. ``WR_ERR_COUNT`` counts the lost lines and
 the lines kept for another write together. The firmware's shutdown should
 follow the procedure of the interface document, which repeats the flush
 after a rise and reads the error registers before the core reset. A flush
-takes about 64 ``core_clk`` cycles (58 ns) more than in 1.0.
+of a cache with no dirty line takes 65 ``core_clk`` cycles (59 ns) more
+than in 1.0, and a flush with dirty lines up to about that much more in
+each pass.
 
 The slice's layout is the 1.0 layout with the ECO's cells added in free
 space and only the changed nets routed again, so its outline, pins,

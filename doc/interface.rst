@@ -330,7 +330,7 @@ nothing. Every access is acknowledged.
      - ``WR_ERR_LINE_LO``
      - RO
      - 0
-     - line address bits [31:0] of the first write error
+     - line address bits [31:0] of the first write error since ``WR_ERR_COUNT`` was last written or the core was reset
    * - ``0x0020``
      - ``WR_ERR_LINE_HI``
      - RO
@@ -374,22 +374,41 @@ Flush
 -----
 
 Writing ``CTRL.FLUSH`` = 1 stops the ports from accepting requests.
-Requests already accepted are answered. Every slice then writes back each
-dirty line, which stays cached and becomes clean. ``STATUS.FLUSH_DONE``
-rises once every write has been answered on B and nothing is outstanding
-anywhere in the block. In 1.0 the flush is then complete in DRAM. From 1.1
-it is complete if ``WR_ERR_COUNT`` did not rise during the flush (see
-below). Software then writes ``CTRL.FLUSH`` = 0 to accept requests again,
-or may assert the core reset. A core reset before ``FLUSH_DONE`` can lose
-updates. Writing ``CTRL.FLUSH`` = 0 before ``FLUSH_DONE`` reopens the ports
-at once. Lines already written stay clean, and the rest stay dirty. From
-1.1 a line whose flush write fails after that is still made dirty again.
-``MAP_BASE`` must be written only while no line is cached, that is after a
-core reset and before the first request, because lines already cached keep
-the address that they were read from.
+``req_ready`` falls two ``core_clk`` cycles after the block performs the
+write. Requests already accepted are answered. Every slice then writes
+back each dirty line, which stays cached and becomes clean.
+``STATUS.FLUSH_DONE`` rises once every write has been answered on B and
+nothing is outstanding anywhere in the block. In 1.0 the flush is then
+complete in DRAM. From 1.1 it is complete if ``WR_ERR_COUNT`` did not rise
+during the flush (see below). Software then writes ``CTRL.FLUSH`` = 0 to
+accept requests again, or may assert the core reset. A core reset before
+``FLUSH_DONE`` can lose updates. Writing ``CTRL.FLUSH`` = 0 reopens the
+ports two cycles after the write, even before ``FLUSH_DONE``, and
+``FLUSH_DONE`` reads 0 from the cycle after it. Lines already written stay
+clean, and the rest stay dirty. From 1.1 a line whose flush write fails
+after that is still made dirty again. ``MAP_BASE`` must be written only
+while no line is cached, that is after a core reset and before the first
+request, because lines already cached keep the address that they were
+read from.
 
-From 1.1 a flush with no dirty line takes about 64 ``core_clk`` cycles in
-the slices before ``FLUSH_DONE`` can rise, where 1.0 reports it at once.
+Release 1.1 changes what a flush shows at the ports even when no write
+fails:
+
+- On an idle block with no dirty line, ``FLUSH_DONE`` rises 73
+  ``core_clk`` cycles after the write of ``CTRL.FLUSH`` = 1 is performed,
+  where 1.0 took 8. With dirty lines, each pass over a slice's sets adds
+  about one cycle for each set that holds no dirty line.
+- Each slice writes the lines that are dirty when its flush begins in order
+  of set and then way, as in 1.0. A line that a request accepted before the
+  flush makes dirty during it, in a set that the slice's current pass has
+  already reached, is written in the next pass, after the rest of the
+  current one. The order between writes of different lines stays free (see
+  Order and outcome where requests meet).
+- A slice writes a line at most once in each pass. A line that no request
+  changes during the flush is written exactly once. A line that such a
+  request changes after its flush write is written once more in the next
+  pass, however many updates reach it first, where 1.0 could write it again
+  after each of them.
 
 Write errors during a flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,51 +432,85 @@ A write answered with ``axi_bresp`` 2 or 3 has one of these outcomes:
        error
      - the write is lost and counted
 
-A slice handles the error a few cycles after the B transfer, or a few
-more when several errors of one slice wait together. For an
-eviction of the line that starts between the B transfer and that point,
-both outcomes are allowed. A line that is dirty again is written by a later
-pass of the same flush, by the next flush or by its eviction. A lookup of
-a cached line always returns its newest entry. A line whose write was lost
-returns the older data from DRAM once it is fetched again.
+A slice handles the error 5 to 16 ``core_clk`` cycles after the B
+transfer: 5 at the earliest, up to 2 more while a fill that the slice has
+just started holds its pipeline, and 1 more for each other failed flush
+write of the same slice that it handles first. For an eviction of the line
+that starts between the B transfer and that point, both outcomes are
+allowed. A line that was evicted after its flush write is never cached
+again before its slice handles the error, because its fetch waits for the
+write's response. A line that is still cached at that point therefore
+holds the data whose write failed.
+
+A line that is dirty again is written by a later pass of the same flush if
+one follows and reaches it, by the next flush or by its eviction. A lookup
+of a cached line always returns its newest entry. A line whose write was
+lost returns the older data from DRAM once it is fetched again.
 
 A flush always ends, even when DRAM fails every write. Each slice writes a
 line at most once in each pass over its sets, and it makes another pass
 only after a request accepted before the flush has dirtied a line in a set
-that the pass had already reached. A line can therefore be written more than once in
-one flush. Lines whose last write failed are still dirty when
+that the pass had already reached. A line can therefore be written more
+than once in one flush. Lines whose last write failed are still dirty when
 ``FLUSH_DONE`` rises.
 
 ``WR_ERR_COUNT`` counts every write error, whether its line was kept or
 lost, and ``WR_ERR_LINE_LO``/``HI`` hold the first one's line, which may be
-either. If the count rose during a flush, some line may be lost, and a
-second flush recovers only the lines that were kept. For example, a flush
-in which three writes fail leaves the count at 3, with two lines dirty
-again and one evicted before its slice handled the error. A second flush
-writes the two dirty lines. The third line's updates are gone, and the
-registers name it only if it was the first error.
+either. A rise of the count means that at least one write failed and that
+its line may be lost. A second flush recovers only the lines that were
+kept, and nothing in the registers tells them from the lost ones. For
+example, a flush in which three writes fail leaves the count at 3, with
+two lines dirty again and one evicted before its slice handled the error.
+A second flush writes the two dirty lines and ends with the count at 0.
+The third line's updates are gone, and the registers name it only if it
+was the first error.
+
+``WR_ERR_COUNT`` rises one ``core_clk`` cycle after the B transfer of a
+failed write, and ``FLUSH_DONE`` rises only after the last B transfer of
+the flush. Both are read from the same register file, so a read of the
+count made after ``FLUSH_DONE`` has read 1 includes every error of the
+flush.
 
 To make sure that the kept lines reach DRAM, software repeats the flush:
 
 #. Write ``WR_ERR_COUNT`` (any value) to clear it and the two line
    registers.
 #. Write ``CTRL.FLUSH`` = 1 and read ``STATUS`` until ``FLUSH_DONE`` is 1.
-#. Read ``WR_ERR_COUNT``. At 0, every update accepted before this flush is
-   in DRAM, apart from lines that an earlier flush lost, and software may
-   continue or assert the core reset.
+#. Then read ``WR_ERR_COUNT``. At 0, every line that was still dirty when
+   this flush began is now in DRAM, and so is every update accepted before
+   it, apart from lines that an earlier round lost. Software may continue
+   or assert the core reset.
 #. Otherwise read ``WR_ERR_LINE_LO``/``HI`` if the line is to be logged,
    write ``CTRL.FLUSH`` = 0 and start again at step 1, as many times as
    software allows.
 
-The clear in step 1 comes between the write of 0 and the next write of 1.
-That one access is long enough for every slice to see the flush end, so
-the write of 1 starts a new flush from the first set. While
-``CTRL.FLUSH`` is 0 the ports accept requests, so the front-end should send
-none until the repeated flush is done. An eviction in that time would
-write a kept line as an eviction, whose error loses it.
+Software needs to wait for nothing between the write of ``CTRL.FLUSH`` = 0
+and the next write of 1. ``FLUSH_DONE`` reads 0 from the cycle after the
+write of 0, and every slice has stopped its flush four cycles after it,
+while two register writes are performed at least six ``cfg_clk`` cycles
+apart. The write of 1 therefore always starts a new flush from the first
+set, and ``FLUSH_DONE`` read after it belongs to that flush.
+
+A count above 0 in any round must be reported as a possible loss, even
+when a later round ends at 0. The later round shows only that the lines
+kept by the earlier ones are now in DRAM. While ``CTRL.FLUSH`` is 0
+the ports accept requests, so the front-end should send none until the
+repeated flush is done. An eviction in that time would write a kept line
+as an eviction, whose error loses it.
 
 A core reset clears ``WR_ERR_COUNT`` and the line registers with the rest,
-so software must read them before it asserts the core reset.
+so software must read them before it asserts the core reset. As in 1.0, a
+core reset during a flush also clears ``CTRL.FLUSH`` and discards every
+cached line, dirty ones too. ``FLUSH_DONE`` then stays 0 until
+``CTRL.FLUSH`` is written 1 again, and that flush finds nothing to write.
+Software that polls ``FLUSH_DONE`` while a core reset can come from
+elsewhere should also read ``CTRL``, whose ``FLUSH`` bit reads 0 after one.
+
+A register port reset alone does not disturb a flush. ``CTRL``,
+``STATUS`` and the error registers keep their values, and ``FLUSH_DONE``
+rises as it would have. A write of ``CTRL`` that the reset cuts short may
+or may not have been performed (see Resets), so software reads ``CTRL``
+back after such a reset.
 
 Resets
 ------
