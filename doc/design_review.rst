@@ -7,7 +7,8 @@ They worked concrete cases through it and recomputed its budgets, and they
 reported only faults that they could show. R1 to R14 come from the first
 review (the Adelaide-L2PC plan review), S1 to S6 from the second. The plan
 of release 1.1 got a review of the same kind, whose findings E1 to E6 are
-at the end. The plan
+near the end, and the built change another, whose findings F1 to F19
+close the document. The plan
 was fixed as stated in each row, and the specification describes the
 fixed design. The bench runs are named by their ``+test=`` argument of the
 top-level testbench, and the protocol models' runs and broken variants by
@@ -567,8 +568,17 @@ off that path, and the ECO's routed timing covers the rest.
 Review of the 1.1 change
 ------------------------
 
-The built change gets a review of its own, and its findings are entered
-here.
+The specification's section Release 1.1 was given, with the requirements,
+to a reviewer who had no part in the change, and the findings F1 to F19
+came back. Each was checked against the 1.1 RTL (the patched
+``l2pc_writeback``, ``l2pc_slice_pipe``, ``l2pc_rrip`` and ``l2pc_slice``)
+and, where it asks about 1.0 behaviour, against the top's RTL of 1.0
+(``l2pc_top``, ``l2pc_regs``, ``l2pc_reg_bridge``, ``l2pc_dram_port``).
+Most of them found the RTL right and the section silent or wrong, and the
+specification and the interface document now say what the RTL does. The
+cycle counts come from the RTL and were confirmed in simulation of the
+patched RTL. F8 stays open as a limitation of the registers, and the rows
+covered by none yet wait for their runs.
 
 .. list-table::
    :header-rows: 1
@@ -580,9 +590,243 @@ here.
      - fix, or reason for none
      - covered by
      - state
-   * -
-     -
-     -
-     -
-     -
-     -
+   * - F1
+     - A re-dirty issues and the candidate reloads in the same cycle, while
+       the issuing slot's ``slot_flush`` is still 1 in its register. If the
+       reload took that slot again, it would issue twice or stay stuck,
+       the marked slots would never drain and ``FLUSH_DONE`` would never
+       rise.
+     - serious
+     - Already in the RTL. The reload excludes the issuing slot
+       (``waiting[redirty_id]`` is cleared on ``redirty_take``), and
+       ``slot_flush[redirty_id]`` clears at the same edge. A second issue
+       would fail ``redirty_of_marked``. The specification now says so.
+     - ``redirty_all_slots`` (nine errors one a cycle, re-dirties back to
+       back); assertion ``redirty_of_marked``
+     - written
+   * - F2
+     - The section never says when again clears. If it cleared as a pass
+       starts while a dirty write lands in that cycle, the walk would read
+       set 0's old summary and the write would be missed.
+     - moderate
+     - Already in the RTL. Again clears only at the edge at which a pass
+       starts, where it takes that cycle's ``dirty_write``, so the write
+       wins, and busy is set at the same edge. The specification gives the
+       rule and the walk's reset values.
+     - none yet: no run lands a dirty write in the cycle a pass starts
+     - open
+   * - F3
+     - At the wrap from set 63 to set 0, a busy bit that cleared a cycle
+       late would let a write to set 5 count as ahead of pointer 0, and it
+       would be missed.
+     - moderate
+     - Already in the RTL. Busy clears at the edge at which the pointer
+       leaves set 63, and with no pass on any dirty write sets again. The
+       specification says so.
+     - ``flush_late_dirty`` (its sweep lands an install in the cycle the
+       pointer leaves set 63)
+     - written
+   * - F4
+     - A second flush step issued at the same pointer before the first
+       one's result could skip a set. Who moves the pointer, and when the
+       summary is updated, is not given.
+     - moderate
+     - Already in the RTL. ``issue_flush`` needs no step in stage 3 or 4
+       and the sequencer idle, and the pointer moves only at the step's
+       stage 4 or over a clean set with no step in flight. A step issued
+       in cycle c moves the pointer and updates ``set_dirty`` at the end
+       of c+2, and the next step can issue in c+3. The specification gives
+       these cycles.
+     - ``flush_all_errors`` and ``redirty_all_slots`` (eight dirty ways of
+       one set, walked way by way)
+     - written
+   * - F5
+     - The section says that again is held set while no flush is
+       requested and that a pass ending with again set is followed by
+       another, so a drop of ``CTRL.FLUSH`` during a pass has no defined
+       effect.
+     - moderate
+     - Already in the RTL. While ``flush_request`` is 0 the walk holds its
+       reset values (set 0, way 0, busy 0, again 1), so a drop ends the
+       pass at once and a pass starts only while the flush is requested.
+       Fixed in the specification.
+     - none yet: no run drops ``CTRL.FLUSH`` during a pass and raises it
+       again
+     - open
+   * - F6
+     - Termination rests on no request entering during a flush, which the
+       section does not state.
+     - moderate
+     - As in 1.0. ``accept_enable`` (``swept & !ctrl_flush``) closes every
+       port two cycles after the write of ``CTRL.FLUSH`` = 1, and
+       ``flush_q`` reaches the slices only once the ports and the router
+       are empty. The specification now states it, with the bound of one
+       pass more than the dirty writes seen during the flush.
+     - ``flush`` (1.0 run: no request accepted during a flush)
+     - written
+   * - F7
+     - It is not said which slot number the re-dirty frees at stage 4,
+       the candidate's (which may have been reloaded) or one carried with
+       the operation.
+     - moderate
+     - Already in the RTL. ``redirty_id`` goes into ``s3_entry`` at issue
+       and on to ``s4_entry``, which frees the slot
+       (``redirty_free_id``). The line goes into the stage-3 record at
+       issue. The specification says so.
+     - ``redirty_all_slots`` (the candidate reloads while re-dirties are in
+       flight)
+     - written
+   * - F8
+     - Software cannot confirm a recovery. Kept and lost writes count
+       alike, a repeated flush that ends at 0 says nothing about lines lost
+       before it, and the line registers name only the first error.
+     - moderate
+     - Open: a count of lost writes needs a change of the top, outside the
+       slice's ECO. The interface says that any rise in any round may mean
+       a loss that no repeat recovers, that a round ending at 0 shows only
+       that the kept lines are in DRAM, and that the line registers hold
+       the first error since the count was last written.
+     - ``evict_write_error`` (both kinds in one flush, and a second flush
+       that saves the kept line only)
+     - open
+   * - F9
+     - Software might read ``FLUSH_DONE`` as 1 before ``WR_ERR_COUNT`` has
+       risen, if the two crossed clocks apart.
+     - moderate
+     - Already in the RTL of 1.0. Both are ``core_clk`` registers in
+       ``l2pc_regs``. The count rises one cycle after the B transfer, and
+       ``FLUSH_DONE`` needs ``dram_idle`` and every slot free, so it rises
+       at least five cycles later. The interface gives the order: read
+       ``FLUSH_DONE``, then the count.
+     - ``flush_write_error``, ``flush_all_errors`` (the count read after
+       ``FLUSH_DONE``)
+     - written
+   * - F10
+     - After a drop and a new write of ``CTRL.FLUSH``, a ``FLUSH_DONE``
+       left from the earlier flush could be read as the new one's.
+     - moderate
+     - Already in the RTL. ``FLUSH_DONE`` falls one cycle after the write
+       of 0, each slice resets its walk four cycles after it, and the next
+       register write lands at least six ``cfg_clk`` cycles (33
+       ``core_clk`` cycles) later. The interface says that software needs
+       no wait.
+     - ``flush_write_error`` (three flushes back to back); ``flush`` (1.0
+       run: ``STATUS`` after ``FLUSH`` is cleared)
+     - written
+   * - F11
+     - A core reset alone during a flush. ``CTRL.FLUSH`` could stay set
+       and ``FLUSH_DONE`` rise with the lines discarded and the count at
+       0. The walk's reset values, and whether it waits for the sweep, are
+       not given.
+     - moderate
+     - Already in the RTL. The core reset clears ``CTRL.FLUSH``, the
+       counts, ``flush_done`` and the walk (set 0, way 0, busy 0, again 1),
+       so ``FLUSH_DONE`` stays 0 until ``CTRL.FLUSH`` is written again. The
+       walk does not wait for the sweep and need not, since ``set_dirty``
+       resets to 0 and steps and re-dirties wait for ``sweep_done``. The
+       specification and interface say so, and tell software to read
+       ``CTRL`` while it polls.
+     - ``redirty_reset`` (lines and count); none yet for ``CTRL`` and
+       ``STATUS`` read right after such a reset
+     - open
+   * - F12
+     - A register-port reset alone during a flush is not described, and
+       no run covers it.
+     - moderate
+     - Already in the RTL of 1.0. The flush request and the write-error
+       event never cross a clock, and a register-port reset clears only
+       the bridge's ``cfg_clk`` side, so the flush goes on and the
+       registers keep their values. The specification and interface say
+       so.
+     - none yet during a flush; ``resets`` (1.0 run) for the bridge alone
+     - open
+   * - F13
+     - "Without write errors nothing changes that the ports can show" is
+       wrong. A clean flush takes longer, the write order differs, and a
+       line updated during a flush is written a different number of times.
+     - moderate
+     - Fixed in the specification and interface. On an idle block with no
+       dirty line ``FLUSH_DONE`` rises 73 cycles after the write of
+       ``CTRL.FLUSH`` (8 in 1.0). Lines dirty when the flush begins are
+       written in set and way order, lines dirtied behind the walk in the
+       next pass, and a line at most once a pass. Requests, hit latency
+       and rates do not change.
+     - ``flush`` (1.0 run, lines written and clean lines not); none yet
+       for the 73 cycles
+     - open
+   * - F14
+     - The section says that ``s3_redirty`` is the only new control into
+       the loop, but the way mask enters it too, the loop's own flops
+       change function, and so do the register file's write enable and
+       write data.
+     - moderate
+     - Fixed in the specification, which lists the changed inputs of the
+       loop, the tag SRAM and the register file and the loop flops that
+       change function. Row E6's plan of a change that enters the loop
+       only at stage-3 flops does not hold as built. The ECO netlist must
+       be proved equal to the whole patched slice.
+     - the ECO's equivalence check
+     - open
+   * - F15
+     - An allocation that left ``slot_flush`` as it was would let an
+       eviction in a slot last used by a flush step be marked on an error.
+     - minor
+     - Already in the RTL. ``slot_flush`` is written from ``alloc_flush``
+       (``s4_flush``) at every allocation. The specification says so.
+     - none yet: the outcome at the ports is the same either way
+     - open
+   * - F16
+     - "A re-dirty ahead of the pointer is written once more in this pass"
+       fails when the walk leaves the line's set on the old summary in the
+       re-dirty's stage-4 cycle. The line stays dirty and again stays
+       clear.
+     - minor
+     - Fixed in the specification, which states the rule at the re-dirty's
+       stage 4. It is no fault: the line stays dirty for the next pass,
+       flush or eviction, and the count has risen.
+     - none yet
+     - open
+   * - F17
+     - X is evicted, fetched again and installed before its re-dirty. The
+       re-dirty hits and X counts as kept, but the failed write's data is
+       gone.
+     - minor
+     - Cannot occur in the RTL. The fetch of X waits on X's unmarked slot
+       (``issue_match``, ``wait_write``) until ``write_done``, which marks
+       the slot. From the next edge the candidate stays valid until every
+       marked slot has issued, and ``issue_fill`` needs ``redirty_valid``
+       low, so the re-dirty reads the tag row before any install of X. The
+       specification's outcome row is corrected.
+     - ``redirty_miss`` (misses to X from 4 cycles before to 16 after the
+       error, X lost in each)
+     - written
+   * - F18
+     - Outcome rows marked not run lie outside any model, and the 1.1
+       models have no results.
+     - moderate
+     - Open. The 1.1 models are not written yet. Five outcome rows are now
+       covered by the 1.1 runs, and the rest wait for the pipeline model
+       or a directed run.
+     - none yet for the rows marked not run
+     - open
+   * - F19
+     - The B response of a flush write outstanding at a core reset could
+       arrive after it and be taken for a reused slot's.
+     - minor
+     - As in 1.0. The core reset is also the reset of the AXI link, DRAM
+       drops every outstanding transaction, and ``axi_bready`` is 0 during
+       the reset. The specification cites the rule.
+     - ``redirty_reset`` (failed writes still held at the reset); ``resets``
+       (1.0 run); the 1.0 message model
+     - written
+
+The reviewer found no fault in these cases: persistent errors end, all ten
+slots marked at once drain without a deadlock, a re-dirty never takes a
+fill's middle or tag-write slot or a flush step's second slot, the
+same-set bypass, an error response and an install in one cycle (the line
+lost and counted), an eviction's error during a flush, a second write of a
+line while its old slot is marked, the reuse of a slot, a write landing in
+the pointer's own set, a drop of ``CTRL.FLUSH`` followed by an error, and
+the rates and hit latency without errors. The timing of the tag SRAM's
+address path and of the loop, and the ECO's placement and scan, were not
+checked.
