@@ -78,5 +78,8 @@ $(ECO_SLICE)/netlist.stamp: $(ECO_SLICE)/plan/plan.txt FORCE
 $(ECO_SLICE)/netlist.odb: $(ECO_SLICE)/netlist.stamp
 	L2PC_ECO_START=$(ECO_START) L2PC_ECO_PLAN=$(ECO_SLICE)/plan/plan.txt \
 		$(call layout,flow/l2pc_slice_eco/netlist.tcl,$(ECO_SLICE)/netlist.log)
+	cp $(ECO_SLICE)/plan/changes.txt $(ECO_SLICE)/changes.txt
 	python3 scripts/eco_verify.py --eco $(ECO_SLICE)/netlist.v --new $(ECO_SLICE)/synth.v --lef $(ECO_LEFS) \
 		--lib $(ECO_FUNCTION_LIBS) --macro $(SLICE_MACROS) --cycles 300 --patterns 64
+
+-include flow/l2pc_slice_eco/eco_layout.mk

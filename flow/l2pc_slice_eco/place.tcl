@@ -10,6 +10,7 @@ set new_cells [new_cells $block $changes]
 puts "place: [llength $new_cells] new cells, [llength [dict get $changes remove]] removed"
 
 remove_fillers
+set eco_density 0.75
 
 # rough places
 #
@@ -72,6 +73,11 @@ foreach inst $new_cells {
     lappend rough [$inst getLocation]
 }
 set held [hold_old_cells $block $new_cells]
+
+# The new cells gather where the issue logic and the loop already crowd the
+# routing, so global placement spreads them over the free sites first, with
+# every 1.0 cell held as a blockage.
+global_placement -incremental -density $eco_density -skip_io
 detailed_placement
 release_old_cells $held
 
