@@ -195,7 +195,7 @@ index ecaecdc..a3cae7f 100644
      function int compare_line(logic [LINE_W-1:0] line);
        logic [LINE_BITS-1:0] stored;
 diff --git a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
-index cb4f1af..821d793 100644
+index cb4f1af..4253295 100644
 --- a/tb/l2pc_tb.sv
 +++ b/tb/l2pc_tb.sv
 @@ -235,6 +235,7 @@ module l2pc_tb;
@@ -214,7 +214,7 @@ index cb4f1af..821d793 100644
      end
      if (cfg) cfg_rst_n = 1'b0;
      #(RESET_NS);
-@@ -1883,6 +1885,738 @@ module l2pc_tb;
+@@ -1883,6 +1885,748 @@ module l2pc_tb;
      reg_read(ADDR_STATUS, data);
    endtask
  
@@ -387,6 +387,7 @@ index cb4f1af..821d793 100644
 +    int unsigned writes_before[logic [LINE_W-1:0]];
 +
 +    reg_write(ADDR_WINDOW, 32'hFFFF);
++    u_dram.read_latency = 40;
 +    u_dram.write_latency = 20;
 +
 +    // every way of slice 1's last set, set 0 of each slice, and lines between
@@ -469,6 +470,7 @@ index cb4f1af..821d793 100644
 +    logic [LINE_W-1:0] newcomer;
 +
 +    reg_write(ADDR_WINDOW, 32'hFFFF);
++    u_dram.read_latency = 40;
 +    u_dram.write_latency = 30;
 +
 +    // an eviction's write fails: the line is lost, as in release 1.0
@@ -544,6 +546,13 @@ index cb4f1af..821d793 100644
 +    localparam int SLICE = 2;
 +    localparam int EARLIEST = -10;
 +    localparam int LATEST = 10;
++    // The slice sees a write response 3 cycles after its B beat and starts
++    // a fill 6 cycles after its R beat (measured on the RTL by watching the
++    // issue slot). An error 1 cycle after the data therefore claims the fill's
++    // first slot, which the re-dirty must take, so the line is kept. From 2
++    // cycles on, the fill has replaced the line before the re-dirty reads
++    // its tag.
++    localparam int FIRST_LOST = 2;
 +    logic [LINE_W-1:0] ways[WAYS];
 +    logic [LINE_W-1:0] lines[$];
 +    logic [LINE_W-1:0] failing;
@@ -607,8 +616,9 @@ index cb4f1af..821d793 100644
 +      if (!kept[offset] && first_lost > LATEST) first_lost = offset;
 +      if (kept[offset] && first_lost <= LATEST) complain($sformatf("line kept with its error %0d cycles after the fill's data, lost at %0d", offset, first_lost));
 +    end
-+    if (first_lost == EARLIEST || first_lost > LATEST) complain("the errors did not cross the fill: every line was kept, or none");
-+    $display("a write error %0d or more cycles after the fill's data lost the line", first_lost);
++    if (first_lost != FIRST_LOST) begin
++      complain($sformatf("a write error %0d or more cycles after the fill's data lost the line, expected from %0d on", first_lost, FIRST_LOST));
++    end
 +  endtask
 +
 +  // ------------------------------------------------------------------
@@ -953,7 +963,7 @@ index cb4f1af..821d793 100644
    // ------------------------------------------------------------------
    // run control
  
-@@ -1936,6 +2670,14 @@ module l2pc_tb;
+@@ -1936,6 +2680,14 @@ module l2pc_tb;
        "resets": test_resets();
        "registers": test_registers();
        "replacement": test_replacement();
