@@ -29,3 +29,6 @@ $(ECO)/tb.done: $(ECO)/tb.stamp
 	rm -rf $(ECO)/tb && mkdir -p $(ECO) && cp -r tb $(ECO)/tb
 	if [ -s $(ECO_TB_PATCH) ]; then cd $(ECO) && patch --batch --forward -p1 < $(CURDIR)/$(ECO_TB_PATCH) > tb.patch.log; fi
 	touch $@
+
+# the ECO's design descriptions and bench runs read the patched copies
+designs bench-runs: $(ECO)/rtl.done $(ECO)/tb.done

@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
-"""Write designs/l2pc_top.json and designs/l2pc_slice.json.
+"""Write the design descriptions of release 1.0 and of the release 1.1 ECO.
 
-Both design descriptions are output of this script and are not edited by
-hand, because JSON holds no comment. Run it from the repository's root
-(make designs) after a file is added to rtl/ or tb/, or a run is added.
+designs/l2pc_top.json and designs/l2pc_slice.json name rtl/ and tb/.
+designs/l2pc_top_eco.json and designs/l2pc_slice_eco.json name the patched
+copies under build/eco/, which make writes from eco/ before it runs this
+script, and add the runs of release 1.1. All four are output of this script
+and are not edited by hand, because JSON holds no comment. Run it from the
+repository's root (make designs) after a file is added to rtl/ or tb/, a
+patch in eco/ adds one, or a run is added.
 """
 
 import json
@@ -11,14 +15,14 @@ import re
 import sys
 from pathlib import Path
 
-PACKAGE = "rtl/l2pc_pkg.sv"
+ECO = "build/eco"
 MEMORIES = ["fakeram7_256x32", "fakeram7_64x256", "fakeregfile_64x64"]
 
 BENCH_FILES = [
-    "tb/l2pc_ref_model.sv",
-    "tb/l2pc_dram_model.sv",
-    "tb/l2pc_reg_driver.sv",
-    "tb/l2pc_tb.sv",
+    "l2pc_ref_model.sv",
+    "l2pc_dram_model.sv",
+    "l2pc_reg_driver.sv",
+    "l2pc_tb.sv",
 ]
 
 RUNS = [
@@ -33,6 +37,18 @@ RUNS = [
     "resets",
     "registers",
     "replacement",
+]
+
+# release 1.1: write errors during a flush
+ECO_RUNS = [
+    "flush_write_error",
+    "flush_all_errors",
+    "evict_write_error",
+    "redirty_install_same_set",
+    "redirty_miss",
+    "flush_late_dirty",
+    "redirty_all_slots",
+    "redirty_reset",
 ]
 
 CORE_CLOCK = {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}
@@ -60,7 +76,7 @@ def read_modules(folder):
     return file_of, children
 
 
-def compile_order(top, file_of, children):
+def compile_order(top, file_of, children, package):
     """Files of every module below top, each after the modules it instantiates."""
     order = []
     state = {}
@@ -77,7 +93,7 @@ def compile_order(top, file_of, children):
         order.append(file_of[name])
 
     visit(top)
-    return [PACKAGE] + order
+    return [package] + order
 
 
 def bench(files, plusargs):
@@ -92,7 +108,7 @@ def bench(files, plusargs):
     }
 
 
-def design(top, files, clocks, reset, more_resets, bench_entry, macros, sdc):
+def design(top, files, clocks, reset, more_resets, bench_entry, model, macros, sdc):
     return {
         "top": top,
         "files": files,
@@ -102,7 +118,7 @@ def design(top, files, clocks, reset, more_resets, bench_entry, macros, sdc):
         "more_resets": more_resets,
         "bench": bench_entry,
         "spec": "doc/interface.rst",
-        "model": "tb/l2pc_ref_model.sv",
+        "model": model,
         "macros": macros,
         "platform": "asap7",
         "flow": {"config": None, "sdc": sdc},
@@ -116,13 +132,17 @@ def write(path, content):
     print(f"make_designs: wrote {path} ({len(content['files'])} RTL files)")
 
 
-def main():
-    file_of, children = read_modules("rtl")
-    plusargs = [f"+test={run}" for run in RUNS]
+def describe(rtl, tb, runs, suffix):
+    """Top and slice descriptions of the RTL in folder rtl with the bench in folder tb."""
+    file_of, children = read_modules(rtl)
+    plusargs = [f"+test={run}" for run in runs]
+    package = f"{rtl}/l2pc_pkg.sv"
+    bench_files = [f"{tb}/{name}" for name in BENCH_FILES]
+    model = f"{tb}/l2pc_ref_model.sv"
 
-    top_files = compile_order("l2pc_top", file_of, children)
-    slice_files = compile_order("l2pc_slice", file_of, children)
-    unused = sorted(set(map(str, Path("rtl").glob("*.sv"))) - set(top_files))
+    top_files = compile_order("l2pc_top", file_of, children, package)
+    slice_files = compile_order("l2pc_slice", file_of, children, package)
+    unused = sorted(set(map(str, Path(rtl).glob("*.sv"))) - set(top_files))
     if unused:
         sys.exit(f"make_designs: not reached from l2pc_top: {' '.join(unused)}")
 
@@ -134,15 +154,16 @@ def main():
         [CORE_CLOCK, CFG_CLOCK],
         {"port": "core_rst_n", "active": "low", "sync": False},
         [{"port": "cfg_rst_n", "active": "low", "sync": False}],
-        bench(BENCH_FILES, plusargs),
+        bench(bench_files, plusargs),
+        model,
         ["l2pc_slice"] + MEMORIES,
         ["constraints/l2pc_top.sdc"],
     )
-    write("designs/l2pc_top.json", top)
+    write(f"designs/l2pc_top{suffix}.json", top)
 
     # The slice is tested where it stands, by the top's bench, with the rest
     # of the RTL compiled beside it.
-    slice_bench = bench([f for f in top_files if f not in slice_files] + BENCH_FILES, plusargs)
+    slice_bench = bench([f for f in top_files if f not in slice_files] + bench_files, plusargs)
     slice_bench["instance"] = "dut.u_slice0"
     part = design(
         "l2pc_slice",
@@ -151,6 +172,7 @@ def main():
         {"port": "core_rst_n", "active": "low", "sync": True},
         None,
         slice_bench,
+        model,
         MEMORIES,
         [
             "constraints/l2pc_slice_clock.sdc",
@@ -158,7 +180,16 @@ def main():
             "constraints/l2pc_slice_io.sdc",
         ],
     )
-    write("designs/l2pc_slice.json", part)
+    write(f"designs/l2pc_slice{suffix}.json", part)
+
+
+def main():
+    describe("rtl", "tb", RUNS, "")
+
+    for folder, probe in ((f"{ECO}/rtl", "l2pc_pkg.sv"), (f"{ECO}/tb", "l2pc_tb.sv")):
+        if not Path(folder, probe).is_file():
+            sys.exit(f"make_designs: {folder} is missing; make eco-rtl eco-tb writes it")
+    describe(f"{ECO}/rtl", f"{ECO}/tb", RUNS + ECO_RUNS, "_eco")
 
 
 if __name__ == "__main__":
