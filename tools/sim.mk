@@ -31,5 +31,6 @@ bench-runs:
 			verdict=FAIL; status=1; \
 		fi; \
 		echo "bench $$run: $$verdict $$(grep '^FIGURE' $$log | cut -d' ' -f2- | paste -sd ' ' -) (log $$log)"; \
+		[ $$verdict = PASS ] || grep -m 3 'cycle [0-9]*: ' $$log; \
 	done; \
 	exit $$status
