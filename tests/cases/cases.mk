@@ -82,7 +82,13 @@ check-cases: model-install
 	-@$(EXPECT_FAILURE) $(SMALL_OUT) model-double-allocation \
 		' FAIL ' 'invariant "one miss entry a line" failed' -- \
 		env MODEL_TIMEOUT=60 model/check.sh miss_table_no_lookup $(CASES)/miss_table_no_lookup.m $(SMALL_OUT)/model
-	$(call tally,$(SMALL_OUT),14)
+# release 1.1 bench on the RTL of release 1.0, which loses a failed flush write
+	@$(DERIVE) bench-on-old-rtl $(SMALL_OUT)/bench_old_rtl/design.json
+	-@$(EXPECT_FAILURE) $(SMALL_OUT) flush-write-lost \
+		'bench flush_write_error: FAIL' 'second flush: 0 lines written, expected 1' -- \
+		$(MAKE) --no-print-directory bench-runs BENCH_DESIGN=$(SMALL_OUT)/bench_old_rtl/design.json \
+		BENCH_RUNS=flush_write_error BENCH_DIR=$(SMALL_OUT)/bench_old_rtl
+	$(call tally,$(SMALL_OUT),15)
 
 # ---------------------------------------------------------------- inputs derived from the build
 

@@ -152,6 +152,19 @@ def reset_kept(args):
     print(f"derive: rsp_valid keeps its value through reset in {out / source.name}")
 
 
+def bench_on_old_rtl(args):
+    # the release 1.1 bench and runs on the RTL of release 1.0
+    design = json.loads(Path("designs/l2pc_top_eco.json").read_text())
+    old = json.loads(Path("designs/l2pc_top.json").read_text())
+    if [Path(name).name for name in design["files"]] != [Path(name).name for name in old["files"]]:
+        fail("designs/l2pc_top_eco.json and designs/l2pc_top.json list other RTL files")
+    design["files"] = old["files"]
+    out = Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text(json.dumps(design, indent=2) + "\n")
+    print(f"derive: the release 1.1 bench on the RTL of release 1.0 in {out}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(required=True)
@@ -193,6 +206,10 @@ def main():
     command = commands.add_parser("reset-kept", help="RTL whose response valid keeps its value in reset")
     command.add_argument("out")
     command.set_defaults(run=reset_kept)
+
+    command = commands.add_parser("bench-on-old-rtl", help="the release 1.1 bench on the RTL of release 1.0")
+    command.add_argument("out")
+    command.set_defaults(run=bench_on_old_rtl)
 
     args = parser.parse_args()
     args.run(args)
