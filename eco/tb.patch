@@ -195,7 +195,7 @@ index ecaecdc..a3cae7f 100644
      function int compare_line(logic [LINE_W-1:0] line);
        logic [LINE_BITS-1:0] stored;
 diff --git a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
-index cb4f1af..4253295 100644
+index cb4f1af..17fbc90 100644
 --- a/tb/l2pc_tb.sv
 +++ b/tb/l2pc_tb.sv
 @@ -235,6 +235,7 @@ module l2pc_tb;
@@ -214,7 +214,7 @@ index cb4f1af..4253295 100644
      end
      if (cfg) cfg_rst_n = 1'b0;
      #(RESET_NS);
-@@ -1883,6 +1885,748 @@ module l2pc_tb;
+@@ -1883,6 +1885,784 @@ module l2pc_tb;
      reg_read(ADDR_STATUS, data);
    endtask
  
@@ -422,8 +422,9 @@ index cb4f1af..4253295 100644
 +    expect_write_error_registers(" after a flush with every write failing");
 +    end_flush();
 +
-+    // A late install behind the walk makes a second pass, which writes each
-+    // line dirty again once more at most.
++    // A late install behind slice 3's walk makes that slice walk twice, and
++    // each pass writes every line of it that is dirty again. The other
++    // slices walk once.
 +    foreach (lines[number]) writes_before[lines[number]] = writes_of_line(lines[number]);
 +    late = make_line(3, 2, 32'h0022_0400);
 +    u_dram.hold_read[dram_line(late)] = '1;
@@ -438,8 +439,10 @@ index cb4f1af..4253295 100644
 +    $display("second flush with every write failing took %0d cycles", cycle - flush_start);
 +    foreach (lines[number]) begin
 +      int unsigned written;
++      int unsigned passes;
 +      written = writes_of_line(lines[number]) - writes_before[lines[number]];
-+      if (written < 1 || written > 2) complain($sformatf("second flush wrote line %h %0d times, expected once or twice", lines[number], written));
++      passes = slice_of(lines[number]) == 3'd3 ? 2 : 1;
++      if (written != passes) complain($sformatf("second flush wrote line %h %0d times, expected %0d", lines[number], written, passes));
 +    end
 +    expect_writes(late, 1, "late install");
 +    if (u_dram.write_errors != u_dram.write_count) complain("a write succeeded while DRAM failed every write");
@@ -736,16 +739,43 @@ index cb4f1af..4253295 100644
 +  task automatic test_flush_late_dirty();
 +    localparam int MID_PASS = 3;
 +    localparam int AFTER_PASS = 4;
++    localparam int SWEPT = 6;
++    localparam int SWEEP_CYCLES = 32;
 +    logic [LINE_W-1:0] lines[$];
 +    logic [LINE_W-1:0] late_mid[$];
 +    logic [LINE_W-1:0] late_after[$];
 +    logic [LINE_W-1:0] marker_mid;
 +    logic [LINE_W-1:0] marker_after;
 +    logic [LINE_W-1:0] buffered;
++    logic [LINE_W-1:0] marker_swept;
 +    logic [LINE_BITS-1:0] expected[logic [LINE_W-1:0]];
 +
 +    u_dram.read_latency = 40;
 +    u_dram.write_latency = 40;
++
++    // An install into set 50 lands in each cycle around the walk's passing
++    // of that set, counted from the marker's write in set 20.
++    marker_swept = make_line(SWEPT, 20, 32'h0026_0400);
++    for (int delay = 0; delay <= SWEEP_CYCLES; delay++) begin
++      logic [LINE_W-1:0] late;
++      logic [LINE_W-1:0] swept[$];
++      late = make_line(SWEPT, 50, 32'h0026_0410 + delay);
++      update_line(0, marker_swept, delay % 8);
++      wait_idle();
++      u_dram.hold_read[dram_line(late)] = '1;
++      update_line(1, late, delay % 8);
++      wait_for_reads(late, 1);
++      start_flush();
++      wait_for_writes(marker_swept, delay + 1);
++      u_dram.hold_read[dram_line(late)] = cycle + delay;
++      flush_and_wait();
++      account_writes();
++      expect_writes(late, 1, $sformatf("install %0d cycles after the marker's write", delay));
++      swept.push_back(marker_swept);
++      swept.push_back(late);
++      check_flushed(swept, $sformatf("install %0d cycles after the marker's write", delay));
++      end_flush();
++    end
 +
 +    // lines for the first pass, one of them the walk's marker
 +    marker_mid = make_line(MID_PASS, 30, 32'h0026_0000);
@@ -823,38 +853,37 @@ index cb4f1af..4253295 100644
 +
 +  // ------------------------------------------------------------------
 +  // redirty_all_slots: every pending-write slot of a slice holds a failing
-+  // flush write, answered one a cycle while fills arrive
++  // flush write; the walk goes on through one freed slot, then the other
++  // nine errors come one a cycle while fills arrive
 +
 +  task automatic test_redirty_all_slots();
 +    localparam int SLICE = 7;
-+    localparam int WAITING = 2;
 +    logic [LINE_W-1:0] failing[$];
-+    logic [LINE_W-1:0] waiting_lines[$];
++    logic [LINE_W-1:0] last_set[WAYS];
 +    logic [LINE_W-1:0] fills[$];
 +    logic [LINE_W-1:0] lines[$];
-+    bit is_waiting[logic [LINE_W-1:0]];
++    bit in_last_set[logic [LINE_W-1:0]];
 +    bit slot_used[int];
 +    longint unsigned release_cycle;
-+    longint unsigned first_error;
 +
++    reg_write(ADDR_WINDOW, 32'hFFFF);
 +    u_dram.read_latency = 40;
-+    u_dram.write_latency = 40;
-+    for (int number = 0; number < MISS_ENTRIES + WAITING; number++) begin
-+      logic [LINE_W-1:0] line;
-+      line = make_line(SLICE, 4 * number + 2, 32'h0027_0000 + number);
-+      if (number < MISS_ENTRIES) begin
-+        failing.push_back(line);
-+      end else begin
-+        waiting_lines.push_back(line);
-+        is_waiting[line] = 1'b1;
-+      end
-+      update_line(number % CHANNELS, line, number % 8);
++    u_dram.write_latency = 4;
++    fill_set(SLICE, 62, 32'h0027_0200, last_set);
++    for (int way = 0; way < WAYS; way++) begin
++      update_line(way % CHANNELS, last_set[way], way);
++      in_last_set[last_set[way]] = 1'b1;
++    end
++    for (int number = 0; number < MISS_ENTRIES; number++) begin
++      failing.push_back(make_line(SLICE, 4 * number + 2, 32'h0027_0000 + number));
++      update_line(number % CHANNELS, failing[number], number % 8);
 +    end
 +    wait_idle();
 +    foreach (failing[number]) begin
 +      u_dram.fail_write_always[dram_line(failing[number])] = number % 2 == 0 ? 2'b10 : 2'b11;
 +      u_dram.hold_write[dram_line(failing[number])] = '1;
 +    end
++    foreach (last_set[way]) u_dram.fail_write_always[dram_line(last_set[way])] = 2'b11;
 +
 +    // every miss entry waits for its data too
 +    for (int number = 0; number < MISS_ENTRIES; number++) begin
@@ -867,37 +896,44 @@ index cb4f1af..4253295 100644
 +    start_flush();
 +    foreach (failing[number]) wait_for_writes(failing[number], 1);
 +    cycles(50);
-+    foreach (waiting_lines[number]) expect_writes(waiting_lines[number], 0, "flush with every slot open");
-+    foreach (u_dram.aw_log[number]) begin
-+      if (!is_waiting.exists(u_dram.aw_log[number].line[LINE_W-1:0])) slot_used[int'(u_dram.aw_log[number].id[3:0])] = 1'b1;
-+    end
++    foreach (last_set[way]) expect_writes(last_set[way], 0, "flush with every slot open");
++    foreach (u_dram.aw_log[number]) slot_used[int'(u_dram.aw_log[number].id[3:0])] = 1'b1;
 +    if (slot_used.size() != MISS_ENTRIES) complain($sformatf("%0d pending-write slots in use, expected %0d", slot_used.size(), MISS_ENTRIES));
 +
-+    release_cycle = cycle + 10;
-+    foreach (failing[number]) u_dram.hold_write[dram_line(failing[number])] = release_cycle + number;
-+    foreach (fills[number]) u_dram.hold_read[dram_line(fills[number])] = release_cycle;
-+    flush_and_wait();
-+    account_writes();
-+    if (u_dram.write_errors != MISS_ENTRIES) complain($sformatf("DRAM answered %0d write errors, expected %0d", u_dram.write_errors, MISS_ENTRIES));
-+    foreach (failing[number]) expect_writes(failing[number], 1, "flush with every slot failing");
-+    first_error = u_dram.b_log[0].cycle;
++    // One slot comes free. The ways of the last set pass through it one at
++    // a time, each made dirty again behind the way pointer before the next
++    // is written, and each is written once in the pass.
++    u_dram.hold_write[dram_line(failing[0])] = cycle;
++    foreach (last_set[way]) wait_for_writes(last_set[way], 1);
++    cycles(50);
++    foreach (last_set[way]) expect_writes(last_set[way], 1, "ways written through one slot");
 +    foreach (u_dram.aw_log[number]) begin
-+      if (is_waiting.exists(u_dram.aw_log[number].line[LINE_W-1:0]) && u_dram.aw_log[number].cycle <= first_error) begin
++      if (in_last_set.exists(u_dram.aw_log[number].line[LINE_W-1:0]) && u_dram.aw_log[number].cycle <= u_dram.b_log[0].cycle) begin
 +        complain($sformatf("line %h written before any slot was free", u_dram.aw_log[number].line));
 +      end
 +    end
-+    foreach (waiting_lines[number]) expect_writes(waiting_lines[number], 1, "flush with every slot failing");
++
++    // the other nine errors one a cycle, with the fills
++    release_cycle = cycle + 10;
++    for (int number = 1; number < MISS_ENTRIES; number++) u_dram.hold_write[dram_line(failing[number])] = release_cycle + number;
++    foreach (fills[number]) u_dram.hold_read[dram_line(fills[number])] = release_cycle;
++    flush_and_wait();
++    account_writes();
++    if (u_dram.write_errors != MISS_ENTRIES + WAYS) complain($sformatf("DRAM answered %0d write errors, expected %0d", u_dram.write_errors, MISS_ENTRIES + WAYS));
++    foreach (failing[number]) expect_writes(failing[number], 1, "flush with every slot failing");
++    foreach (last_set[way]) expect_writes(last_set[way], 1, "flush with every slot failing");
 +    lines = failing;
-+    foreach (waiting_lines[number]) lines.push_back(waiting_lines[number]);
++    foreach (last_set[way]) lines.push_back(last_set[way]);
 +    foreach (fills[number]) lines.push_back(fills[number]);
 +    check_flushed(lines, "flush with every slot failing");
-+    expect_write_error_registers(" after ten failed flush writes");
++    expect_write_error_registers(" after eighteen failed flush writes");
 +    end_flush();
 +
 +    u_dram.fail_write_always.delete();
-+    expect_flush_writes(MISS_ENTRIES, "flush after ten failed writes");
-+    foreach (failing[number]) expect_writes(failing[number], 2, "flush after ten failed writes");
-+    check_flushed(lines, "flush after ten failed writes");
++    expect_flush_writes(MISS_ENTRIES + WAYS, "flush after the failed writes");
++    foreach (failing[number]) expect_writes(failing[number], 2, "flush after the failed writes");
++    foreach (last_set[way]) expect_writes(last_set[way], 2, "flush after the failed writes");
++    check_flushed(lines, "flush after the failed writes");
 +    if (model.kept.size() != 0) complain("a line is still dirty after the flush that followed the errors");
 +  endtask
 +
@@ -963,7 +999,7 @@ index cb4f1af..4253295 100644
    // ------------------------------------------------------------------
    // run control
  
-@@ -1936,6 +2680,14 @@ module l2pc_tb;
+@@ -1936,6 +2716,14 @@ module l2pc_tb;
        "resets": test_resets();
        "registers": test_registers();
        "replacement": test_replacement();
