@@ -195,7 +195,7 @@ index ecaecdc..a3cae7f 100644
      function int compare_line(logic [LINE_W-1:0] line);
        logic [LINE_BITS-1:0] stored;
 diff --git a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
-index cb4f1af..17fbc90 100644
+index cb4f1af..8931344 100644
 --- a/tb/l2pc_tb.sv
 +++ b/tb/l2pc_tb.sv
 @@ -235,6 +235,7 @@ module l2pc_tb;
@@ -214,7 +214,29 @@ index cb4f1af..17fbc90 100644
      end
      if (cfg) cfg_rst_n = 1'b0;
      #(RESET_NS);
-@@ -1883,6 +1885,784 @@ module l2pc_tb;
+@@ -1647,8 +1649,6 @@ module l2pc_tb;
+   // agree with what DRAM saw. Policy -1 is a merged fill of both policies.
+   function automatic void judge(int slice, logic [LINE_W-1:0] line, int policy, bit lower_by_one, bit missed);
+     int alive;
+-    bit fill_counts;
+-    fill_counts = 1'b0;
+     alive = 0;
+     for (int phase = 0; phase < PHASES; phase++) begin
+       logic [1:0] insert;
+@@ -1658,9 +1658,10 @@ module l2pc_tb;
+       hit = touch(guess[slice][phase], line, insert, lower_by_one);
+       if (hit == missed) guess_alive[slice][phase] = 1'b0;
+       else alive++;
+-      if (!hit && policy > 0) fill_counts = 1'b1;
+     end
+-    if (fill_counts) policy1_fills[slice]++;
++    // The count is the slice's own, so it moves only on a real fill, even
++    // where a guess that now dies had predicted a miss.
++    if (missed && policy > 0) policy1_fills[slice]++;
+     if (alive == 0 && !replacement_failed[slice]) begin
+       replacement_failed[slice] = 1'b1;
+       complain($sformatf("slice %0d: line %h %s, which no choice of victims in the specification explains",
+@@ -1883,6 +1884,784 @@ module l2pc_tb;
      reg_read(ADDR_STATUS, data);
    endtask
  
@@ -999,7 +1021,7 @@ index cb4f1af..17fbc90 100644
    // ------------------------------------------------------------------
    // run control
  
-@@ -1936,6 +2716,14 @@ module l2pc_tb;
+@@ -1936,6 +2715,14 @@ module l2pc_tb;
        "resets": test_resets();
        "registers": test_registers();
        "replacement": test_replacement();
