@@ -30,6 +30,9 @@ $(ECO)/tb.done: $(ECO)/tb.stamp
 	if [ -s $(ECO_TB_PATCH) ]; then cd $(ECO) && patch --batch --forward -p1 < $(CURDIR)/$(ECO_TB_PATCH) > tb.patch.log; fi
 	touch $@
 
+# the ECO's design descriptions and bench runs read the patched copies
+designs bench-runs: $(ECO)/rtl.done $(ECO)/tb.done
+
 # ---------------------------------------------------------------- slice ECO
 
 ECO_SLICE := build/l2pc_slice_eco
