@@ -12,7 +12,9 @@ SIGNOFF_ARGS ?=
 
 -include tests/cases/cases.mk
 
-.PHONY: ci ci-function ci-slice ci-top signoff signoff-build signoff-slice signoff-top own-checks top-checks
+.PHONY: ci ci-function ci-slice ci-top signoff signoff-build signoff-slice signoff-top own-checks top-checks \
+	signoff-1.0 eco-build signoff-slice-eco signoff-top-eco own-checks-eco slice-checks-eco top-checks-eco \
+	ci-eco-function ci-eco-slice
 
 ci: ci-function ci-slice ci-top
 	@echo "ci: every check passed"
@@ -50,7 +52,11 @@ ci-top:
 # census, worst paths), in a make of its own so that it finds the slice's
 # views. The runs end SIGNOFF OPEN while
 # signoff/pending lists misses; only SIGNOFF PASS on both is signed off.
-signoff: signoff-build signoff-slice signoff-top own-checks
+signoff: signoff-build eco-build signoff-slice-eco signoff-top-eco own-checks-eco
+	$(MAKE) records-eco
+
+# release 1.0's sign-off, from the same checkout
+signoff-1.0: signoff-build signoff-slice signoff-top own-checks
 	$(MAKE) records
 
 signoff-build:
@@ -80,3 +86,71 @@ top-checks:
 		openroad -exit -no_init -no_splash scripts/check_top_floorplan.tcl
 	L2PC_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF)' L2PC_DEF=$(TOP)/6_final.def \
 		openroad -exit -no_init -no_splash scripts/check_top_floorplan.tcl
+
+# ---------------------------------------------------------------- release 1.1
+
+ECO_SLICE_RTL_FILES = $(call design_files,designs/l2pc_slice_eco.json)
+ECO_TOP_DESIGN := designs/l2pc_top_eco.json
+
+# the ECO on 1.0's slice, then the top on the new slice views and layout
+eco-build:
+	$(MAKE) eco-rtl eco-tb
+	$(MAKE) eco-slice
+	$(MAKE) eco-frozen
+	$(MAKE) eco-top
+
+signoff-slice-eco:
+	signoff run signoff/l2pc_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/l2pc_slice_eco
+
+signoff-top-eco:
+	signoff run signoff/l2pc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/l2pc_top_eco
+
+# the project's own scripts on the ECO layouts and the patched RTL and bench
+own-checks-eco:
+	$(MAKE) x-after-reset-eco
+	$(MAKE) slice-checks-eco top-checks-eco
+	$(MAKE) slice-equivalence SLICE_RTL='$(ECO_SLICE_RTL_FILES)' SLICE_FINAL_NETLIST=$(ECO_SLICE)/final.v \
+		EQCHECK_DIR=$(BUILD_REAL)/eqcheck_eco
+	$(MAKE) slice-scan-sim SLICE_FINAL_NETLIST=$(ECO_SLICE)/final.v SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_eco
+	$(MAKE) top-scan-sim SLICE_FINAL_NETLIST=$(ECO_SLICE)/final.v TOP_FINAL_NETLIST=$(TOP)/6_final.v \
+		SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_eco
+	$(MAKE) flat-timing FLAT_SLICE_NETLIST=$(ECO_SLICE)/final.v FLAT_SLICE_SPEF=$(ECO_SLICE)/final_CORNER.spef \
+		FLAT_DIR=build/flat_eco
+	L2PC_DESIGN=$(CURDIR)/$(ECO_TOP_DESIGN) $(MAKE) netlist-latency LATENCY_SLICE_NETLIST=$(ECO_SLICE)/final.v \
+		LATENCY_DIR=build/netlist_sim_eco
+	$(MAKE) eco-frozen
+	$(MAKE) eco-check-cases
+
+x-after-reset-eco: eco-rtl eco-tb
+	@mkdir -p build/tb/x_after_reset_eco
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		print("\n".join(d["files"] + ["models/fakeram7_256x32.sv", "models/fakeram7_64x256.sv", \
+		"models/fakeregfile_64x64.sv", "tb/l2pc_kit_models.sv"] + d["bench"]["files"]))' \
+		$(ECO_TOP_DESIGN) > build/tb/x_after_reset_eco/files.f
+	SIM_FOUR_STATE='$(SIM_FOUR_STATE)' X_AFTER_RESET_DIR=build/tb/x_after_reset_eco \
+		tests/x_after_reset.sh build/tb/x_after_reset_eco/files.f
+
+slice-checks-eco:
+	scripts/check_no_256x64.sh $(ECO_SLICE)/synth.v $(ECO_SLICE)/final.def
+	scripts/check_slvt_share.tcl $(ECO_SLICE)/final.def
+	L2PC_LEFS='$(SLICE_LEFS)' L2PC_DEF=$(ECO_SLICE)/final.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+top-checks-eco:
+	scripts/check_no_256x64.sh $(TOP)/6_final.def $(ECO_TOP)/6_final.gds $(ECO_SLICE)/final.def $(ECO_SLICE)/final.gds
+	scripts/check_slvt_share.tcl $(TOP)/6_final.def
+	L2PC_LEFS='$(TECH_LEF) $(CELL_LEFS) $(ECO_SLICE_LEF)' L2PC_DEF=$(TOP)/6_final.def \
+		openroad -exit -no_init -no_splash scripts/check_top_floorplan.tcl
+
+# CI: function checks on the patched RTL and bench, and the slice ECO through detailed routing
+ci-eco-function: eco-rtl eco-tb
+	signoff run signoff/l2pc_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECKS)/top-eco-function
+	signoff run signoff/l2pc_slice_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECKS)/slice-eco-function
+
+ci-eco-slice:
+	$(MAKE) eco-slice-final eco-slice-report
+	python3 scripts/check_stage_result.py l2pc_slice_eco $(ECO_SLICE)/reports/final.slack.rpt \
+		--drc $(ECO_SLICE)/reports/route.drc.rpt
+	$(MAKE) eco-frozen
+	$(MAKE) slice-equivalence SLICE_RTL='$(ECO_SLICE_RTL_FILES)' SLICE_FINAL_NETLIST=$(ECO_SLICE)/final.v \
+		EQCHECK_DIR=$(BUILD_REAL)/eqcheck_eco
+	$(MAKE) slice-scan-sim SLICE_FINAL_NETLIST=$(ECO_SLICE)/final.v SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_eco

@@ -86,3 +86,53 @@ $(ECO_SLICE)/netlist.odb: $(ECO_SLICE)/netlist.stamp
 		--lib $(ECO_FUNCTION_LIBS) --macro $(SLICE_MACROS) --cycles 300 --patterns 64
 
 -include flow/l2pc_slice_eco/eco_layout.mk
+
+# The exceptions of the [frozen] check follow from the change list. The
+# committed copy is what sign-off reads, so a change list that no longer
+# matches it stops here; make eco-frozen-update writes it again.
+ECO_FROZEN := signoff/l2pc_slice_eco.frozen.toml
+
+.PHONY: eco-frozen eco-frozen-update
+eco-frozen: $(ECO_SLICE)/netlist.odb
+	python3 scripts/eco_frozen.py $(ECO_SLICE)/changes.txt $(ECO_SLICE)/frozen.toml
+	@diff -q $(ECO_FROZEN) $(ECO_SLICE)/frozen.toml > /dev/null || \
+		{ echo "eco-frozen: $(ECO_FROZEN) differs from the change list; run make eco-frozen-update FAIL"; exit 1; }
+	@echo "eco-frozen: $(ECO_FROZEN) matches the change list PASS"
+
+eco-frozen-update: $(ECO_SLICE)/netlist.odb
+	python3 scripts/eco_frozen.py $(ECO_SLICE)/changes.txt $(ECO_FROZEN)
+
+# ---------------------------------------------------------------- top ECO
+
+# The top keeps 1.0's netlist, placement, routing and pins. It takes the new
+# slice views for timing and the new slice layout for its GDS.
+ECO_TOP := build/top_eco
+ECO_SLICE_LEF := $(ECO_SLICE)/views/l2pc_slice.lef
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP)/6_final.gds
+
+$(ECO_TOP)/6_final.gds: $(TOP)/6_final.def $(ECO_SLICE)/final.gds $(ECO_SLICE_LEF) flow/common/gds.py
+	@mkdir -p $(ECO_TOP)
+	klayout -zz -r flow/common/gds.py -rd def_file=$(TOP)/6_final.def -rd out=$@ \
+		-rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(abspath $(ECO_SLICE_LEF))' \
+		-rd gds='$(TOP_CELL_GDS) $(ECO_SLICE)/final.gds' -rd allow_empty='fake.*' \
+		> $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
+
+# ---------------------------------------------------------------- ECO check cases
+
+# The ECO's own checks on bad inputs: the random screen on 1.0's netlist
+# against the patched one, and the frozen list with one removed cell left out.
+ECO_CASES := build/cases/eco
+
+.PHONY: eco-check-cases
+eco-check-cases: $(ECO_SLICE)/netlist.odb
+	@rm -rf $(ECO_CASES)
+	@mkdir -p $(ECO_CASES)
+	-@$(EXPECT_FAILURE) $(ECO_CASES) eco-screen-unpatched 'differ' -- \
+		python3 scripts/eco_verify.py --eco $(SLICE)/final.v --new $(ECO_SLICE)/synth.v --lef $(ECO_LEFS) \
+		--lib $(ECO_FUNCTION_LIBS) --macro $(SLICE_MACROS) --patterns 64
+	@awk 'BEGIN { dropped = 0 } /^    "/ && !dropped { dropped = 1; next } { print }' $(ECO_FROZEN) > $(ECO_CASES)/frozen_short.toml
+	-@$(EXPECT_FAILURE) $(ECO_CASES) eco-frozen-stale 'differs from the change list' -- \
+		$(MAKE) --no-print-directory eco-frozen ECO_FROZEN=$(ECO_CASES)/frozen_short.toml
+	$(call tally,$(ECO_CASES),2)

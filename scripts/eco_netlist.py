@@ -314,38 +314,6 @@ def main():
             if mapped.get(input_net, "x") is None:
                 stack.append(input_net)
 
-    # layout cells left without loads once the endpoints move
-    load_count = {net: len(loads) for net, loads in old.loads.items()}
-    for name, pin, kind, value in changed:
-        if not name:
-            continue
-        load_count[old.instances[name][1][pin]] -= 1
-    for name in needed | set(new_state):
-        for pin, net in new.inputs(name).items():
-            if pin != "CLK" and mapped.get(net):
-                load_count[mapped[net]] = load_count.get(mapped[net], 0) + 1
-    for name, pin, kind, value in changed:
-        if kind == "old":
-            load_count[value] = load_count.get(value, 0) + 1
-    removed = set()
-    work = [net for net, count in load_count.items() if count == 0]
-    while work:
-        net = work.pop()
-        driver = old.driver.get(net)
-        if not driver or not driver[0] or driver[0] in removed:
-            continue
-        name = driver[0]
-        cell = old.instances[name][0]
-        if boundary_kind(cell, macros):
-            continue
-        if any(load_count.get(output, 0) > 0 for output in old.outputs(name).values()):
-            continue
-        removed.add(name)
-        for pin, input_net in old.inputs(name).items():
-            load_count[input_net] -= 1
-            if load_count[input_net] == 0:
-                work.append(input_net)
-
     # rough places: the mean of the layout cells that each new cell connects to
     units, locations = read_def_locations(args.def_file)
 
@@ -353,7 +321,7 @@ def main():
         points = []
         for net in nets_touched:
             for inst, _ in old.loads.get(net, []) + ([old.driver[net]] if net in old.driver else []):
-                if inst and inst in locations and inst not in removed:
+                if inst and inst in locations:
                     points.append(locations[inst])
                     if len(points) > 12:
                         break
@@ -390,6 +358,71 @@ def main():
     unplaced = [name for name in sorted(needed) + new_state if position.get(name) is None]
     if unplaced:
         raise SystemExit(f"eco_netlist: no rough place for {len(unplaced)} new cells, first {unplaced[:5]}")
+
+    # A layout net often reaches its loads through a tree of buffers. A new
+    # connection takes the copy in that tree whose driver is nearest, so the
+    # source does not gather the new loads. Delay cells are left alone, as
+    # they hold paths for hold.
+    copies = defaultdict(list)
+    for net in old.driver:
+        root = net
+        while True:
+            driver = old.driver.get(root)
+            if not driver or not driver[0] or not cell_class(old.instances[driver[0]][0]).startswith("BUF"):
+                break
+            root = old.instances[driver[0]][1]["A"]
+        driver = old.driver.get(net)
+        if driver and driver[0] in locations:
+            copies[root].append((net, locations[driver[0]]))
+    root_of = {}
+    for root, members in copies.items():
+        for net, _ in members:
+            root_of[net] = root
+    chosen = {}
+
+    def choose(net, place):
+        key = (net, place)
+        if key not in chosen:
+            members = copies.get(root_of.get(net, net), [])
+            best = net
+            if place is not None and members:
+                best = min(members, key=lambda item: (abs(item[1][0] - place[0]) + abs(item[1][1] - place[1]), item[0]))[0]
+            chosen[key] = best
+        return chosen[key]
+
+    # layout cells left without loads once the endpoints move
+    load_count = {net: len(loads) for net, loads in old.loads.items()}
+    for name, pin, kind, value in changed:
+        if not name:
+            continue
+        load_count[old.instances[name][1][pin]] -= 1
+    for name in needed | set(new_state):
+        for pin, net in new.inputs(name).items():
+            if pin != "CLK" and mapped.get(net):
+                picked = choose(mapped[net], position.get(name))
+                load_count[picked] = load_count.get(picked, 0) + 1
+    for name, pin, kind, value in changed:
+        if kind == "old":
+            picked = choose(value, locations.get(name))
+            load_count[picked] = load_count.get(picked, 0) + 1
+    removed = set()
+    work = [net for net, count in load_count.items() if count == 0]
+    while work:
+        net = work.pop()
+        driver = old.driver.get(net)
+        if not driver or not driver[0] or driver[0] in removed:
+            continue
+        name = driver[0]
+        cell = old.instances[name][0]
+        if boundary_kind(cell, macros):
+            continue
+        if any(load_count.get(output, 0) > 0 for output in old.outputs(name).values()):
+            continue
+        removed.add(name)
+        for pin, input_net in old.inputs(name).items():
+            load_count[input_net] -= 1
+            if load_count[input_net] == 0:
+                work.append(input_net)
 
     # clock leaf and scan link of each new register
     flops = [(name, locations[name]) for name, (cell, _) in old.instances.items()
@@ -451,9 +484,9 @@ def main():
     lines = []
     net_names = {}
 
-    def net_of(kind, value):
+    def net_of(kind, value, place=None):
         if kind == "old":
-            return value
+            return choose(value, place)
         if value not in net_names:
             net_names[value] = f"eco_net_{len(net_names)}"
             lines.append(f"net {net_names[value]}")
@@ -477,7 +510,7 @@ def main():
                 lines.append(f"conn {instance} {pin} {tie_net}")
                 continue
             kind, value = target(net)
-            lines.append(f"conn {instance} {pin} {net_of(kind, value)}")
+            lines.append(f"conn {instance} {pin} {net_of(kind, value, position[name])}")
     for name, root, clock_net, (sink, si_net, se_net) in flop_plan:
         x, y = position[name]
         lines.append(f"inst {name} {SCAN_CELL} {x} {y}")
@@ -486,7 +519,7 @@ def main():
                 lines.append(f"conn {name} CLK {clock_net}")
                 continue
             kind, value = target(net)
-            lines.append(f"conn {name} {pin} {net_of(kind, value)}")
+            lines.append(f"conn {name} {pin} {net_of(kind, value, position[name])}")
         qn_kind, qn_value = target(new.instances[name][1]["QN"])
         lines.append(f"conn {name} SE {se_net}")
         lines.append(f"disc {sink} SI")
@@ -496,7 +529,7 @@ def main():
         if not name:
             raise SystemExit(f"eco_netlist: output port {pin} changes; ports are frozen")
         lines.append(f"disc {name} {pin}")
-        lines.append(f"conn {name} {pin} {net_of(kind, value)}")
+        lines.append(f"conn {name} {pin} {net_of(kind, value, locations.get(name))}")
     for name in sorted(removed):
         lines.append(f"del {name}")
     (out / "plan.txt").write_text("\n".join(lines) + "\n")

@@ -52,7 +52,13 @@ foreach vt {R L SL} {
 # bench files from the top's design description
 # The package stays for the bench's imports. The netlists replace the rest of
 # the RTL, and the memories run on their models.
-set file [open $project/designs/l2pc_top.json]
+# The design description names the RTL and bench; L2PC_DESIGN picks another
+# (release 1.1's patched copies).
+set design_file $project/designs/l2pc_top.json
+if {[info exists env(L2PC_DESIGN)]} {
+    set design_file $env(L2PC_DESIGN)
+}
+set file [open $design_file]
 set design [json::json2dict [read $file]]
 close $file
 set package [lsearch -inline [dict get $design files] *_pkg.sv]

@@ -1,12 +1,41 @@
 # Sign-off configuration of the slice, l2pc_slice, for the release 1.1 ECO
-include = "signoff/l2pc_slice.limits.toml"
+include = ["signoff/l2pc_slice.limits.toml", "signoff/l2pc_slice_eco.frozen.toml"]
 design = "designs/l2pc_slice_eco.json"
 
-# layout part: see the release 1.1 ECO
 [files]
-synth = "build/l2pc_slice/synth.v"
-def = "build/l2pc_slice/final.def"
-gds = "build/l2pc_slice/final.gds"
+synth = "build/l2pc_slice_eco/synth.v"
+def = "build/l2pc_slice_eco/final.def"
+gds = "build/l2pc_slice_eco/final.gds"
+
+# The ECO starts from 1.0's signed-off slice: outline, pins and their order,
+# ports, placement and clock tree stay. The exceptions, in the generated file
+# above, are the cells that the new cones leave dead and the new flops on
+# existing clock leaves.
+[frozen]
+start = "build/l2pc_slice/final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "a functional ECO removes the gates that the changed registers no longer read, and clocks its new flops from leaves of the 1.0 tree"
+
+# ECO targets, from the plan (the specification, section Release 1.1, ECO targets)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 3950
+
+[[goal]]
+figure = "cells_removed"
+max = 2765
+
+[[goal]]
+figure = "nets_rerouted"
+max = 16675
 
 # memories, with the project's own models behind the wrappers
 [[macro]]

@@ -4,21 +4,43 @@ design = "designs/l2pc_top_eco.json"
 # Eight slices and 41,000 top cells: every tool gets longer.
 patience = 3
 
-# The slice's own views and layout, from the slice flow
+# The ECO's slice views and layout; the top's own netlist, placement, routing
+# and pins are those of 1.0, with the new slice merged into its GDS.
 [vars]
-slice_views = "build/l2pc_slice/views"
+slice_views = "build/l2pc_slice_eco/views"
 
-# layout part: see the release 1.1 ECO
 [files]
 synth = "build/top_flow/synth/l2pc_top.v"
 def = "build/top_flow/6_final.def"
-gds = "build/top_flow/6_final.gds"
+gds = "build/top_eco/6_final.gds"
+
+[frozen]
+start = "build/top_flow/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9", "Pad"]
+
+# ECO targets, from the plan: the top is not touched
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
 
 # hardened slice, placed eight times
 [[macro]]
 name = "l2pc_slice"
 lef = "$slice_views/l2pc_slice.lef"
-gds = "build/l2pc_slice/final.gds"
+gds = "build/l2pc_slice_eco/final.gds"
 lib = { SS = "$slice_views/l2pc_slice_ss.lib", TT = "$slice_views/l2pc_slice_tt.lib", FF = "$slice_views/l2pc_slice_ff.lib" }
 
 # memories inside the slices, with the project's own models

@@ -10,6 +10,12 @@ set drc_report $build_dir/reports/route.drc.rpt
 reroute_nets [read_names $build_dir/place.nets]
 detailed_route -output_drc $drc_report -verbose 1
 
+# A second call goes on from the wires of the first, which closes the last
+# violations of a crowded patch better than tearing their nets up.
+if {[llength [violating_nets $drc_report]]} {
+    detailed_route -output_drc $drc_report -verbose 1
+}
+
 # Where violations are left, the nets in them are taken up and routed once
 # more, old neighbours too. That is the known cure for a pin without access
 # (DRT-1231) after an ECO.
