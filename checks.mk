@@ -16,7 +16,7 @@ SIGNOFF_ARGS ?=
 	signoff-1.0 eco-build signoff-slice-eco signoff-top-eco own-checks-eco slice-checks-eco top-checks-eco \
 	ci-eco-function ci-eco-slice
 
-ci: ci-function ci-slice ci-top
+ci: ci-function ci-slice ci-top ci-eco-function ci-eco-slice
 	@echo "ci: every check passed"
 
 # function: lock, design description, testbench, coverage and mutants on the

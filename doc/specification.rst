@@ -1592,3 +1592,76 @@ free space without moving any other cell, new flops become scan flops on
 the nearest chain, and only the changed nets are routed again. The
 slice's outline, pins, macros, grid and clock tree stay, apart from new
 flops on existing leaves.
+
+ECO netlist step
+~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch for us, so the ECO pairs the nets of the
+synthesized patched RTL with those of the routed 1.0 slice
+(``scripts/eco_netlist.py``). Registers, memories, clock gates and ports pair
+by name. Gates cannot: synthesis maps unchanged logic differently once the
+RTL changes (the reset select, for one, came out as an AO21 in 1.0 and an OR2
+in 1.1), and structural matching reused only 13% of the new gates. We
+therefore simulate both netlists for twelve cycles from drawn states, with
+the patched netlist setting the states, and pair nets whose values and
+support agree. Simulation only proposes a pair. Each one, and each register
+or macro input that looks unchanged, is proved by SAT sweeping of a miter,
+and a pair without a proof counts as different. An endpoint whose source
+differs from the layout's is changed, and the unpaired gates of its fan-in
+cone are added. Layout cells left without loads are removed. A new pin on a
+layout net takes the copy in that net's buffer tree whose driver is nearest,
+so the tree's source does not gather the new loads (delay cells are left
+alone). New registers become scan flops (SDFHx1), clocked from the leaf of
+their own clock root with the nearest register, and each is stitched into
+the scan link whose flop is nearest.
+
+The edited netlist is checked twice before layout: a random screen of 300
+cycles against the patched netlist (``scripts/eco_verify.py``) and the
+formal check against the patched RTL (``make slice-equivalence`` on the
+ECO's netlist). The plan of the run is in ``build/l2pc_slice_eco/plan``:
+
+======================================  ======
+Netlist step (``make eco-plan``)        Count
+======================================  ======
+Changed register and macro inputs       463
+Cells added (gates, ties, 53 flops)     3,559
+Layout cells removed as dead            2,765
+======================================  ======
+
+The change is larger than the few registers of the mechanism suggest. A
+re-dirty takes its slot ahead of requests, so the select of the issued
+request changes, and with it the line compared against the miss table and
+the pending writes (about 1,200 of the added cells), the stage-3 record
+and the buffer pointers. A rewiring ECO that moved only the select's loads
+would cut this to roughly half. It is not built.
+
+ECO placement and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every 1.0 cell is locked while the new cells are placed. Legalized at their
+rough places, the new cells crowd the address logic between the register
+file and the tag SRAM's pin channel, and the incremental route of the
+changed nets left an overflow of 10,483 and about 100,000 router
+violations. Global placement now spreads them first, with every 1.0 cell a
+blockage, at a target density of 0.65 (overflow 268). The changed nets are
+routed incrementally, and a second detailed route goes on from the first's
+wires where violations are left.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO's own targets are goals of the ECO sign-off configurations. They
+were set from the netlist step's plan above, before the layout run of
+record:
+
+================  =======  ====================================================
+Figure            Slice    Reason
+================  =======  ====================================================
+cells_moved       0        every 1.0 cell keeps its place
+cells_resized     0        repair works on new cells only
+cells_added       3,950    the plan's 3,559 and a tenth more for repair buffers
+cells_removed     2,765    exactly the plan's dead cells
+nets_rerouted     16,675   half of the slice's 33,350 nets
+================  =======  ====================================================
+
+The top is not touched: each of its figures has a limit of 0.

@@ -359,18 +359,28 @@ def main():
     if unplaced:
         raise SystemExit(f"eco_netlist: no rough place for {len(unplaced)} new cells, first {unplaced[:5]}")
 
-    # A layout net often reaches its loads through a tree of buffers. A new
-    # connection takes the copy in that tree whose driver is nearest, so the
-    # source does not gather the new loads. Delay cells are left alone, as
-    # they hold paths for hold.
+    # A layout net often reaches its loads through a tree of buffers and
+    # inverter pairs. A new connection takes the copy in that tree whose
+    # driver is nearest, so the source does not gather the new loads. Delay
+    # cells are left alone, as they hold paths for hold.
     copies = defaultdict(list)
     for net in old.driver:
         root = net
         while True:
             driver = old.driver.get(root)
-            if not driver or not driver[0] or not cell_class(old.instances[driver[0]][0]).startswith("BUF"):
+            if not driver or not driver[0]:
                 break
-            root = old.instances[driver[0]][1]["A"]
+            kind = cell_class(old.instances[driver[0]][0])
+            if kind.startswith("BUF"):
+                root = old.instances[driver[0]][1]["A"]
+                continue
+            if kind == "INV":
+                before = old.instances[driver[0]][1]["A"]
+                inner = old.driver.get(before)
+                if inner and inner[0] and cell_class(old.instances[inner[0]][0]) == "INV":
+                    root = old.instances[inner[0]][1]["A"]
+                    continue
+            break
         driver = old.driver.get(net)
         if driver and driver[0] in locations:
             copies[root].append((net, locations[driver[0]]))

@@ -31,7 +31,7 @@ max = 3950
 
 [[goal]]
 figure = "cells_removed"
-max = 2765
+max = 2762
 
 [[goal]]
 figure = "nets_rerouted"

@@ -10,7 +10,7 @@ set new_cells [new_cells $block $changes]
 puts "place: [llength $new_cells] new cells, [llength [dict get $changes remove]] removed"
 
 remove_fillers
-set eco_density 0.75
+set eco_density 0.65
 
 # rough places
 #
@@ -194,6 +194,55 @@ foreach entry [dict get $changes flop] {
     puts [format "place: %s on %s, %.1f um from its nearest register" $name [$best getName] \
         [expr {double($best_distance) / $dbu}]]
 }
+
+# repair on estimated wires
+#
+# The new cones were sized by synthesis for short wires, and their pins add
+# loads to 1.0's nets. Repaired after routing, the first trial still missed
+# setup by 819 ps, because most repair rounds on the routed layout could not
+# route their cells and were undone. So the new logic is repaired here, on
+# placement estimates, with every 1.0 cell held and untouchable; the repair
+# sizes new cells and puts new buffers on any net. Routed repair then takes
+# what is left.
+set names_before {}
+foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+}
+set held [hold_old_cells $block $new_cells]
+set dont_touch_before {}
+foreach entry $held {
+    set inst [lindex $entry 0]
+    lappend dont_touch_before [$inst isDoNotTouch]
+    $inst setDoNotTouch 1
+}
+set_clock_wires
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+foreach entry $held dont_touch $dont_touch_before {
+    [lindex $entry 0] setDoNotTouch $dont_touch
+}
+release_old_cells $held
+set repair_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+        lappend repair_cells $inst
+    }
+}
+set survivors {}
+foreach name [dict get $changes add] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend survivors $inst
+    }
+}
+puts "place: repair added [llength $repair_cells] cells and took out\
+    [expr {[llength $new_cells] - [llength $survivors]}] of the new ones"
+set new_cells [concat $survivors $repair_cells]
 
 # nets to route again: the listed ones, the clock leaves and every net of a new cell
 set routed_again {}
