@@ -12,6 +12,13 @@ RECORD_SLICE_NETLIST ?= $(SLICE)/final.v
 RECORD_TOP_DEF ?= $(TOP)/6_final.def
 RECORD_TOP_NETLIST ?= $(TOP)/6_final.v
 RECORD_TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF)
+RECORD_SUFFIX ?=
+
+# release 1.1: the same records from the ECO's layouts and sign-off runs
+.PHONY: records-eco
+records-eco:
+	$(MAKE) records RECORDS=build/records_eco RECORD_SUFFIX=_eco RECORD_SLICE_DEF=$(ECO_SLICE)/final.def \
+		RECORD_SLICE_NETLIST=$(ECO_SLICE)/final.v RECORD_TOP_LEFS='$(TECH_LEF) $(CELL_LEFS) $(ECO_SLICE_LEF)'
 
 .PHONY: records pictures cell-census worst-paths
 
@@ -41,5 +48,7 @@ cell-census:
 # worst paths of each sign-off run
 worst-paths:
 	@mkdir -p $(RECORDS)
-	python3 scripts/worst_paths.py $(RECORD_SIGNOFF)/l2pc_slice l2pc_slice --out $(RECORDS)/l2pc_slice_paths.rst
-	python3 scripts/worst_paths.py $(RECORD_SIGNOFF)/l2pc_top l2pc_top --out $(RECORDS)/l2pc_top_paths.rst
+	python3 scripts/worst_paths.py $(RECORD_SIGNOFF)/l2pc_slice$(RECORD_SUFFIX) l2pc_slice$(RECORD_SUFFIX) \
+		--out $(RECORDS)/l2pc_slice$(RECORD_SUFFIX)_paths.rst
+	python3 scripts/worst_paths.py $(RECORD_SIGNOFF)/l2pc_top$(RECORD_SUFFIX) l2pc_top$(RECORD_SUFFIX) \
+		--out $(RECORDS)/l2pc_top$(RECORD_SUFFIX)_paths.rst

@@ -243,6 +243,7 @@ foreach name [dict get $changes add] {
 puts "place: repair added [llength $repair_cells] cells and took out\
     [expr {[llength $new_cells] - [llength $survivors]}] of the new ones"
 set new_cells [concat $survivors $repair_cells]
+write_names $build_dir/place.cells [lmap inst $new_cells {$inst getName}]
 
 # nets to route again: the listed ones, the clock leaves and every net of a new cell
 set routed_again {}

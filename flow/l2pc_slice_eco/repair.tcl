@@ -6,8 +6,14 @@ read_built_stage route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set block [ord::get_db_block]
-set changes [read_changes $build_dir/changes.txt]
-set new_cells [new_cells $block $changes]
+set new_cells {}
+foreach name [read_names $build_dir/place.cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "placement left $name, which the database does not hold"
+    }
+    lappend new_cells $inst
+}
 set reports $build_dir/reports
 file mkdir $reports
 
