@@ -512,8 +512,9 @@ the rule at the top.
        to X then waits for a response that has already come, possibly
        until an unrelated write reuses the slot, and flush done stays low.
      - moderate
-     - A marked slot is left out of the pending-line compares and of the
-       writeback buffer's same-line check. It still counts for slot
+     - A marked slot is left out of the pending-line compares. It still
+       holds back a later write of its line for the few cycles until its
+       re-dirty, as 1.0's same-line check stands. It still counts for slot
        allocation and for flush done, and ``write_done`` still pulses for
        it, so a miss that was already waiting is released.
      - ``redirty_miss``

@@ -1194,11 +1194,14 @@ Pending-write slots
   ``slot_flush`` is an error (``mem_wdone_error``), and the slot then stays
   valid instead of being freed. A marked slot still counts for allocation
   (``room``) and for ``empty``, so it holds off flush done. It is left out
-  of the pending-line compares (``issue_match`` and ``head_match``) and out
-  of the check that holds a writeback buffer while an earlier write of its
-  line is open. Its write has been answered, so there is nothing left to
-  order against it, and a miss to its line need not wait (the plan review,
-  row E3). ``write_done`` still pulses for a marked slot, which releases
+  of the pending-line compares (``issue_match`` and ``head_match``): its
+  write has been answered, so a miss to its line need not wait (the plan
+  review, row E3). It still holds back a writeback buffer with a later
+  write of its line, as 1.0's check stands, but only for the few cycles
+  until its re-dirty issues, which waits for nothing. A first layout of the
+  ECO that left marked slots out of that check too missed setup by 50 ps
+  on the path from the buffer's slot to its credits, so the check keeps
+  1.0's logic. ``write_done`` still pulses for a marked slot, which releases
   any miss that was already waiting for that write. Every error is
   reported on ``mem_werr_valid`` and ``mem_werr_line`` as in 1.0. An
   eviction's slot is freed on an error, as in 1.0.
@@ -1310,6 +1313,14 @@ Flush walk
   takes the value of ``dirty_write`` in that cycle. A dirty-bit write in
   that cycle thus wins over the clear, and this is the only place where
   again clears.
+
+  The summary's bit of the pointer's set is kept in a flop of its own
+  (``walk_dirty``), loaded from the next pointer and the next summary, so
+  that the 64-way select is not on the issue path. The first layout of the
+  ECO, which selected it at issue, missed setup by 57 ps from ``walk_set``
+  through ``issue_flush`` and the request select to the line compares. The
+  assertion ``walk_dirty_follows`` holds it equal to
+  ``set_dirty[walk_set]``.
 
   At the pointer's set, if the per-set dirty summary (``set_dirty``, as in
   1.0) shows no dirty line and no step is in flight, the pointer moves to
@@ -1623,9 +1634,9 @@ ECO's netlist). The plan of the run is in ``build/l2pc_slice_eco/plan``:
 ======================================  ======
 Netlist step (``make eco-plan``)        Count
 ======================================  ======
-Changed register and macro inputs       463
-Cells added (gates, ties, 53 flops)     3,559
-Layout cells removed as dead            2,765
+Changed register and macro inputs       413
+Cells added (gates, ties, 54 flops)     3,651
+Layout cells removed as dead            2,665
 ======================================  ======
 
 The change is larger than the few registers of the mechanism suggest. A
@@ -1643,7 +1654,10 @@ rough places, the new cells crowd the address logic between the register
 file and the tag SRAM's pin channel, and the incremental route of the
 changed nets left an overflow of 10,483 and about 100,000 router
 violations. Global placement now spreads them first, with every 1.0 cell a
-blockage, at a target density of 0.65 (overflow 268). The changed nets are
+blockage, at a target density of 0.65 (overflow 268). The new logic is then
+repaired on placement estimates with every 1.0 cell held (a first layout
+repaired only after routing still missed setup by 819 ps, as most repair
+rounds on the routed layout could not route their cells). The changed nets are
 routed incrementally, and a second detailed route goes on from the first's
 wires where violations are left.
 
@@ -1659,8 +1673,8 @@ Figure            Slice    Reason
 ================  =======  ====================================================
 cells_moved       0        every 1.0 cell keeps its place
 cells_resized     0        repair works on new cells only
-cells_added       3,950    the plan's 3,559 and a tenth more for repair buffers
-cells_removed     2,765    exactly the plan's dead cells
+cells_added       4,020    the plan's 3,651 and a tenth more for repair buffers
+cells_removed     2,665    exactly the plan's dead cells
 nets_rerouted     16,675   half of the slice's 33,350 nets
 ================  =======  ====================================================
 

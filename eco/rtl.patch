@@ -188,7 +188,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
  
    // response
    output logic                    pipe_respond,
-@@ -176,8 +188,19 @@
+@@ -176,8 +188,25 @@
    logic                           issue_any;
    logic [REC_W-1:0]               issue_record;
    logic [SET_W-1:0]               issue_set;
@@ -202,6 +202,12 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
 +  logic                           walk_busy;
 +  logic                           walk_again;
 +  logic                           walk_set_dirty;
++  logic                           walk_dirty;
++  logic [SET_W-1:0]               walk_set_next;
++  logic [WAY_W-1:0]               walk_way_next;
++  logic                           walk_busy_next;
++  logic                           walk_again_next;
++  logic [SETS-1:0]                set_dirty_next;
 +  logic                           walk_next_set;
 +  logic                           flush_in_flight;
 +  logic                           dirty_write;
@@ -209,7 +215,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
  
    // stage 3
    logic                           s3_request;
-@@ -185,6 +208,8 @@
+@@ -185,6 +214,8 @@
    logic                           s3_fill;
    logic                           s3_flush;
    logic                           s3_fill_write;
@@ -218,7 +224,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
    logic [REC_W-1:0]               s3_record;
    logic [SET_W-1:0]               s3_set;
    logic [MISS_ID_W-1:0]           s3_entry;
-@@ -202,6 +227,8 @@
+@@ -202,6 +233,8 @@
    logic                           s4_fill;
    logic                           s4_flush;
    logic                           s4_fill_write;
@@ -227,7 +233,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
    logic [REC_W-1:0]               s4_record;
    logic [SET_W-1:0]               s4_set;
    logic [MISS_ID_W-1:0]           s4_entry;
-@@ -341,21 +368,61 @@
+@@ -341,39 +374,98 @@
      .empty          (retry_empty)
    );
  
@@ -243,20 +249,60 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
 +  // flush walk: a pointer moves forward over sets and ways, and a pass starts again from set 0
 +  // while an update or a dirty install has landed at or behind it. A re-dirty never restarts
 +  // the walk, so a line whose writes keep failing is written once a pass and the flush ends.
-+  assign walk_set_dirty = set_dirty[walk_set];
++  // The pointer's own dirty bit is kept in a flop, loaded from the next pointer and the next
++  // dirty vector, so the 64-way select stays off the issue path.
++  assign walk_set_dirty = walk_dirty;
 +  assign flush_in_flight = s3_flush | s4_flush | (sequence_state == SEQ_FLUSH_GAP);
 +  assign walk_next_set = walk_busy & ~flush_in_flight & ~walk_set_dirty;
 +  assign dirty_write = (request_hit & s4_write) | (s4_fill & s4_fill_dirty);
++
++  always_comb begin
++    for (int w = 0; w < WAYS; w++) begin
++      walk_ways[w] = WAY_W'(w) >= walk_way;
++    end
++  end
 +
    always_comb begin
 -    flush_set = '0;
 -    for (int s = SETS - 1; s >= 0; s--) begin
 -      if (set_dirty[s]) begin
 -        flush_set = SET_W'(s);
--      end
-+    for (int w = 0; w < WAYS; w++) begin
-+      walk_ways[w] = WAY_W'(w) >= walk_way;
++    walk_set_next = walk_set;
++    walk_way_next = walk_way;
++    walk_busy_next = walk_busy;
++    walk_again_next = walk_again;
++    if (!flush_request) begin
++      walk_set_next = '0;
++      walk_way_next = '0;
++      walk_busy_next = 1'b0;
++      walk_again_next = 1'b1;
++    end else if (!walk_busy) begin
++      if (walk_again) begin
++        walk_busy_next = 1'b1;
++        walk_set_next = '0;
++        walk_way_next = '0;
++        walk_again_next = dirty_write;
++      end else if (dirty_write) begin
++        walk_again_next = 1'b1;
++      end
++    end else begin
++      if (dirty_write && s4_set <= walk_set) begin
++        walk_again_next = 1'b1;
++      end
++      if (s4_flush && pick_dirty && way_index != WAY_W'(WAYS - 1)) begin
++        walk_way_next = way_index + WAY_W'(1);
++      end else if (s4_flush || walk_next_set) begin
++        walk_way_next = '0;
++        walk_set_next = walk_set + SET_W'(1);
++        if (walk_set == SET_W'(SETS - 1)) begin
++          walk_busy_next = 1'b0;
++        end
+       end
      end
++    set_dirty_next = set_dirty;
++    if (state_write) begin
++      set_dirty_next[state_set] = state_dirty;
++    end
    end
  
    always_ff @(posedge clk) begin
@@ -268,39 +314,19 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
 +      walk_way <= '0;
 +      walk_busy <= 1'b0;
 +      walk_again <= 1'b1;
-+    end else if (!flush_request) begin
-+      walk_set <= '0;
-+      walk_way <= '0;
-+      walk_busy <= 1'b0;
-+      walk_again <= 1'b1;
-+    end else if (!walk_busy) begin
-+      if (walk_again) begin
-+        walk_busy <= 1'b1;
-+        walk_set <= '0;
-+        walk_way <= '0;
-+        walk_again <= dirty_write;
-+      end else if (dirty_write) begin
-+        walk_again <= 1'b1;
-+      end
++      walk_dirty <= 1'b0;
 +    end else begin
-+      if (dirty_write && s4_set <= walk_set) begin
-+        walk_again <= 1'b1;
-+      end
-+      if ((s4_flush && pick_dirty && way_index != WAY_W'(WAYS - 1)) ) begin
-+        walk_way <= way_index + WAY_W'(1);
-+      end else if (s4_flush || walk_next_set) begin
-+        walk_way <= '0;
-+        walk_set <= walk_set + SET_W'(1);
-+        if (walk_set == SET_W'(SETS - 1)) begin
-+          walk_busy <= 1'b0;
-+        end
-+      end
++      walk_set <= walk_set_next;
++      walk_way <= walk_way_next;
++      walk_busy <= walk_busy_next;
++      walk_again <= walk_again_next;
++      walk_dirty <= set_dirty_next[walk_set_next];
      end
    end
  
-@@ -363,17 +430,18 @@
-   // replays and new requests. A fill or flush step waits until the one ahead has taken its
-   // writeback buffer and slot.
+-  // issue: sweep, then the slots a fill or flush step holds, then installs, flush steps,
+-  // replays and new requests. A fill or flush step waits until the one ahead has taken its
+-  // writeback buffer and slot.
    always_comb begin
 -    maintenance_ok = sweep_done & (sequence_state == SEQ_IDLE)
 +    issue_redirty = sweep_done & (sequence_state == SEQ_IDLE) & redirty_valid;
@@ -321,7 +347,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
    end
  
    always_comb begin
-@@ -385,10 +453,12 @@
+@@ -385,10 +477,12 @@
        issue_record = buffer_head;
      end
      issue_record_line = issue_record[LINE_LSB +: LINE_W];
@@ -336,7 +362,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
      end else begin
        issue_set = set_of(issue_record_line);
      end
-@@ -400,7 +470,8 @@
+@@ -400,7 +494,8 @@
    assign claim = issue_request;
  
    // tag SRAM port
@@ -346,7 +372,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
    assign tag_fill_write = issue_fill_write;
    assign tag_fill_tenant = s4_tenant;
    assign tag_fill_tag = tag_of(s4_line);
-@@ -452,12 +523,14 @@
+@@ -452,12 +547,14 @@
        s3_fill <= 1'b0;
        s3_flush <= 1'b0;
        s3_fill_write <= 1'b0;
@@ -361,7 +387,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
      end
    end
  
-@@ -481,8 +554,10 @@
+@@ -481,8 +578,10 @@
        s3_far <= 1'b0;
        s3_same_near <= 1'b0;
        s3_same_far <= 1'b0;
@@ -372,7 +398,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
        s3_set <= issue_set;
        s3_entry <= install_id;
        s3_way <= '0;
-@@ -501,6 +576,10 @@
+@@ -501,6 +600,10 @@
          s3_entry <= s4_entry;
          s3_way <= way_index;
        end
@@ -383,7 +409,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
      end
    end
  
-@@ -508,6 +587,8 @@
+@@ -508,6 +611,8 @@
    assign op_request = s3_request;
    assign op_fill = s3_fill;
    assign op_flush = s3_flush;
@@ -392,7 +418,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
    assign op_set = s3_set;
    assign op_tag = tag_of(s3_line);
    assign op_write = s3_record[WRITE_BIT];
-@@ -525,6 +606,8 @@
+@@ -525,6 +630,8 @@
        s4_fill <= 1'b0;
        s4_flush <= 1'b0;
        s4_fill_write <= 1'b0;
@@ -401,7 +427,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
        s4_match <= '0;
        s4_pending <= '0;
      end else begin
-@@ -533,6 +616,8 @@
+@@ -533,6 +640,8 @@
        s4_fill <= s3_fill;
        s4_flush <= s3_flush;
        s4_fill_write <= s3_fill_write;
@@ -410,7 +436,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
        s4_match <= miss_match & ~releasing;
        s4_pending <= pending_match & ~write_done;
      end
-@@ -541,7 +626,7 @@
+@@ -541,7 +650,7 @@
    // stage 4 data
    l2pc_clock_gate u_s4_gate (
      .clk         (clk),
@@ -419,7 +445,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
      .test_enable (scan_en),
      .gated_clk   (s4_clk)
    );
-@@ -664,6 +749,9 @@
+@@ -664,6 +773,9 @@
    assign install_done = s4_fill_write;
    assign install_done_id = s4_entry;
    assign writeback_alloc = (s4_fill | s4_flush) & pick_dirty;
@@ -429,7 +455,7 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
    assign writeback_line = line_of(tag_select, s4_set);
  
    // response and policy event at edge 5
-@@ -698,10 +786,10 @@
+@@ -698,10 +810,10 @@
      if (!rst_n) begin
        mem_flush_done <= 1'b0;
      end else begin
@@ -444,20 +470,29 @@ diff -ruN a/rtl/l2pc_slice_pipe.sv b/rtl/l2pc_slice_pipe.sv
                        & ~miss_busy & writeback_empty;
      end
    end
+@@ -726,6 +838,7 @@
+ 
+   single_joined_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) request_miss |-> (join_vector & (join_vector - 1'b1)) == '0);
+   no_alloc_clash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(do_alloc && handoff));
++  walk_dirty_follows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) walk_dirty == set_dirty[walk_set]);
+   handoff_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) handoff |-> !replay_busy);
+ 
+ endmodule
 diff -ruN a/rtl/l2pc_writeback.sv b/rtl/l2pc_writeback.sv
 --- a/rtl/l2pc_writeback.sv
 +++ b/rtl/l2pc_writeback.sv
-@@ -4,7 +4,8 @@
+@@ -4,7 +4,9 @@
  // line buffer for the data read from the entry SRAMs. Buffers leave in allocation order, and the
  // buffer is free once its transfer is sent, while the slot stays until the write is answered.
  // A buffer waits while an earlier write of the same line is still unanswered, because AXI
 -// does not order two writes with different IDs.
 +// does not order two writes with different IDs. A flush step's slot whose write is answered
-+// with an error stays taken, marked, until the pipeline has made its line dirty again.
++// with an error stays taken, marked, until the pipeline has made its line dirty again. A marked
++// slot still holds back a later write of its line, for the few cycles until its re-dirty.
  module l2pc_writeback
    import l2pc_pkg::*;
  (
-@@ -14,6 +15,7 @@
+@@ -14,6 +16,7 @@
  
    // eviction or flush at this edge, data one cycle later
    input  logic                    alloc,
@@ -465,7 +500,7 @@ diff -ruN a/rtl/l2pc_writeback.sv b/rtl/l2pc_writeback.sv
    input  logic [LINE_W-1:0]       alloc_line,
    input  logic [LINE_BITS-1:0]    read_line,
  
-@@ -28,6 +30,15 @@
+@@ -28,6 +31,15 @@
    output logic                    room,
    output logic                    empty,
  
@@ -481,7 +516,7 @@ diff -ruN a/rtl/l2pc_writeback.sv b/rtl/l2pc_writeback.sv
    // writebacks
    output logic                    mem_wb_valid,
    output logic [LINE_W-1:0]       mem_wb_line,
-@@ -49,6 +60,11 @@
+@@ -49,6 +61,11 @@
    logic [MISS_ENTRIES-1:0]        slot_valid;
    logic [MISS_ENTRIES-1:0]        slot_sent;
    logic [LINE_W-1:0]              slot_line [MISS_ENTRIES];
@@ -493,7 +528,7 @@ diff -ruN a/rtl/l2pc_writeback.sv b/rtl/l2pc_writeback.sv
    logic                           slot_free_any;
    logic [MISS_ID_W-1:0]           slot_free_id;
  
-@@ -104,7 +120,7 @@
+@@ -104,7 +121,7 @@
    always_comb begin
      for (int s = 0; s < MISS_ENTRIES; s++) begin
        write_done[s] = done_valid & (done_id == MISS_ID_W'(s));
@@ -502,7 +537,7 @@ diff -ruN a/rtl/l2pc_writeback.sv b/rtl/l2pc_writeback.sv
      end
    end
  
-@@ -113,7 +129,7 @@
+@@ -113,7 +130,7 @@
        issue_match <= '0;
      end else begin
        for (int s = 0; s < MISS_ENTRIES; s++) begin
@@ -511,7 +546,7 @@ diff -ruN a/rtl/l2pc_writeback.sv b/rtl/l2pc_writeback.sv
        end
      end
    end
-@@ -123,6 +139,8 @@
+@@ -123,6 +140,8 @@
      if (!rst_n) begin
        slot_valid <= '0;
        slot_sent <= '0;
@@ -520,7 +555,7 @@ diff -ruN a/rtl/l2pc_writeback.sv b/rtl/l2pc_writeback.sv
        for (int s = 0; s < MISS_ENTRIES; s++) begin
          slot_line[s] <= '0;
        end
-@@ -132,8 +150,20 @@
+@@ -132,8 +151,20 @@
            slot_valid[s] <= 1'b1;
            slot_sent[s] <= 1'b0;
            slot_line[s] <= alloc_line;
@@ -541,7 +576,7 @@ diff -ruN a/rtl/l2pc_writeback.sv b/rtl/l2pc_writeback.sv
          end
          if (send && a_slot == MISS_ID_W'(s)) begin
            slot_sent[s] <= 1'b1;
-@@ -142,6 +172,44 @@
+@@ -142,6 +173,44 @@
      end
    end
  
@@ -586,16 +621,7 @@ diff -ruN a/rtl/l2pc_writeback.sv b/rtl/l2pc_writeback.sv
    // send the front buffer once no earlier write of its line is open
    always_comb begin
      a_line = '0;
-@@ -152,7 +220,7 @@
-     end
-     a_blocked = 1'b0;
-     for (int s = 0; s < MISS_ENTRIES; s++) begin
--      if (slot_valid[s] && slot_sent[s] && a_slot != MISS_ID_W'(s) && slot_line[s] == a_line) begin
-+      if (slot_valid[s] && !slot_marked[s] && slot_sent[s] && a_slot != MISS_ID_W'(s) && slot_line[s] == a_line) begin
-         a_blocked = 1'b1;
-       end
-     end
-@@ -255,6 +323,7 @@
+@@ -255,6 +324,7 @@
    end
  
    alloc_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) alloc |-> slot_free_any);

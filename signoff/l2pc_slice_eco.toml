@@ -27,11 +27,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 3950
+max = 4020
 
 [[goal]]
 figure = "cells_removed"
-max = 2762
+max = 2665
 
 [[goal]]
 figure = "nets_rerouted"
