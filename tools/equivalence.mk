@@ -1,4 +1,4 @@
-# Equivalence of each level's last netlist with its RTL, and the scan shift simulation
+# Equivalence of each level's final netlist with its RTL, and the scan shift simulation
 
 .PHONY: slice-equivalence top-equivalence slice-scan-sim top-scan-sim
 
@@ -9,22 +9,32 @@ BUILD_REAL := $(shell realpath -m build)
 EQCHECK_DIR := $(BUILD_REAL)/eqcheck
 SCAN_SIM_DIR := $(BUILD_REAL)/scan_shift
 
-# Last netlist of each flow: the newest of its stages' netlists, so a stage
-# that was rerun wins over later ones not yet rerun after it.
-newest = $(if $(1),$(firstword $(shell ls -t $(1))))
-SLICE_STAGE_NETLISTS = $(wildcard $(addprefix build/l2pc_slice/,place.v cts.v grt.v drt.v route.v final.v))
-TOP_STAGE_NETLISTS = $(wildcard build/top_flow/synth/l2pc_top.v build/top_flow/[0-9]_*.v)
-SLICE_FINAL_NETLIST ?= $(call newest,$(SLICE_STAGE_NETLISTS))
-TOP_FINAL_NETLIST ?= $(call newest,$(TOP_STAGE_NETLISTS))
+# What each check reads, named in full so that a later synthesis run can't
+# change it. Release 1.1 gives its own netlists, RTL and chains.
+SLICE_EQUIV_TOP ?= l2pc_slice
+SLICE_EQUIV_RTL ?= $(SLICE_RTL)
+SLICE_EQUIV_NETLIST ?= $(SLICE)/final.v
+TOP_EQUIV_TOP ?= l2pc_top
+TOP_EQUIV_RTL ?= $(TOP_RTL)
+TOP_EQUIV_NETLIST ?= $(TOP)/6_final.v
 
 # Stages of the synthesis run that the top's layout started from. Without them
 # the checker found no register relation for the layout's netlists, whose scan
 # flops hold the complement of each RTL register, within 900 s.
-TOP_STAGES ?= build/top_flow/synth/stages
+TOP_EQUIV_STAGES ?= $(TOP)/synth/stages
+
+# scan shift, with NETLIST:COPIES for each partition under the top
+SLICE_SCAN_TOP ?= l2pc_slice
+SLICE_SCAN_NETLIST ?= $(SLICE)/final.v
+SLICE_SCAN_CHAINS ?= 4
+TOP_SCAN_TOP ?= l2pc_top
+TOP_SCAN_NETLIST ?= $(TOP)/6_final.v
+TOP_SCAN_PARTITIONS ?= $(SLICE_SCAN_NETLIST):8
+TOP_SCAN_CHAINS ?= 36
 
 # $(call equivalence,TOP,RTL,BLACKBOXES,LIBS,CLOCKS,NETLIST,DIR,STAGES)
 define equivalence
-	@test -n '$(6)' || { echo "$(1): no netlist to check; run the flow first"; exit 1; }
+	@test -f '$(6)' || { echo "$(1): no netlist $(6); run the flow first"; exit 1; }
 	@rm -rf $(7)
 	@mkdir -p $(7)/ref $(7)/netlist
 	@echo "$(1): reference from the RTL, netlist copy without scan outputs"
@@ -53,14 +63,15 @@ define stage_hints
 endef
 
 slice-equivalence:
-	$(call equivalence,l2pc_slice,$(SLICE_RTL),,$(SLICE_LIBS),core_clk,$(SLICE_FINAL_NETLIST),$(EQCHECK_DIR)/l2pc_slice)
+	$(call equivalence,$(SLICE_EQUIV_TOP),$(SLICE_EQUIV_RTL),,$(SLICE_LIBS),core_clk,$(SLICE_EQUIV_NETLIST),$(EQCHECK_DIR)/l2pc_slice)
 
 top-equivalence:
-	$(call equivalence,l2pc_top,$(TOP_RTL),l2pc_slice,$(call cell_libs,SS),core_clk cfg_clk,$(TOP_FINAL_NETLIST),$(EQCHECK_DIR)/l2pc_top,$(TOP_STAGES))
+	$(call equivalence,$(TOP_EQUIV_TOP),$(TOP_EQUIV_RTL),l2pc_slice,$(call cell_libs,SS),core_clk cfg_clk,$(TOP_EQUIV_NETLIST),$(EQCHECK_DIR)/l2pc_top,$(TOP_EQUIV_STAGES))
 
 # $(call scan_shift,TOP,CHAINS,NETLISTS,DIR): the top's netlist first, then NETLIST:COPIES of its partitions
 define scan_shift
-	@test -n '$(firstword $(3))' || { echo "$(1): no netlist to simulate; run the flow first"; exit 1; }
+	@for netlist in $(foreach item,$(3),$(firstword $(subst :, ,$(item)))); do \
+		test -f $$netlist || { echo "$(1): no netlist $$netlist; run the flow first"; exit 1; }; done
 	@rm -rf $(4)
 	@tclsh scripts/scan_shift.tcl $(4) $(1) $(2) $(3)
 	@cd $(4) && start=$$(date +%s) && \
@@ -70,7 +81,7 @@ define scan_shift
 endef
 
 slice-scan-sim:
-	$(call scan_shift,l2pc_slice,4,$(SLICE_FINAL_NETLIST),$(SCAN_SIM_DIR)/l2pc_slice)
+	$(call scan_shift,$(SLICE_SCAN_TOP),$(SLICE_SCAN_CHAINS),$(SLICE_SCAN_NETLIST),$(SCAN_SIM_DIR)/l2pc_slice)
 
 top-scan-sim:
-	$(call scan_shift,l2pc_top,36,$(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST):8,$(SCAN_SIM_DIR)/l2pc_top)
+	$(call scan_shift,$(TOP_SCAN_TOP),$(TOP_SCAN_CHAINS),$(TOP_SCAN_NETLIST) $(TOP_SCAN_PARTITIONS),$(SCAN_SIM_DIR)/l2pc_top)
