@@ -1,8 +1,7 @@
 # Landing checks (make ci) and the full sign-off (make signoff)
 #
 # Each level's flow runs in a make of its own, because the top takes the
-# slice's views only once they exist, and the equivalence and scan targets
-# pick the newest netlist when their make starts.
+# slice's views only once they exist.
 
 CHECKS := build/checks
 SIGNOFF_JOBS ?= $(THREADS)

@@ -97,11 +97,11 @@ check-cases-build:
 	@$(DERIVE) scan-break $(SLICE)/final.v $(BUILD_OUT)/scan_broken.v
 	-@$(EXPECT_FAILURE) $(BUILD_OUT) scan-chains-crossed \
 		'bits wrong FAIL' 'scan shift: 2 failures' -- \
-		$(MAKE) --no-print-directory slice-scan-sim SLICE_FINAL_NETLIST=$(BUILD_OUT)/scan_crossed.v \
+		$(MAKE) --no-print-directory slice-scan-sim SLICE_SCAN_NETLIST=$(BUILD_OUT)/scan_crossed.v \
 		SCAN_SIM_DIR=$(CURDIR)/$(BUILD_OUT)/scan_crossed
 	-@$(EXPECT_FAILURE) $(BUILD_OUT) scan-chain-broken \
 		'chain 2: length unknown' 'scan flops FAIL' -- \
-		$(MAKE) --no-print-directory slice-scan-sim SLICE_FINAL_NETLIST=$(BUILD_OUT)/scan_broken.v \
+		$(MAKE) --no-print-directory slice-scan-sim SLICE_SCAN_NETLIST=$(BUILD_OUT)/scan_broken.v \
 		SCAN_SIM_DIR=$(CURDIR)/$(BUILD_OUT)/scan_broken
 # hit latency on the final netlists
 	@$(DERIVE) output-inverted $(TOP)/6_final.v 'rsp_ppn[0]' $(BUILD_OUT)/rsp_inverted.v
