@@ -5,26 +5,38 @@ HANDOFF_LOGS := build/handoff_logs
 
 .PHONY: handoff handoff-views top-views top-views-check handoff-sdc handoff-sdc-corners handoff-pins
 
+# Final layouts that the views come from, named in full. The ECO of release
+# 1.1 names its own folders and netlists, and its slice views in SLICE_VIEWS.
+SLICE_HANDOFF_LAYOUT ?= $(SLICE)
+SLICE_HANDOFF_NETLIST ?= $(SLICE_HANDOFF_LAYOUT)/final.v
+TOP_HANDOFF_LAYOUT ?= $(TOP)
+TOP_HANDOFF_NETLIST ?= $(TOP_HANDOFF_LAYOUT)/6_final.v
+SLICE_FINAL := $(SLICE_HANDOFF_LAYOUT)/final
+TOP_FINAL := $(TOP_HANDOFF_LAYOUT)/6_final
+
 # Each level's flow runs in a make of its own, as for make signoff, because
 # the top reads the slice's views and GDS only if they exist when its make starts.
+# The manifest comes last, so that it is written only once every check passed.
 handoff:
 	$(MAKE) slice-final slice-gds slice-views
 	$(MAKE) top-final
+	$(MAKE) handoff-sdc-corners
 	$(MAKE) handoff-views
 
 # ---------------------------------------------------------------- top views
 
-TOP_VIEWS := $(TOP)/views
+TOP_VIEWS := $(TOP_HANDOFF_LAYOUT)/views
 SLICE_LIB_TT := $(SLICE_VIEWS)/l2pc_slice_tt.lib
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,l2pc_top.lef l2pc_top_ss.lib l2pc_top_ff.lib l2pc_top_tt.lib)
+TOP_VIEW_SETUP = PLATFORM_DIR=$(PLATFORM) TOP_BUILD=$(TOP_HANDOFF_LAYOUT) TOP_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) TOP_VIEWS=$(TOP_VIEWS)
 
 top-views: $(TOP_VIEW_FILES)
 
 # abstract and timing views, one session a corner
-$(TOP_VIEW_FILES) &: $(TOP)/6_final.def $(TOP_FLOW)/views.tcl $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(SLICE_LIB_TT)
-	L2PC_VIEW_CORNER=SS SLICE_LIB=$(SLICE_LIB_SS) TOP_VIEWS=$(TOP_VIEWS) $(call layout,$(TOP_FLOW)/views.tcl,$(TOP)/views_ss.log)
-	L2PC_VIEW_CORNER=FF SLICE_LIB=$(SLICE_LIB_FF) TOP_VIEWS=$(TOP_VIEWS) $(call layout,$(TOP_FLOW)/views.tcl,$(TOP)/views_ff.log)
-	L2PC_VIEW_CORNER=TT SLICE_LIB=$(SLICE_LIB_TT) TOP_VIEWS=$(TOP_VIEWS) $(call layout,$(TOP_FLOW)/views.tcl,$(TOP)/views_tt.log)
+$(TOP_VIEW_FILES) &: $(TOP_FINAL).def $(TOP_FLOW)/views.tcl $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(SLICE_LIB_TT)
+	L2PC_VIEW_CORNER=SS SLICE_LIB=$(SLICE_LIB_SS) $(TOP_VIEW_SETUP) $(call layout,$(TOP_FLOW)/views.tcl,$(TOP_HANDOFF_LAYOUT)/views_ss.log)
+	L2PC_VIEW_CORNER=FF SLICE_LIB=$(SLICE_LIB_FF) $(TOP_VIEW_SETUP) $(call layout,$(TOP_FLOW)/views.tcl,$(TOP_HANDOFF_LAYOUT)/views_ff.log)
+	L2PC_VIEW_CORNER=TT SLICE_LIB=$(SLICE_LIB_TT) $(TOP_VIEW_SETUP) $(call layout,$(TOP_FLOW)/views.tcl,$(TOP_HANDOFF_LAYOUT)/views_tt.log)
 
 # Timing view against full timing of the final netlist, at a few ports of
 # each interface: lookup requests and responses, the five DRAM channels and
@@ -42,15 +54,15 @@ TOP_VIEW_CHECK := $(HANDOFF_LOGS)/top_views_check.txt
 
 top-views-check: $(TOP_VIEW_CHECK)
 
-$(TOP_VIEW_CHECK): $(TOP_VIEW_FILES) $(TOP)/6_final.def scripts/check_top_views.tcl scripts/check_top_views.py
+$(TOP_VIEW_CHECK): $(TOP_VIEW_FILES) $(TOP_FINAL).def scripts/check_top_views.tcl scripts/check_top_views.py
 	@mkdir -p $(@D)
-	python3 scripts/check_top_views.py wrapper $(TOP)/6_final.v l2pc_top $(HANDOFF_LOGS)/l2pc_top_view_check.v
+	python3 scripts/check_top_views.py wrapper $(TOP_HANDOFF_NETLIST) l2pc_top $(HANDOFF_LOGS)/l2pc_top_view_check.v
 	for corner in SS FF; do \
 		if [ $$corner = SS ]; then libs='$(call cell_libs,SS) $(SLICE_LIB_SS)'; spef=slow; \
 		else libs='$(call cell_libs,FF) $(SLICE_LIB_FF)'; spef=fast; fi; \
 		lower=$$(echo $$corner | tr A-Z a-z); \
 		L2PC_VIEW=full L2PC_CORNER=$$corner L2PC_LIBS="$$libs" L2PC_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF)' \
-			L2PC_NETLIST=$(TOP)/6_final.v L2PC_DESIGN=l2pc_top L2PC_SPEF=$(TOP)/6_final_$$spef.spef \
+			L2PC_NETLIST=$(TOP_HANDOFF_NETLIST) L2PC_DESIGN=l2pc_top L2PC_SPEF=$(TOP_FINAL)_$$spef.spef \
 			L2PC_PORTS='$(TOP_VIEW_CHECK_PORTS)' \
 			$(call layout,scripts/check_top_views.tcl,$(HANDOFF_LOGS)/top_views_full_$$lower.log); \
 		L2PC_VIEW=view L2PC_CORNER=$$corner L2PC_LIBS=$(TOP_VIEWS)/l2pc_top_$$lower.lib L2PC_LEFS= \
@@ -65,53 +77,71 @@ $(TOP_VIEW_CHECK): $(TOP_VIEW_FILES) $(TOP)/6_final.def scripts/check_top_views.
 # ---------------------------------------------------------------- constraints
 
 # Each mode's constraints as the sign-off reads them are written out with the
-# port budgets resolved on the built tree, both corners loaded, in OpenROAD
-# from the final DEF. The hand-off file must then give the same worst slacks
-# there and name no folder of this machine.
+# port budgets resolved on the built tree, in OpenROAD from the final DEF. The
+# clock arrival helper picks the reference register nearest the mean at the
+# corners loaded, and the sign-off loads one corner at a time, so every mode
+# gets a file for each corner (LEVEL_MODE_CORNER.sdc), each written in a
+# session of that corner alone. A file must then give the same worst slacks
+# as the original at its corner and name no folder of this machine.
 #
 # The layout tool's own choice of reference pin differs from OpenROAD's, by
 # up to 3.9 ps of setup slack in the slice's shift mode, so the files are
 # written in OpenROAD, which the sign-off also times in.
 check_paths = if grep -nE '/(opt|work|var|root)\b' $(1); then echo "$(1) names a path of this machine" >&2; exit 1; fi
 SDC_CHECK := scripts/handoff_sdc.tcl scripts/check_handoff_sdc.py
+SDC_CORNERS := ss ff tt
 
-SLICE_SDC_func := constraints/l2pc_slice_clock.sdc constraints/l2pc_slice_func.sdc constraints/l2pc_slice_io.sdc
-SLICE_SDC_shift := constraints/l2pc_slice_shift.sdc constraints/l2pc_slice_io.sdc
-SLICE_SDC_TIMING := --lefs '$(SLICE_LEFS)' --def $(SLICE)/final.def --logs $(HANDOFF_LOGS) \
-	--corner SS '$(SLICE_LIBS)' $(SLICE)/final_slow.spef --corner FF '$(SLICE_LIBS_FF)' $(SLICE)/final_fast.spef
-TOP_SDC_TIMING := --lefs '$(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF)' --def $(TOP)/6_final.def --logs $(HANDOFF_LOGS) \
-	--corner SS '$(call cell_libs,SS) $(SLICE_LIB_SS)' $(TOP)/6_final_slow.spef \
-	--corner FF '$(call cell_libs,FF) $(SLICE_LIB_FF)' $(TOP)/6_final_fast.spef
-HANDOFF_SDC_FILES := $(foreach mode,func shift,$(HANDOFF)/l2pc_slice/l2pc_slice_$(mode).sdc $(HANDOFF)/l2pc_top/l2pc_top_$(mode).sdc)
+# project's constraints of each level and mode
+SDC_ORIGINAL_l2pc_slice_func := constraints/l2pc_slice_clock.sdc constraints/l2pc_slice_func.sdc constraints/l2pc_slice_io.sdc
+SDC_ORIGINAL_l2pc_slice_shift := constraints/l2pc_slice_shift.sdc constraints/l2pc_slice_io.sdc
+SDC_ORIGINAL_l2pc_top_func := $(TOP_SDC)
+SDC_ORIGINAL_l2pc_top_shift := $(TOP_SDC)
+
+# final layout and corners of each level
+# ASAP7 has one set of extraction rules, so TT reads the slow SPEF.
+SDC_TIMING_l2pc_slice = --lefs '$(SLICE_LEFS)' --def $(SLICE_FINAL).def --logs $(HANDOFF_LOGS) \
+	--corner SS '$(SLICE_LIBS)' $(SLICE_FINAL)_slow.spef --corner FF '$(SLICE_LIBS_FF)' $(SLICE_FINAL)_fast.spef \
+	--corner TT '$(SLICE_LIBS_TT)' $(SLICE_FINAL)_slow.spef
+SDC_TIMING_l2pc_top = --lefs '$(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF)' --def $(TOP_FINAL).def --logs $(HANDOFF_LOGS) \
+	--corner SS '$(call cell_libs,SS) $(SLICE_LIB_SS)' $(TOP_FINAL)_slow.spef \
+	--corner FF '$(call cell_libs,FF) $(SLICE_LIB_FF)' $(TOP_FINAL)_fast.spef \
+	--corner TT '$(call cell_libs,TT) $(SLICE_LIB_TT)' $(TOP_FINAL)_slow.spef
+
+# LEVEL:MODE of the files, which a check case can narrow
+HANDOFF_SDC_SETS ?= l2pc_slice:func l2pc_slice:shift l2pc_top:func l2pc_top:shift
+sdc_level = $(word 1,$(subst :, ,$(1)))
+sdc_files = $(foreach corner,$(SDC_CORNERS),$(HANDOFF)/$(call sdc_level,$(1))/$(subst :,_,$(1))_$(corner).sdc)
+HANDOFF_SDC_FILES := $(foreach set,$(HANDOFF_SDC_SETS),$(call sdc_files,$(set)))
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
-$(HANDOFF)/l2pc_slice/l2pc_slice_%.sdc: $(SLICE)/final.odb $(SLICE_SDC_func) $(SLICE_SDC_shift) $(SDC_CHECK)
-	@mkdir -p $(@D)
-	python3 scripts/check_handoff_sdc.py --name l2pc_slice_$* --sdc $@ --original '$(SLICE_SDC_$*)' --mode $* \
-		$(SLICE_SDC_TIMING) --write --threads $(THREADS)
-	@$(call check_paths,$@)
+# $(call write_sdc,LEVEL,MODE): the files of every corner of one mode, in one run
+define write_sdc
+	@mkdir -p $(HANDOFF)/$(1)
+	python3 scripts/check_handoff_sdc.py --name $(1)_$(2) --sdc $(HANDOFF)/$(1)/$(1)_$(2)_{corner}.sdc \
+		--original '$(SDC_ORIGINAL_$(1)_$(2))' --mode $(2) $(SDC_TIMING_$(1)) --write --threads $(THREADS)
+	@for corner in $(SDC_CORNERS); do $(call check_paths,$(HANDOFF)/$(1)/$(1)_$(2)_$$corner.sdc); done
+endef
 
-$(HANDOFF)/l2pc_top/l2pc_top_%.sdc: $(TOP)/6_final.def $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(SDC_CHECK)
-	@mkdir -p $(@D)
-	python3 scripts/check_handoff_sdc.py --name l2pc_top_$* --sdc $@ --original $(TOP_SDC) --mode $* \
-		$(TOP_SDC_TIMING) --write --threads $(THREADS)
-	@$(call check_paths,$@)
+$(foreach corner,$(SDC_CORNERS),$(HANDOFF)/l2pc_slice/l2pc_slice_%_$(corner).sdc): \
+		$(SLICE_FINAL).odb $(SDC_ORIGINAL_l2pc_slice_func) $(SDC_ORIGINAL_l2pc_slice_shift) $(SDC_CHECK)
+	$(call write_sdc,l2pc_slice,$*)
 
-# The hand-off files against the originals one corner a session, as the
-# sign-off reads them (not part of make handoff). The sign-off then picks a
-# reference pin for each corner alone, where the hand-off names one for both.
-# Pins as near the mean differ by a few picoseconds in the early and late
-# arrivals of their derated clock paths, so the slack may move by that much.
+$(foreach corner,$(SDC_CORNERS),$(HANDOFF)/l2pc_top/l2pc_top_%_$(corner).sdc): \
+		$(TOP_FINAL).def $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(SLICE_LIB_TT) $(SDC_CHECK)
+	$(call write_sdc,l2pc_top,$*)
+
+# The hand-off files against the originals again, one corner a session, in
+# sessions of their own. Registers near the mean can differ by a few
+# picoseconds in the early and late arrivals of their derated clock paths, so
+# a file that names another register than the sign-off's moves the port
+# slacks by that much, and 5 ps is allowed.
 handoff-sdc-corners: $(HANDOFF_SDC_FILES)
-	status=0; \
-	for mode in func shift; do \
-		python3 scripts/check_handoff_sdc.py --name l2pc_slice_$${mode}_corners --sdc $(HANDOFF)/l2pc_slice/l2pc_slice_$$mode.sdc \
-			--original "$$(if [ $$mode = func ]; then echo '$(SLICE_SDC_func)'; else echo '$(SLICE_SDC_shift)'; fi)" \
-			--mode $$mode $(SLICE_SDC_TIMING) --tolerance 5 || status=1; \
-		python3 scripts/check_handoff_sdc.py --name l2pc_top_$${mode}_corners --sdc $(HANDOFF)/l2pc_top/l2pc_top_$$mode.sdc \
-			--original $(TOP_SDC) --mode $$mode $(TOP_SDC_TIMING) --tolerance 5 || status=1; \
-	done; \
+	@status=0; \
+	$(foreach set,$(HANDOFF_SDC_SETS),python3 scripts/check_handoff_sdc.py --name $(subst :,_,$(set))_corners \
+		--sdc $(HANDOFF)/$(call sdc_level,$(set))/$(subst :,_,$(set))_{corner}.sdc \
+		--original '$(SDC_ORIGINAL_$(subst :,_,$(set)))' --mode $(lastword $(subst :, ,$(set))) \
+		$(SDC_TIMING_$(call sdc_level,$(set))) --tolerance 5 --threads $(THREADS) || status=1;) \
 	exit $$status
 
 # ---------------------------------------------------------------- pin order
@@ -121,15 +151,15 @@ HANDOFF_PIN_LOGS := $(HANDOFF_LOGS)/l2pc_slice_pins.log $(HANDOFF_LOGS)/l2pc_top
 handoff-pins: $(HANDOFF_PIN_LOGS)
 
 # Each final DEF must keep the pins where the floorplan placed them.
-$(HANDOFF_LOGS)/l2pc_slice_pins.log: $(SLICE)/final.odb scripts/pin_order.py
+$(HANDOFF_LOGS)/l2pc_slice_pins.log: $(SLICE_FINAL).odb scripts/pin_order.py
 	@mkdir -p $(@D)
-	python3 scripts/pin_order.py l2pc_slice $(SLICE)/final.def $(HANDOFF)/l2pc_slice/pins \
+	python3 scripts/pin_order.py l2pc_slice $(SLICE_FINAL).def $(HANDOFF)/l2pc_slice/pins \
 		--reference $(SLICE)/floorplan.def > $@ 2>&1 || { cat $@; exit 1; }
 	cat $@
 
-$(HANDOFF_LOGS)/l2pc_top_pins.log: $(TOP)/6_final.def scripts/pin_order.py
+$(HANDOFF_LOGS)/l2pc_top_pins.log: $(TOP_FINAL).def scripts/pin_order.py
 	@mkdir -p $(@D)
-	python3 scripts/pin_order.py l2pc_top $(TOP)/6_final.def $(HANDOFF)/l2pc_top/pins \
+	python3 scripts/pin_order.py l2pc_top $(TOP_FINAL).def $(HANDOFF)/l2pc_top/pins \
 		--reference $(TOP)/1_floorplan.def > $@ 2>&1 || { cat $@; exit 1; }
 	cat $@
 
@@ -137,22 +167,22 @@ $(HANDOFF_LOGS)/l2pc_top_pins.log: $(TOP)/6_final.def scripts/pin_order.py
 
 # make target, hand-off file and the flow's file it is copied from
 HANDOFF_COPIES := \
-	slice-gds:l2pc_slice/l2pc_slice.gds:$(SLICE)/final.gds \
-	slice-views:l2pc_slice/l2pc_slice.lef:$(SLICE)/views/l2pc_slice.lef \
-	slice-views:l2pc_slice/l2pc_slice_ss.lib:$(SLICE)/views/l2pc_slice_ss.lib \
-	slice-views:l2pc_slice/l2pc_slice_ff.lib:$(SLICE)/views/l2pc_slice_ff.lib \
-	slice-views:l2pc_slice/l2pc_slice_tt.lib:$(SLICE)/views/l2pc_slice_tt.lib \
-	slice-final:l2pc_slice/l2pc_slice.v:$(SLICE)/final.v \
-	slice-final:l2pc_slice/l2pc_slice_slow.spef:$(SLICE)/final_slow.spef \
-	slice-final:l2pc_slice/l2pc_slice_fast.spef:$(SLICE)/final_fast.spef \
-	top-final:l2pc_top/l2pc_top.gds:$(TOP)/6_final.gds \
+	slice-gds:l2pc_slice/l2pc_slice.gds:$(SLICE_FINAL).gds \
+	slice-views:l2pc_slice/l2pc_slice.lef:$(SLICE_VIEWS)/l2pc_slice.lef \
+	slice-views:l2pc_slice/l2pc_slice_ss.lib:$(SLICE_VIEWS)/l2pc_slice_ss.lib \
+	slice-views:l2pc_slice/l2pc_slice_ff.lib:$(SLICE_VIEWS)/l2pc_slice_ff.lib \
+	slice-views:l2pc_slice/l2pc_slice_tt.lib:$(SLICE_VIEWS)/l2pc_slice_tt.lib \
+	slice-final:l2pc_slice/l2pc_slice.v:$(SLICE_HANDOFF_NETLIST) \
+	slice-final:l2pc_slice/l2pc_slice_slow.spef:$(SLICE_FINAL)_slow.spef \
+	slice-final:l2pc_slice/l2pc_slice_fast.spef:$(SLICE_FINAL)_fast.spef \
+	top-final:l2pc_top/l2pc_top.gds:$(TOP_FINAL).gds \
 	top-views:l2pc_top/l2pc_top.lef:$(TOP_VIEWS)/l2pc_top.lef \
 	top-views:l2pc_top/l2pc_top_ss.lib:$(TOP_VIEWS)/l2pc_top_ss.lib \
 	top-views:l2pc_top/l2pc_top_ff.lib:$(TOP_VIEWS)/l2pc_top_ff.lib \
 	top-views:l2pc_top/l2pc_top_tt.lib:$(TOP_VIEWS)/l2pc_top_tt.lib \
-	top-final:l2pc_top/l2pc_top.v:$(TOP)/6_final.v \
-	top-final:l2pc_top/l2pc_top_slow.spef:$(TOP)/6_final_slow.spef \
-	top-final:l2pc_top/l2pc_top_fast.spef:$(TOP)/6_final_fast.spef
+	top-final:l2pc_top/l2pc_top.v:$(TOP_HANDOFF_NETLIST) \
+	top-final:l2pc_top/l2pc_top_slow.spef:$(TOP_FINAL)_slow.spef \
+	top-final:l2pc_top/l2pc_top_fast.spef:$(TOP_FINAL)_fast.spef
 
 copy_target = $(word 1,$(subst :, ,$(1)))
 copy_file = $(HANDOFF)/$(word 2,$(subst :, ,$(1)))

@@ -70,8 +70,15 @@ if {![info exists ::env(L2PC_HANDOFF_SDC)]} {
 #
 # The project's SDC counts port budgets from the mean clock arrival at the
 # registers through a helper that chip integration does not have. The file
-# written here names the reference pin that the helper chose, with every
-# corner loaded, and its header says so.
+# written here names the reference pin that the helper chose, and its header
+# says so. The helper picks the register nearest the mean at every corner
+# loaded, so the file is written with its own corner alone, as the sign-off
+# times it.
+if {[llength $corners] != 1} {
+  puts "sdc timing: a hand-off SDC is written with one corner loaded, not $corners"
+  exit 1
+}
+set corner [lindex $corners 0]
 set handoff $::env(L2PC_HANDOFF_SDC)
 write_sdc -no_timestamp $handoff.body
 set file [open $handoff.body]
@@ -89,24 +96,22 @@ if {![dict size $references]} {
 }
 
 set header [list \
-  "[[ord::get_db_block] getName] hand-off constraints, mode $::env(L2PC_MODE), in ps and fF" \
+  "[[ord::get_db_block] getName] hand-off constraints, mode $::env(L2PC_MODE), corner $corner, in ps and fF" \
   "" \
   "Every input and output delay counts from its clock's arrival at the" \
   "-reference_pin of its line, the register clock pin nearest the mean" \
-  "arrival of that clock's registers on the final layout, so the file is" \
-  "read with propagated clocks and the block's SPEF. The chip's registers" \
-  "at the other end of each port should be clocked at the same mean." \
+  "arrival of that clock's registers at $corner on the final layout, so the" \
+  "file is read with propagated clocks and the block's SPEF. Another corner" \
+  "has another nearest register and reads its own file. The chip's" \
+  "registers at the other end of each port should be clocked at the same mean." \
   ""]
 dict for {clock pins} $references {
   if {[dict size $pins] != 1} {
     puts "sdc timing: $clock has more than one reference pin: [dict keys $pins]"
     exit 1
   }
-  set arrivals [lmap corner $corners {
-    format "%.1f ps at %s" [mean_clock_arrival $clock $corner] $corner
-  }]
   lappend header "$clock: reference pin [lindex [dict keys $pins] 0]" \
-    "  mean arrival after the $clock pin: [join $arrivals {, }]"
+    [format "  mean arrival after the $clock pin: %.1f ps" [mean_clock_arrival $clock $corner]]
 }
 
 set file [open $handoff w]

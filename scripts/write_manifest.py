@@ -13,7 +13,7 @@ KINDS = [
     (r"_(ss|ff|tt)\.lib$", "Liberty {0}"),
     (r"\.v$", "netlist"),
     (r"_(slow|fast)\.spef$", "SPEF {0}"),
-    (r"_(func|shift)\.sdc$", "SDC {0}"),
+    (r"_(func|shift)_(ss|ff|tt)\.sdc$", "SDC {0} {1}"),
     (r"/pins/(\w+)\.csv$", "pin order {0}"),
 ]
 
@@ -22,7 +22,7 @@ def kind_of(path):
     for pattern, text in KINDS:
         match = re.search(pattern, path)
         if match:
-            words = [word.upper() if text.startswith("Liberty") else word for word in match.groups()]
+            words = [word.upper() if word in ("ss", "ff", "tt") else word for word in match.groups()]
             return text.format(*words)
     raise ValueError(f"{path}: no kind of view known for this name")
 

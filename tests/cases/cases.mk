@@ -123,4 +123,12 @@ check-cases-build:
 		'flat slow func: no result' -- \
 		$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=slow FLAT_MODES=func \
 		FLAT_SLICE_NETLIST=$(BUILD_OUT)/slice_renamed.v FLAT_DIR=$(BUILD_OUT)/flat_slice_missing
-	$(call tally,$(BUILD_OUT),6)
+# hand-off SDCs of the slice's functional mode, SS file without its reference pins
+	@$(MAKE) --no-print-directory $(HANDOFF)/l2pc_slice/l2pc_slice_func_ss.sdc
+	@$(DERIVE) reference-dropped $(HANDOFF)/l2pc_slice/l2pc_slice_func_ss.sdc $(BUILD_OUT)/handoff/l2pc_slice/l2pc_slice_func_ss.sdc
+	@cp $(HANDOFF)/l2pc_slice/l2pc_slice_func_ff.sdc $(HANDOFF)/l2pc_slice/l2pc_slice_func_tt.sdc $(BUILD_OUT)/handoff/l2pc_slice
+	-@$(EXPECT_FAILURE) $(BUILD_OUT) handoff-sdc-no-reference \
+		'l2pc_slice_func_corners SS setup: ' 'l2pc_slice_func_corners: hand-off SDC FAIL (tolerance 5.0 ps)' -- \
+		$(MAKE) --no-print-directory handoff-sdc-corners HANDOFF=$(BUILD_OUT)/handoff \
+		HANDOFF_LOGS=$(BUILD_OUT)/handoff_logs HANDOFF_SDC_SETS=l2pc_slice:func
+	$(call tally,$(BUILD_OUT),7)

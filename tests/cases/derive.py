@@ -125,6 +125,18 @@ def period(args):
     print(f"derive: core_clk period {args.old} ps cut to {args.new} ps")
 
 
+def reference_dropped(args):
+    # port delays counted from the clock pin, as written before the tree is built
+    text = Path(args.sdc).read_text()
+    delays = len(re.findall(r"^set_(input|output)_delay ", text, re.MULTILINE))
+    text, count = re.subn(r" -reference_pin \[get_pins \{[^}]+\}\]", "", text)
+    if count == 0 or count != delays:
+        fail(f"{args.sdc}: {count} reference pins in {delays} port delays")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text)
+    print(f"derive: reference pin dropped from {count} port delays")
+
+
 def rename_module(args):
     pattern = re.compile(r"^module " + re.escape(args.old) + r" \(", re.MULTILINE)
     text, count = pattern.subn(f"module {args.new} (", Path(args.netlist).read_text())
@@ -182,6 +194,11 @@ def main():
     command.add_argument("--old", type=int, default=909)
     command.add_argument("--new", type=int, default=850)
     command.set_defaults(run=period)
+
+    command = commands.add_parser("reference-dropped", help="drop the reference pin of every port delay of a hand-off SDC")
+    command.add_argument("sdc")
+    command.add_argument("out")
+    command.set_defaults(run=reference_dropped)
 
     command = commands.add_parser("rename-module", help="rename a netlist's module")
     command.add_argument("netlist")
