@@ -126,9 +126,8 @@ cfg_clk    224.0 ps     155.5 ps     6.6 ps (limit 250 ps)
 Sign-off's ``clocks`` check holds every port register within 5% of the
 period of that mean at SS. The block's budgets count from the same mean,
 so the chip's registers at the other end of each port should be clocked
-near it. The hand-off SDCs name the register nearest the mean at both
-corners as their reference, whose arrival differs from these means by a
-few picoseconds (see Constraints below).
+near it. Each hand-off SDC names as its reference the register nearest
+the mean at its own corner (see Constraints below).
 
 Resets
 ------
@@ -284,7 +283,8 @@ says whether the work tree held uncommitted changes.
      - ``slice-final``
      - ``top-final``
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``LEVEL_MODE_CORNER.sdc``, MODE ``func`` or ``shift``, CORNER
+       ``ss``, ``ff`` or ``tt``
      - ``handoff-sdc``
      - ``handoff-sdc``
    * - pin order
@@ -335,19 +335,59 @@ The project's SDCs count every port budget from the mean clock arrival at
 the block's registers, through a helper of the sign-off tool that the chip
 does not have. The hand-off SDCs give the same constraints with each input
 and output delay tied to a ``-reference_pin``, the register clock pin that
-the helper chose on the final layout with both corners loaded. Their
-header names that pin and the mean arrival of its clock at SS and FF. They
-must be read with propagated clocks and the block's SPEF.
+the helper chose on the final layout. The helper takes the register nearest
+the mean at the corners loaded in its session, and the sign-off times one
+corner a session, so each corner gets its own register. The hand-off
+therefore holds one file for each mode and corner, ``LEVEL_MODE_CORNER.sdc``
+(for example ``l2pc_top_func_ff.sdc``), each written in a session of its
+corner alone. The files of one mode differ only in their reference pins.
+Each header names its corner, its reference pins and the mean arrival of
+each clock at that corner. The files must be read with propagated clocks
+and the block's SPEF, the slow SPEF at TT.
 
-Each hand-off SDC is timed against the project's constraints in OpenROAD
-on the final DEF, with both corners in one session, and ``make handoff``
-fails on a difference of worst setup or hold slack over 0.5 ps, on any
-error or new warning, and on a path of the build machine in the file.
-Read one corner at a time, as the sign-off reads them, the helper may pick
-another pin for each corner, and ``make handoff-sdc-corners`` shows the
-difference. On the build of the run record the hand-off files read up to
-3.8 ps more setup slack than the originals at SS and up to 5.1 ps less at
-FF, and the same hold slack.
+We chose a file per mode and corner because chip timing binds a set of
+constraints to each analysis view, a mode at a delay corner, and a plain
+SDC for each view can be read by any timer. One file holding the pins of
+every corner would need a Tcl switch on a corner variable, which each chip
+flow names in its own way, and some SDC readers take no Tcl. The chip must
+read each file at its own corner only. Read at another corner, a file puts
+the port slacks a few picoseconds off (in the slice's functional mode,
+-1.98 ps of setup at FF with the SS file and +1.06 ps at SS with the FF
+file).
+
+``make handoff-sdc`` writes the files and times each against the project's
+constraints at its corner, in a fresh session of that corner, and fails on
+a difference of worst setup or hold slack over 0.5 ps, on any error or new
+warning, and on a path of the build machine in the file. ``make
+handoff-sdc-corners``, which ``make handoff`` runs before it writes the
+manifest, times every file against the originals again in sessions of its
+own and allows 5 ps, the spread between registers equally near the mean. On the final layouts of
+release 1.0 every file gives the originals' worst slacks to the 0.01 ps
+printed:
+
+=============  ======  =========  ========  =====================================================
+level, mode    corner  setup, ps  hold, ps  ``core_clk`` reference register
+=============  ======  =========  ========  =====================================================
+slice, func    SS      9.10       22.06     ``u_miss.g_entry[7].g_target[0].data[40]$_DFF_P_``
+slice, func    FF      141.08     6.69      ``u_miss.g_entry[6].g_target[0].data[19]$_DFF_P_``
+slice, func    TT      96.30      13.57     ``u_miss.g_entry[6].g_word[3].data[10]$_DFF_P_``
+slice, shift   SS      3270.55    27.34     ``u_writeback.b_slot[2]$_DFFE_PP_``
+slice, shift   FF      3581.50    9.39      ``u_writeback.slot_line[3][28]$_DFFE_PP_``
+slice, shift   TT      3473.24    15.27     ``u_writeback.slot_line[8][25]$_DFFE_PP_``
+top, func      SS      48.17      25.16     ``u_reg_bridge.core_held_rdata[21]$_DFFE_PP_``
+top, func      FF      214.12     9.44      ``u_dram_port.g_read[0].u_spine.g_stage[0].held[22]$_DFF_P_``
+top, func      TT      158.76     13.91     ``u_werr.data[303]$_DFF_P_``
+top, shift     SS      311.68     25.16     ``u_policy.owner[23]$_DFF_P_``
+top, shift     FF      584.01     9.44      ``u_dram_port.fill_valid[7]$_DFF_P_``
+top, shift     TT      490.29     13.91     ``u_policy.g_tenant[11].accesses_q[2]$_DFF_P_``
+=============  ======  =========  ========  =====================================================
+
+``cfg_clk`` counts from ``u_reg_bridge.held_addr[3]$_DFFE_PP_`` at every
+corner. Note that OpenROAD 26Q2 can give each corner a mode of
+its own in one session (``define_scene -mode``), but when we read the
+slice's SS and FF files that way only the last corner defined reported any
+path, and the order of the two reads moved the FF setup slack by 2 ps. We
+therefore time one corner a session.
 
 Pin lists
 ~~~~~~~~~
