@@ -1,8 +1,7 @@
 # Landing checks (make ci) and the full sign-off (make signoff)
 #
 # Each level's flow runs in a make of its own, because the top takes the
-# slice's views only once they exist, and the equivalence and scan targets
-# pick the newest netlist when their make starts.
+# slice's views only once they exist.
 
 CHECKS := build/checks
 SIGNOFF_JOBS ?= $(THREADS)
@@ -109,10 +108,10 @@ signoff-top-eco:
 own-checks-eco:
 	$(MAKE) x-after-reset-eco
 	$(MAKE) slice-checks-eco top-checks-eco
-	$(MAKE) slice-equivalence SLICE_RTL='$(ECO_SLICE_RTL_FILES)' SLICE_FINAL_NETLIST=$(ECO_SLICE)/final.v \
+	$(MAKE) slice-equivalence SLICE_EQUIV_RTL='$(ECO_SLICE_RTL_FILES)' SLICE_EQUIV_NETLIST=$(ECO_SLICE)/final.v \
 		EQCHECK_DIR=$(BUILD_REAL)/eqcheck_eco
-	$(MAKE) slice-scan-sim SLICE_FINAL_NETLIST=$(ECO_SLICE)/final.v SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_eco
-	$(MAKE) top-scan-sim SLICE_FINAL_NETLIST=$(ECO_SLICE)/final.v TOP_FINAL_NETLIST=$(TOP)/6_final.v \
+	$(MAKE) slice-scan-sim SLICE_SCAN_NETLIST=$(ECO_SLICE)/final.v SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_eco
+	$(MAKE) top-scan-sim SLICE_SCAN_NETLIST=$(ECO_SLICE)/final.v TOP_SCAN_NETLIST=$(TOP)/6_final.v \
 		SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_eco
 	$(MAKE) flat-timing FLAT_SLICE_NETLIST=$(ECO_SLICE)/final.v FLAT_SLICE_SPEF=$(ECO_SLICE)/final_CORNER.spef \
 		FLAT_DIR=build/flat_eco
@@ -151,6 +150,6 @@ ci-eco-slice:
 	python3 scripts/check_stage_result.py l2pc_slice_eco $(ECO_SLICE)/reports/final.slack.rpt \
 		--drc $(ECO_SLICE)/reports/route.drc.rpt
 	$(MAKE) eco-frozen
-	$(MAKE) slice-equivalence SLICE_RTL='$(ECO_SLICE_RTL_FILES)' SLICE_FINAL_NETLIST=$(ECO_SLICE)/final.v \
+	$(MAKE) slice-equivalence SLICE_EQUIV_RTL='$(ECO_SLICE_RTL_FILES)' SLICE_EQUIV_NETLIST=$(ECO_SLICE)/final.v \
 		EQCHECK_DIR=$(BUILD_REAL)/eqcheck_eco
-	$(MAKE) slice-scan-sim SLICE_FINAL_NETLIST=$(ECO_SLICE)/final.v SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_eco
+	$(MAKE) slice-scan-sim SLICE_SCAN_NETLIST=$(ECO_SLICE)/final.v SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_eco

@@ -103,11 +103,11 @@ check-cases-build:
 	@$(DERIVE) scan-break $(SLICE)/final.v $(BUILD_OUT)/scan_broken.v
 	-@$(EXPECT_FAILURE) $(BUILD_OUT) scan-chains-crossed \
 		'bits wrong FAIL' 'scan shift: 2 failures' -- \
-		$(MAKE) --no-print-directory slice-scan-sim SLICE_FINAL_NETLIST=$(BUILD_OUT)/scan_crossed.v \
+		$(MAKE) --no-print-directory slice-scan-sim SLICE_SCAN_NETLIST=$(BUILD_OUT)/scan_crossed.v \
 		SCAN_SIM_DIR=$(CURDIR)/$(BUILD_OUT)/scan_crossed
 	-@$(EXPECT_FAILURE) $(BUILD_OUT) scan-chain-broken \
 		'chain 2: length unknown' 'scan flops FAIL' -- \
-		$(MAKE) --no-print-directory slice-scan-sim SLICE_FINAL_NETLIST=$(BUILD_OUT)/scan_broken.v \
+		$(MAKE) --no-print-directory slice-scan-sim SLICE_SCAN_NETLIST=$(BUILD_OUT)/scan_broken.v \
 		SCAN_SIM_DIR=$(CURDIR)/$(BUILD_OUT)/scan_broken
 # hit latency on the final netlists
 	@$(DERIVE) output-inverted $(TOP)/6_final.v 'rsp_ppn[0]' $(BUILD_OUT)/rsp_inverted.v
@@ -129,4 +129,12 @@ check-cases-build:
 		'flat slow func: no result' -- \
 		$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=slow FLAT_MODES=func \
 		FLAT_SLICE_NETLIST=$(BUILD_OUT)/slice_renamed.v FLAT_DIR=$(BUILD_OUT)/flat_slice_missing
-	$(call tally,$(BUILD_OUT),6)
+# hand-off SDCs of the slice's functional mode, SS file without its reference pins
+	@$(MAKE) --no-print-directory $(HANDOFF)/l2pc_slice/l2pc_slice_func_ss.sdc
+	@$(DERIVE) reference-dropped $(HANDOFF)/l2pc_slice/l2pc_slice_func_ss.sdc $(BUILD_OUT)/handoff/l2pc_slice/l2pc_slice_func_ss.sdc
+	@cp $(HANDOFF)/l2pc_slice/l2pc_slice_func_ff.sdc $(HANDOFF)/l2pc_slice/l2pc_slice_func_tt.sdc $(BUILD_OUT)/handoff/l2pc_slice
+	-@$(EXPECT_FAILURE) $(BUILD_OUT) handoff-sdc-no-reference \
+		'l2pc_slice_func_corners SS setup: ' 'l2pc_slice_func_corners: hand-off SDC FAIL (tolerance 5.0 ps)' -- \
+		$(MAKE) --no-print-directory handoff-sdc-corners HANDOFF=$(BUILD_OUT)/handoff \
+		HANDOFF_LOGS=$(BUILD_OUT)/handoff_logs HANDOFF_SDC_SETS=l2pc_slice:func
+	$(call tally,$(BUILD_OUT),7)
