@@ -110,11 +110,18 @@ ECO_TOP := build/top_eco
 ECO_SLICE_LEF := $(ECO_SLICE)/views/l2pc_slice.lef
 
 .PHONY: eco-top
-eco-top: $(ECO_TOP)/6_final.gds
+ECO_TOP_COPIES := 6_final.def 6_final.v 6_final_slow.spef 6_final_fast.spef
 
-$(ECO_TOP)/6_final.gds: $(TOP)/6_final.def $(ECO_SLICE)/final.gds $(ECO_SLICE_LEF) flow/common/gds.py
+# The copies are made here, by a recipe, so that a make that reads the ECO's
+# slice views (make handoff) never sees a rule back into the top's flow.
+eco-top:
+	$(MAKE) top-final
 	@mkdir -p $(ECO_TOP)
-	klayout -zz -r flow/common/gds.py -rd def_file=$(TOP)/6_final.def -rd out=$@ \
+	@for file in $(ECO_TOP_COPIES); do cmp -s $(TOP)/$$file $(ECO_TOP)/$$file || cp $(TOP)/$$file $(ECO_TOP)/$$file; done
+	$(MAKE) $(ECO_TOP)/6_final.gds
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(ECO_SLICE)/final.gds $(ECO_SLICE_LEF) flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd def_file=$(ECO_TOP)/6_final.def -rd out=$@ \
 		-rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(abspath $(ECO_SLICE_LEF))' \
 		-rd gds='$(TOP_CELL_GDS) $(ECO_SLICE)/final.gds' -rd allow_empty='fake.*' \
 		> $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; exit 1; }

@@ -3,7 +3,7 @@
 HANDOFF := build/handoff
 HANDOFF_LOGS := build/handoff_logs
 
-.PHONY: handoff handoff-views top-views top-views-check handoff-sdc handoff-sdc-corners handoff-pins
+.PHONY: handoff handoff-1.0 handoff-views top-views top-views-check handoff-sdc handoff-sdc-corners handoff-pins
 
 # Final layouts that the views come from, named in full. The ECO of release
 # 1.1 names its own folders and netlists, and its slice views in SLICE_VIEWS.
@@ -17,11 +17,23 @@ TOP_FINAL := $(TOP_HANDOFF_LAYOUT)/6_final
 # Each level's flow runs in a make of its own, as for make signoff, because
 # the top reads the slice's views and GDS only if they exist when its make starts.
 # The manifest comes last, so that it is written only once every check passed.
+#
+# make handoff gives release 1.1's views, from the ECO's layouts; make
+# handoff-1.0 gives release 1.0's, in a folder of their own.
+ECO_HANDOFF_VARS = SLICE_HANDOFF_LAYOUT=$(ECO_SLICE) TOP_HANDOFF_LAYOUT=$(ECO_TOP) SLICE_VIEWS=$(ECO_SLICE)/views
+
 handoff:
 	$(MAKE) slice-final slice-gds slice-views
 	$(MAKE) top-final
-	$(MAKE) handoff-sdc-corners
-	$(MAKE) handoff-views
+	$(MAKE) eco-build
+	$(MAKE) handoff-sdc-corners $(ECO_HANDOFF_VARS)
+	$(MAKE) handoff-views $(ECO_HANDOFF_VARS)
+
+handoff-1.0:
+	$(MAKE) slice-final slice-gds slice-views
+	$(MAKE) top-final
+	$(MAKE) handoff-sdc-corners HANDOFF=build/handoff_1.0 HANDOFF_LOGS=build/handoff_1.0_logs
+	$(MAKE) handoff-views HANDOFF=build/handoff_1.0 HANDOFF_LOGS=build/handoff_1.0_logs
 
 # ---------------------------------------------------------------- top views
 
