@@ -1,6 +1,7 @@
 #!/bin/bash
 # Check one model, or a variant of it broken by a one-line edit, and add a line to the summary.
 # usage: check.sh NAME SOURCE OUTDIR [EDIT EXPECT]
+# EXPECT is an extended regular expression, so that a variant may name more than one check.
 set -u
 name=$1
 source=$2
@@ -38,7 +39,7 @@ if [ "$status" -eq 124 ]; then
 elif [ -z "$edit" ]; then
   if grep -q 'No error found' "$out/$name.log"; then result="pass"; else result="FAIL"; fi
 else
-  if grep -q -F "$expect" "$out/$name.log"; then result="caught"; else result="MISSED"; fi
+  if grep -q -E "$expect" "$out/$name.log"; then result="caught"; else result="MISSED"; fi
 fi
 
 printf '%-34s %-8s %10s states %5s s  %s\n' "$name" "$result" "${states:-?}" "$seconds" "$found" | tee -a "$out/summary.txt"

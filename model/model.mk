@@ -20,7 +20,7 @@ model: model-install
 	-$(MODEL_CHECK) messages-double-allocation $(MODEL_MESSAGES) $(MODEL_OUT) \
 	  's/^  e := FindMiss(line);$$/  e := ENTRIES;/' 'one miss entry a line'
 	-$(MODEL_CHECK) messages-update-not-written $(MODEL_MESSAGES) $(MODEL_OUT) \
-	  's/^    data := request\[r\]\.value;$$/    data := data;/' 'lookup returned a value other than the last update'
+	  's/^    data := request\[r\]\.value;$$/    data := data;/' 'lookup returned a value other than the last update|flush leaves DRAM with the last written data'
 	-$(MODEL_CHECK) messages-read-before-write $(MODEL_MESSAGES) $(MODEL_OUT) \
 	  's/^  if WriteOutstanding(line) then$$/  if false then/' 'line read while a write of it is outstanding'
 	-$(MODEL_CHECK) messages-writeback-buffer-unchecked $(MODEL_MESSAGES) $(MODEL_OUT) \
