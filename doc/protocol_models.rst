@@ -6,7 +6,8 @@ the outstanding miss for their line, and must never read a line from DRAM
 while a write of it is outstanding. We checked these rules with two Murphi
 models before writing the miss table, as the Adelaide-L2PC architecture
 ("Verification") asks. ``make model`` installs the checker if it is missing
-and runs both models and every broken variant. It is not part of CI.
+and runs these models, the release 1.1 models described at the end, and
+every broken variant. It is not part of CI.
 
 Both models run at one set, two ways, two miss entries with two targets
 each, one writeback buffer, one pending-write slot and three outstanding
@@ -81,8 +82,10 @@ Each broken variant is one line of the model changed by ``make model``
 into ``build/model/``, and each must stop with the named check. The
 counterexample is the testbench case in the last column. The checker
 searches on four threads, so the states explored before a counterexample
-vary a little from run to run. The figures are from one run of
-``make model``, which took 11 minutes.
+vary a little from run to run, and a variant that breaks two checks may
+stop at either. ``messages-update-not-written`` can stop at the flush check
+instead of the lookup check, and both are accepted. The figures are from
+one run of the 1.0 models (``make model10`` today), which took 11 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +280,361 @@ request to the retry queue, and this rule is not model-checked. Neither
 model has more than one set, the tenant policy or credits on the response
 side. The same-set tag row bypass is never exercised with the three-slot
 fill: with it removed the pipeline model still passes.
+
+Release 1.1: flush with re-dirty
+--------------------------------
+
+In release 1.1 a flush step's write that DRAM answers with an error is no
+longer dropped. Its pending-write slot stays occupied and is marked, and a
+re-dirty operation later reads the line's set and sets the line's dirty bit
+if its tag is still there, then frees the slot. The flush walks forward
+over sets and ways in passes, with a pointer and an "again" flag that sends
+it round once more when anything other than a re-dirty wrote a dirty bit at
+or behind the pointer. We checked this with two more models before the RTL
+patch was written, for rows E1, E2, E3 and E5 of the plan review (the
+architecture, section Release 1.1). ``make model`` runs them after the 1.0
+models, and ``make model11`` runs them alone, into ``build/model11/``.
+
+The message model of the flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/l2pc_messages_11.m`` keeps the style of the 1.0 message model. Each
+pipeline operation is one atomic step, and DRAM answers reads and writes in
+any order. Any write may fail, so one run covers a DRAM that fails some
+writes and one that fails all of them. The model has two sets of two ways,
+two pending-write slots, one miss entry and one request in flight. Lines 0
+to 2 share set 0, so that set replaces lines, and line 3 sits alone in
+set 1, which gives the walk a set ahead of and behind the pointer. One
+request is enough because each race of release 1.1 is between the flush
+and a single request: an update that missed before the flush and installs
+behind the walk, or an update still in the input buffer that hits behind
+it. Merged misses and the retry queue are left to the 1.0 model.
+
+Software may clear ``CTRL.FLUSH`` before done and reopen the ports. We
+modelled that the pass then stops, and that the next flush starts a new one
+from set 0. With one request this is also how a miss reaches a line whose
+flush write has failed (row E3).
+
+The model follows freshness instead of values. A copy of a line (the cached
+copy, a buffered or sent write, DRAM or a fill's data) is current when it
+holds the line's last update, and an update makes every other copy old. A
+write error loses the update when no current copy is left. That happens for
+an eviction's write and for a re-dirty that no longer finds its tag, as the
+architecture allows. DRAM's copy then becomes the line's value, and the
+model asserts that no write of the line is still open at that point.
+
+A request may issue while a re-dirty waits, as in the slice in the cycles
+before the marked slot reaches the candidate register, and the walk may
+pass a set in those cycles. Installs wait, because the re-dirty goes ahead
+of them (see the decisions below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it states
+   * - flush took more passes than its late writes allow
+     - a pass starts when the flush is requested or when "again" is set,
+       and only an update already inside the slice at the flush request can
+       set it, so a flush makes at most one pass more than there are such
+       updates (two here)
+   * - walk moved back within a pass
+     - every walk step moves the pointer forward
+   * - every flush ends (liveness)
+     - from every state, a state with the flush done can be reached
+   * - flush without write errors leaves DRAM with the last update
+     - after done, if no write failed during the flush, DRAM is current for
+       every line
+   * - a line whose flush write failed is still dirty after the flush
+     - after done, every line is current in DRAM, dirty in the cache, or lost
+   * - a miss waits only for writes not yet answered
+     - a miss entry never waits for a marked slot
+   * - fill installs a copy older than the last update
+     - a line is never refetched and installed ahead of its re-dirty
+   * - line read while a write of it is outstanding, and a response for a
+       slot or miss entry that expects none
+     - as in 1.0
+
+We check that the flush always ends with a ranking rather than with the
+liveness property alone. Rumur's liveness check asks only that done can be
+reached from every state. With DRAM free to answer some writes without
+error, it would pass a walk that loops for as long as errors persist. The
+two assertions bound every run instead: the pointer moves forward at every
+step, the passes are bounded, and nothing else repeats during a flush
+without a new request, since a write comes from a walk step or an eviction
+and a re-dirty from a write. So a flush ends whatever DRAM answers. The
+liveness property stays to show that no state is stuck on the way, for
+example with every slot marked. In the slice the bound is one pass plus one
+for each update that is in the input buffer, the retry queue, the pipeline
+or a target list when the flush reaches it.
+
+An error counts for a flush if DRAM answers while the flush is requested,
+or if its slot is still marked when the request rises. The second case is
+real. A write left over from an abandoned flush may fail just before the
+next flush reaches the slice, and its re-dirty comes a few cycles later,
+by which time the walk can have passed the set. The line is then still
+dirty at ``STATUS.FLUSH_DONE`` and DRAM holds its old data. Software sees
+this only if it compares ``WR_ERR_COUNT`` read before it writes
+``CTRL.FLUSH`` = 1 with the count after ``FLUSH_DONE``, and the interface
+document must say so. With the count taken only from the flush request on,
+the model stops within a second at the check of an error-free flush. The
+trace, as the testbench can replay it:
+
+1. After the line sweep, update page ``0x000`` (line 0, slice 0, set 0)
+   and let the fill install it.
+2. Hold the write responses in the DRAM model. Write ``CTRL.FLUSH`` = 1 and
+   wait for slice 0's write of line 0 on the DRAM port.
+3. Write ``CTRL.FLUSH`` = 0, then read ``WR_ERR_COUNT``.
+4. Write ``CTRL.FLUSH`` = 1 and answer the held write with SLVERR so that
+   the response reaches slice 0 within a few cycles of ``mem_flush``
+   rising there (sweep the delay over that window).
+5. At ``STATUS.FLUSH_DONE`` line 0 is dirty in slice 0, DRAM holds the data
+   from before step 1, and ``WR_ERR_COUNT`` is one more than at step 3. A
+   second flush writes the line.
+
+The pipeline model of the re-dirty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/l2pc_pipeline_11.m`` steps one set of two ways and three lines one
+clock edge at a time. An operation reads the tag row and the register-file
+row at its issue edge and decides at the next edge from the tag SRAM's
+output and that row, with the operation one ahead (its stage-4 flops) and
+the one two ahead (the write that lands with the read) bypassed. The
+register file is written from stage 4 at the edge after. The tag SRAM's
+output holds its last row while the SRAM is idle, as in the slice.
+
+Issue follows the mechanism. A re-dirty goes when the candidate register
+is valid and no fill or flush step holds the slot, then a fill (tag read,
+empty slot, tag write), a flush step (tag read and pick, empty slot) or an
+update. Fills and flush steps need a free pending-write slot, and a flush
+step may start at either way, as the way pointer decides in the slice. Two
+pending-write slots and the candidate register are modelled. Slot 1 may
+start with a flush write of another set, so that a re-dirty can read
+another set's row. DRAM answers writes in any order, with or without an
+error. The set starts full and clean.
+
+Every decision is compared with a serial execution that applies each
+operation, at its decision edge, to its own tags and register-file row. The
+model checks the row that each operation reads, so the dirty bit that a
+re-dirty sets is seen by the fill's victim choice and by the flush step
+behind it. It also checks the way that each operation finds (hit, victim or
+flush pick), the row that a fill writes back, the address that a fill or
+flush step takes for its writeback, and the slot that a re-dirty frees.
+The register file must equal the serial row whenever no write is in
+flight, so no write of the row is lost.
+
+The rule that a re-dirty never takes a fill's middle slot or a flush step's
+second slot is checked by what goes wrong without it:
+
+- In a fill's middle slot, a re-dirty of the same set still sees the
+  victim's tag and sets the dirty bit of the way that the fill is
+  replacing. The new line turns dirty, and the failed line's write is lost
+  although the re-dirty found its tag. A re-dirty of another set leaves
+  that set's row on the tag output, and the fill writes it into its own
+  set.
+- In a flush step's second slot, a re-dirty of another set leaves its row on
+  the tag output, and the step takes its writeback address from it. A
+  re-dirty of the same set there does no harm. The model passes with it,
+  17,922,303 states in 76 s.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each broken variant is one edited line, as for 1.0. The last column names
+the 1.1 testbench run that covers the case. The figures are from one run of
+``make model`` on four threads, which took 13 minutes 54 seconds. The 1.1
+models took under three minutes of that (2 minutes 43 seconds for
+``make model11`` alone in an earlier run), most of it in the two full runs
+and the liveness variant. The 1.0 models take 11 minutes, mostly in the
+liveness phase of the two full 1.0 pipeline runs, which uses one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - states
+     - time (s)
+     - check that fails
+     - testbench run
+   * - ``messages11``
+     - pass
+     - 3,099,040
+     - 39
+     -
+     -
+   * - ``messages11-redirty-starts-pass``: a re-dirty sets "again"
+     - caught
+     - 254
+     - 0
+     - flush took more passes than its late writes allow
+     - ``flush_all_errors``
+   * - ``messages11-walk-stays-in-set``: after a write the pointer goes back
+       to way 0 of its set, so the walk can revisit a line, as the 1.0 walk
+       did by taking the lowest dirty set
+     - caught
+     - 117
+     - 0
+     - walk moved back within a pass
+     - ``flush_all_errors``
+   * - ``messages11-install-without-again``: an install of a dirty line does
+       not set "again"
+     - caught
+     - 730
+     - 0
+     - flush without write errors leaves DRAM with the last update
+     - ``flush_late_dirty``
+   * - ``messages11-again-strictly-behind``: "again" only for sets behind
+       the pointer's set
+     - caught
+     - 3,437
+     - 0
+     - flush without write errors leaves DRAM with the last update
+     - ``flush_late_dirty``
+   * - ``messages11-marked-slot-matches``: a marked slot still matches its
+       line
+     - caught
+     - 54,367
+     - 0
+     - a miss waits only for writes not yet answered
+     - ``redirty_miss``
+   * - ``messages11-marked-slot-keeps-miss``: an error that marks a slot
+       does not release the misses waiting for it
+     - caught
+     - 94,864
+     - 0
+     - a miss waits only for writes not yet answered
+     - ``redirty_miss``
+   * - ``messages11-redirty-waits-for-room``: a re-dirty needs a free slot
+     - caught
+     - 1,861,718
+     - 29
+     - every flush ends
+     - ``redirty_all_slots``
+   * - ``messages11-install-before-redirty``: installs pass a waiting
+       re-dirty
+     - caught
+     - 71,079
+     - 1
+     - fill installs a copy older than the last update
+     - ``redirty_miss``
+   * - ``messages11-error-frees-flush-slot``: a flush write's error frees
+       its slot, as in 1.0
+     - caught
+     - 670
+     - 0
+     - a line whose flush write failed is still dirty after the flush
+     - ``flush_write_error``
+   * - ``pipeline11``
+     - pass
+     - 17,716,887
+     - 56
+     -
+     -
+   * - ``pipeline11-redirty-in-fill-gap``: a re-dirty of the same set takes
+       a fill's middle slot
+     - caught
+     - 15,651
+     - 0
+     - re-dirty finds its line other than serial execution
+     - ``redirty_install_same_set``
+   * - ``pipeline11-other-set-redirty-in-fill-gap``: the same for another
+       set
+     - caught
+     - 7,326
+     - 0
+     - tag row of another set written back
+     - none (see below)
+   * - ``pipeline11-redirty-in-flush-gap``: a re-dirty takes a flush step's
+       second slot
+     - caught
+     - 15,210
+     - 0
+     - writeback address taken from another row
+     - ``flush_all_errors``
+   * - ``pipeline11-redirty-not-written``: the re-dirty's result is not
+       flagged as a register-file write
+     - caught
+     - 8,352
+     - 0
+     - no write of the register-file row is lost
+     - ``flush_write_error``
+   * - ``pipeline11-no-near-bypass``: no bypass from the operation one ahead
+     - caught
+     - 46
+     - 0
+     - update hit reads a re-reference row other than serial execution
+     - ``redirty_install_same_set``
+   * - ``pipeline11-no-far-bypass``: no bypass of the write that lands with
+       the read
+     - caught
+     - 245
+     - 0
+     - update hit reads a re-reference row other than serial execution
+     - ``redirty_install_same_set``
+   * - ``pipeline11-candidate-keeps-issued-slot``: the candidate register
+       does not skip the slot issued at its load edge
+     - caught
+     - 20,576
+     - 0
+     - re-dirty frees a slot that it does not hold
+     - ``redirty_all_slots``
+
+The other-set variant of the fill's middle slot needs a write error for one
+set in the cycle before a fill of another set is issued. None of the eight
+1.1 runs aims at that, and ``flush_all_errors`` reaches it only if its
+traffic happens to line up.
+
+Neither model found a case against the mechanism. The flush ends under any
+pattern of write errors, an error-free flush leaves DRAM current with late
+installs and late updates, and a line whose flush write failed stays dirty
+unless it was replaced before its re-dirty, when the write is lost as the
+architecture allows.
+
+Decisions for the 1.1 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models needed these rules, and the RTL patch must follow them.
+
+- Installs wait for a marked slot's re-dirty. Otherwise a line whose flush
+  write failed can be evicted, refetched with DRAM's old data and then set
+  dirty, and its loss goes unseen. The slice meets this by timing. The
+  re-dirty issues within a few cycles of the write response (the mark, the
+  candidate register and at most the remaining slots of one fill or flush
+  step). A read that the same response released needs most of the 16 cycles
+  of the fill round trip that lie outside DRAM before its install, even
+  with DRAM answering at once.
+- A marked slot is left out of the pending-line matches, and the error
+  response that marks it still releases the misses that waited for it.
+- A re-dirty does not wait for writeback room. With every slot marked, room
+  would never return.
+- "Again" is set by the dirty-bit writes of updates and installs, and not by
+  a re-dirty's. Writes to the pointer's own set count, since ways behind the
+  way pointer are in it. It must come from the same register-file write
+  that updates the per-set dirty vector, compared with the pointer in that
+  cycle.
+- The candidate register is loaded from the slot flags before the issue
+  edge, so it must skip the slot issued at that edge. Otherwise the next
+  slot issues a second re-dirty for it, which frees the slot again after it
+  may have been reused.
+- The re-dirty's stage-4 result is a register-file write like a hit's, so
+  that both bypasses and the register file take it.
+- A re-dirty takes neither a fill's middle slot nor a flush step's second
+  slot, because the tag output must keep the row that the fill or flush
+  step read.
+- Software compares ``WR_ERR_COUNT`` read before writing ``CTRL.FLUSH`` = 1
+  with the count after ``FLUSH_DONE``.
+
+What the 1.1 models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model has one request, one miss entry and two of the ten
+pending-write slots, and no merged misses, retry queue, read errors, core
+reset or tenant policy. Ten marked slots at once and a core reset with a
+re-dirty pending are left to the runs ``redirty_all_slots`` and
+``redirty_reset``. The pipeline model has one set's tags and register-file
+row, with another set seen only as a row on the tag output, and only update
+hits besides fills, flush steps and re-dirties, so no miss table, retry
+queue or responses. It has no walk pointer, so the timing of "again"
+against the per-set dirty vector rests on the rule above and is not
+model-checked.

@@ -48,7 +48,7 @@ type
     refs: References;
   end;
 
-  -- after the decision edge; the register file is written from here at the next edge
+  -- after the decision edge, written to the register file at the next edge
   Stage4: record
     kind: Kind;
     other: boolean;
@@ -367,7 +367,7 @@ begin
   Decide(next);
   Access();
 
-  -- register-file write from stage 4; an operation issued now reads the row from before it
+  -- Register-file write from stage 4. An operation issued at this edge reads the row from before it.
   written := refs;
   if s4.write & !s4.other then
     refs := s4.refs;
