@@ -290,10 +290,11 @@ re-dirty operation later reads the line's set and sets the line's dirty bit
 if its tag is still there, then frees the slot. The flush walks forward
 over sets and ways in passes, with a pointer and an "again" flag that sends
 it round once more when anything other than a re-dirty wrote a dirty bit at
-or behind the pointer. We checked this with two more models before the RTL
-patch was written, for rows E1, E2, E3 and E5 of the plan review (the
-architecture, section Release 1.1). ``make model`` runs them after the 1.0
-models, and ``make model11`` runs them alone, into ``build/model11/``.
+or behind the pointer (the architecture, section Release 1.1). We checked
+this with two more models before the RTL patch was written, as the plan
+review of release 1.1 asks in rows E1, E2, E3 and E5. ``make model`` runs
+them after the 1.0 models, and ``make model11`` runs them alone, into
+``build/model11/``.
 
 The message model of the flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
