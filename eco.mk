@@ -143,3 +143,27 @@ eco-check-cases: $(ECO_SLICE)/netlist.odb
 	-@$(EXPECT_FAILURE) $(ECO_CASES) eco-frozen-stale 'differs from the change list' -- \
 		$(MAKE) --no-print-directory eco-frozen ECO_FROZEN=$(ECO_CASES)/frozen_short.toml
 	$(call tally,$(ECO_CASES),2)
+
+# ---------------------------------------------------------------- loop and issue paths
+
+# Worst paths into the re-reference loop's stage-4 flops and into the tag
+# SRAM's address and enables, on 1.0's slice and on the ECO's, at SS and FF
+# in both modes, from each layout's own SPEF.
+ECO_PATHS_DIR := build/records_eco/eco_paths
+ECO_SDC_func := constraints/l2pc_slice_clock.sdc constraints/l2pc_slice_func.sdc constraints/l2pc_slice_io.sdc
+ECO_SDC_shift := constraints/l2pc_slice_shift.sdc constraints/l2pc_slice_io.sdc
+
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	@rm -f $(ECO_PATHS_DIR)/paths.txt
+	@for level in l2pc_slice l2pc_slice_eco; do for corner in slow fast; do for mode in func shift; do \
+		case $$corner in slow) libs='$(SLICE_LIBS)';; *) libs='$(SLICE_LIBS_FF)';; esac; \
+		case $$mode in func) sdc='$(ECO_SDC_func)';; *) sdc='$(ECO_SDC_shift)';; esac; \
+		log=$(ECO_PATHS_DIR)/$${level}_$${corner}_$$mode.log; \
+		L2PC_CORNER=$$corner L2PC_MODE=$$mode L2PC_LIBS="$$libs" L2PC_LEFS='$(SLICE_LEFS)' L2PC_SDC="$$sdc" \
+			L2PC_NETLIST=build/$$level/final.v L2PC_SPEF=build/$$level/final_$$corner.spef \
+			$(call layout,scripts/eco_paths.tcl,$$log); \
+		sed -n "s/^eco_paths /$$level /p" $$log >> $(ECO_PATHS_DIR)/paths.txt; \
+	done; done; done
+	@cat $(ECO_PATHS_DIR)/paths.txt

@@ -16,7 +16,7 @@ RECORD_SUFFIX ?=
 
 # release 1.1: the same records from the ECO's layouts and sign-off runs
 .PHONY: records-eco
-records-eco:
+records-eco: eco-paths
 	$(MAKE) records RECORDS=build/records_eco RECORD_SUFFIX=_eco RECORD_SLICE_DEF=$(ECO_SLICE)/final.def \
 		RECORD_SLICE_NETLIST=$(ECO_SLICE)/final.v RECORD_TOP_LEFS='$(TECH_LEF) $(CELL_LEFS) $(ECO_SLICE_LEF)'
 

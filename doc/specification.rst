@@ -1678,4 +1678,8 @@ cells_removed     2,665    exactly the plan's dead cells
 nets_rerouted     16,675   half of the slice's 33,350 nets
 ================  =======  ====================================================
 
-The top is not touched: each of its figures has a limit of 0.
+The top is not touched: cells added, removed and resized each have a limit
+of 0. Its [frozen] table compares 1.0's final netlist (ports, every cell and
+connection, clock tree and logic), because its DEF is 1.0's final DEF
+itself, which sign-off refuses as a start. The figures of moved cells and
+rerouted nets need a layout as the start, so the top has no goal on them.

@@ -59,7 +59,10 @@ while {[gets $file line] >= 0} {
             if {[$block findInst $name] ne "NULL"} {
                 error "ECO plan: instance $name exists"
             }
-            set inst [odb::dbInst_create $block $master $name]
+            # Brackets in a register's name are escaped as the netlist reader
+            # stores them, or timing reads the name as a bus bit and the
+            # instance's nets lose their parasitics.
+            set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
         }
