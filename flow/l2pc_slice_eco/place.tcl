@@ -11,6 +11,8 @@ puts "place: [llength $new_cells] new cells, [llength [dict get $changes remove]
 
 remove_fillers
 set eco_density 0.65
+set eco_crowd_box {35.0 145.0 56.0 185.0}
+set eco_crowd_density 45.0
 
 # rough places
 #
@@ -76,8 +78,14 @@ set held [hold_old_cells $block $new_cells]
 
 # The new cells gather where the issue logic and the loop already crowd the
 # routing, so global placement spreads them over the free sites first, with
-# every 1.0 cell held as a blockage.
+# every 1.0 cell held as a blockage. West of the tag SRAM's pin channel, where
+# the address logic of the register file and the tag SRAM meets, the route
+# of the changed nets still failed to close in one trial in two, so the
+# placement holds that area to a lower density.
+set crowd [odb::dbBlockage_create $block {*}[lmap value $eco_crowd_box {expr {round($value * $dbu)}}]]
+$crowd setMaxDensity $eco_crowd_density
 global_placement -incremental -density $eco_density -skip_io
+odb::dbBlockage_destroy $crowd
 detailed_placement
 release_old_cells $held
 
