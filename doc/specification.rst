@@ -23,6 +23,11 @@ interface document. This document explains how the
 design produces that behaviour and how it is sized, timed and placed. The
 findings that shaped it are listed in the design review.
 
+The text describes release 1.0. Release 1.1 is a functional ECO of the
+slice that makes a line dirty again when DRAM fails the write of a flush
+step. It is described in the section Release 1.1 at the end, and each place
+below where 1.1 behaves differently says so.
+
 Data flow
 ---------
 
@@ -79,6 +84,8 @@ cycle. A new request takes it straight from the input register when
 nothing else claims it. Otherwise the request waits in an eight-entry input
 buffer, and the slot goes to the reset sweep, a fill, a flush step, a
 target answer or a replay from the retry queue, in that order of priority.
+From 1.1 a re-dirty comes right after the slots that a fill or flush step
+already holds, ahead of a new fill.
 Requests leave the buffer in arrival order, and the slice returns a
 request credit to the router for each one it issues, so the router's eight
 credits a slice match the buffer. A hit spends four cycles in the slice,
@@ -359,17 +366,23 @@ DRAM answers, while the slot stays until the write response returns. The
 slot number is the low part of the write's AXI ID. AXI orders neither a
 read after a write nor two writes with different IDs, so a miss to a
 pending line waits for the response before its read is sent, and a buffer
-waits while an earlier write of its line is still unanswered.
+waits while an earlier write of its line is still unanswered. From 1.1 a
+flush step's slot whose write fails stays taken, marked, until the line's
+re-dirty has passed the loop, and a marked slot takes no part in either
+wait.
 
 Errors
 ~~~~~~
 
 A fill that returns an AXI error installs nothing. Its entry is released,
 and every target is answered with ERROR, updates and invalidates included,
-which then take no effect. A later request fetches the line again. A write
-that returns an error loses that line's write. The slice reports the line
-address, and the top counts the error and keeps the first one's address
-(``WR_ERR_COUNT``, ``WR_ERR_LINE_LO`` and ``WR_ERR_LINE_HI``).
+which then take no effect. A later request fetches the line again. In 1.0
+a write that returns an error loses that line's write. From 1.1 this holds
+for an eviction's write, while a flush step's write that fails makes its
+line dirty again if the line is still cached. In both releases the slice
+reports the line address, and the top counts the error and keeps the first
+one's address (``WR_ERR_COUNT``, ``WR_ERR_LINE_LO`` and
+``WR_ERR_LINE_HI``).
 
 Reset sweep
 ~~~~~~~~~~~
@@ -484,16 +497,19 @@ starts only once the synchronized acknowledge of the last one has fallen.
 
 Writing ``CTRL.FLUSH`` first stops the ports. Once every request already
 taken has left the ports and the request spine, the top raises
-``mem_flush`` to every slice, which then takes no request. A slice walks
-its sets from the lowest that holds a dirty line. Each flush step takes
-two slots, reads a dirty line into a writeback buffer and marks it clean,
-and the line stays cached. Fills go ahead of flush steps. A slice raises
+``mem_flush`` to every slice, which then takes no request. Each flush step
+takes two slots, reads a dirty line into a writeback buffer and marks it
+clean, and the line stays cached. Fills go ahead of flush steps. In 1.0 a
+slice walks its sets from the lowest that holds a dirty line, and raises
 ``mem_flush_done`` when it has no dirty line, no outstanding miss, nothing
-in its pipeline or queues, no writeback and no pending write.
+in its pipeline or queues, no writeback and no pending write. From 1.1 the
+walk moves forward over sets and ways in passes, and done no longer asks
+for the absence of dirty lines (see Release 1.1).
 ``STATUS.FLUSH_DONE`` rises when every slice reports done and the ports,
 router, merge and DRAM port are idle, which includes B responses still
-owed. A flush done this way is complete in DRAM, so software can then
-assert the core reset without losing updates.
+owed. In 1.0 a flush done this way is complete in DRAM, so software can
+then assert the core reset without losing updates. From 1.1 that holds
+when ``WR_ERR_COUNT`` did not rise during the flush.
 
 Throughput
 ----------
@@ -878,9 +894,9 @@ that the models needed are built as follows:
   allocates, and the next one replays at once.
 
 The notes also ask that a write error on a line that a flush left cached
-make the line dirty again. The RTL does not do that: the write is lost and
-counted, and the line stays cached and clean, as the interface document
-says for every write error.
+make the line dirty again. The 1.0 RTL does not do that. The write is lost
+and counted, and the line stays cached and clean, as the interface document
+says for every write error in 1.0. Release 1.1 adds it (see Release 1.1).
 
 Sizing parameter
 ----------------
@@ -1039,3 +1055,540 @@ u_slice5   (32.400, 274.590)     MX
 u_slice6   (149.904, 274.590)    MX
 u_slice7   (267.408, 274.590)    MX
 ========== ===================== ===========
+
+Release 1.1: write error during a flush
+---------------------------------------
+
+In 1.0 a flush step's write that DRAM answers with an error is lost. The
+line stays cached and clean, so DRAM keeps the older data and nothing
+writes the line again. Release 1.1 makes such a line dirty again, as the
+protocol model notes asked. It is a functional ECO of the routed slice
+(the architecture, section Release 1.1). The top's RTL, layout and pins
+stay those of 1.0. Requests see no change: a hit answers in 9 cycles, the
+ports take 4.0 requests a cycle and a slice 1.0, and a slice sustains a
+miss every 25 cycles at 10 entries. The flush itself changes even without
+write errors, in how long it takes, in the order of its writes and in how
+often it writes a line that changes during the flush (see Flush without
+write errors).
+
+Behaviour
+~~~~~~~~~
+
+A slice writes a line for one of two reasons, as the victim of a fill (an
+eviction) or in a flush step. A write response with ``BRESP`` 2 (SLVERR)
+or 3 (DECERR) is an error.
+
+============ ======== ==========================================================
+write        response outcome
+============ ======== ==========================================================
+eviction     OKAY     slot freed, line in DRAM (as in 1.0)
+eviction     error    write lost and counted (as in 1.0)
+flush step   OKAY     slot freed, line in DRAM (as in 1.0)
+flush step   error    line dirty again and the error counted if the line is
+                      still cached when its re-dirty reads the tag row,
+                      otherwise write lost and counted (1.0 always loses it)
+============ ======== ==========================================================
+
+A line that is dirty again is written once more by a later pass of the same
+flush if one follows and reaches it, by the next flush or by its eviction,
+whichever comes first. An eviction during a flush is still an eviction, so
+an error on its write loses the line.
+
+In 1.0 each flush step took the lowest set that held a dirty line, and a
+slice was done when no dirty line was left. With re-dirty added to that
+walk, a DRAM that fails every write would have the same line written
+forever, and ``FLUSH_DONE`` would never rise (the plan review, row E1).
+From 1.1 a slice walks forward over its lines in set and way order, one
+pass at a time. A pass starts at set 0, way 0, and ends after set 63, and
+the walk never goes back within a pass, so each line is written at most
+once a pass.
+
+A forward walk alone misses dirty lines made behind it (the plan review,
+row E2). A request that was still in the slice's input buffer when the
+flush began can update a line in a set that the walk has passed, and a
+fill for an earlier miss can install a dirty line there. Such a write sets
+a flag, and a pass that ends with the flag set is followed by another
+pass from set 0. A re-dirty never sets the flag. A slice reports done after
+a pass that ended with the flag clear, once nothing is left in its
+pipeline, buffers, miss table or pending-write table.
+
+Termination rests on the ports, which stay closed during a flush as in
+1.0. Writing ``CTRL.FLUSH`` = 1 clears ``accept_enable`` in the top, and every
+port's ``req_ready`` falls two cycles after the write. The top raises
+``flush_q``, which reaches each slice as ``mem_flush``, only once the
+ports and the router are empty (``port_empty``, ``router_idle``). From then
+on a line can be dirtied only by a request that is already inside a slice
+(its input register and buffer, pipeline and retry queue) or by the fill
+of a miss that is already outstanding. A slice therefore makes at most one
+pass more than it sees such writes during its flush, and a flush ends even
+when DRAM fails every write. The first pass writes each dirty line once,
+every write fails, and each re-dirty lands behind the walk or, if it lands
+ahead, is written once more in that pass. The lines whose last write
+failed are still dirty after the flush.
+
+``WR_ERR_COUNT`` counts every write answered with an error, and
+``WR_ERR_LINE_LO``/``HI`` keep the line of the first one since
+``WR_ERR_COUNT`` was last written or the core was reset, as in 1.0. The
+count mixes lines that were kept and lines that were lost (the plan
+review, row E4). Suppose a flush of 100 dirty lines during which 3 writes
+fail. Two of the three lines are still cached and become dirty again. The
+third was replaced by a late fill before its re-dirty and is lost. The
+count reads 3, and the registers cannot say which line was lost unless it
+was the first. A second flush writes the two kept lines, but the third
+line's updates are gone, and a second flush that ends with the count at 0
+does not show that. A count of lost writes would need a change of the top,
+so it stays outside this ECO (the design review, row F8).
+
+From 1.1 ``STATUS.FLUSH_DONE`` means that every slice has ended its walk
+and nothing is outstanding. It means that every update is in DRAM only if
+``WR_ERR_COUNT`` did not rise during the flush. Both are ``core_clk``
+registers in ``l2pc_regs``, so no clock crossing lies between them. The
+count rises one cycle after a failed write's B transfer, while
+``FLUSH_DONE`` needs the DRAM port to hold no write and no B response
+(``dram_idle``) and every pending-write slot to be free, so it rises at
+least five cycles after the last B transfer. Software that reads
+``FLUSH_DONE`` as 1 and then reads the count sees every error of the
+flush. Any rise means that at least one write failed and that its line may
+be lost. Software that sees a rise can drop ``CTRL.FLUSH`` and set it again
+to start another flush, which writes every line that is still dirty. The
+interface document gives the procedure.
+
+Flush without write errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without write errors a flush writes the same lines as in 1.0 and leaves
+the same data in DRAM, but the ports show three differences (the design
+review, row F13).
+
+The flush takes longer. A pass spends one cycle on each set without a
+dirty line, where 1.0 went straight to the next dirty set, and one cycle
+to start. On a cache with no dirty line ``FLUSH_DONE`` therefore rises 65
+cycles later than in 1.0. A flush step still takes three cycles from issue
+to the next step.
+
+The order changes only for lines made dirty during the flush. Each slice
+writes the lines that are dirty when its flush begins in order of set and
+then way, as 1.0 did. A line made dirty behind the walk is written in the
+next pass, after the rest of the current one, where 1.0 went back to it at
+its next step.
+
+A line that a request changes after its flush write is written once more
+in the next pass, however many updates reach it before that pass does,
+where 1.0 could write it again after each of them. A line that nothing
+changes during the flush is written exactly once, as in 1.0.
+
+Mechanism
+~~~~~~~~~
+
+The change is confined to the slice's pending-write table
+(``l2pc_writeback``), its pipeline control (``l2pc_slice_pipe``), the
+re-reference loop (``l2pc_rrip``) and the wiring between them
+(``l2pc_slice``).
+
+Pending-write slots
+  Each slot gains two bits. ``slot_flush`` is written at every allocation
+  from ``alloc_flush`` (``s4_flush``), 1 for a flush step and 0 for an
+  eviction, so an eviction that takes a slot after a flush step used it
+  never inherits the flush's mark. It is cleared when the slot's re-dirty
+  is issued. ``slot_marked`` is set when the response to a slot with
+  ``slot_flush`` is an error (``mem_wdone_error``), and the slot then stays
+  valid instead of being freed. A marked slot still counts for allocation
+  (``room``) and for ``empty``, so it holds off flush done. It is left out
+  of the pending-line compares (``issue_match`` and ``head_match``) and out
+  of the check that holds a writeback buffer while an earlier write of its
+  line is open. Its write has been answered, so there is nothing left to
+  order against it, and a miss to its line need not wait (the plan review,
+  row E3). ``write_done`` still pulses for a marked slot, which releases
+  any miss that was already waiting for that write. Every error is
+  reported on ``mem_werr_valid`` and ``mem_werr_line`` as in 1.0. An
+  eviction's slot is freed on an error, as in 1.0.
+
+Candidate
+  A registered candidate (``redirty_valid``, ``redirty_id`` and
+  ``redirty_set``) holds a marked slot whose re-dirty has not been issued.
+  It is loaded whenever it is empty or its re-dirty issues, with the lowest
+  slot that is marked and still carries ``slot_flush``. In the cycle in
+  which a re-dirty issues (``redirty_take``), the issuing slot is taken out
+  of that choice (``waiting[redirty_id]`` is cleared), and its
+  ``slot_flush`` clears at the same edge. Each marking therefore gives
+  exactly one re-dirty, and marked slots are re-dirtied one in each free
+  issue slot. The assertion ``redirty_of_marked`` would fail on a second
+  issue. The tag SRAM's address takes the re-dirty's set from these flops
+  rather than through a select of ten slot lines, because that path
+  already gains a priority level for the re-dirty. The plan review left its
+  slack unchecked, so the ECO's timing is what covers it.
+
+  The slot number travels with the re-dirty. At issue ``redirty_id`` goes
+  into ``s3_entry`` and the slot's line (``redirty_line``, selected by the
+  registered ``redirty_id``) into the stage-3 record, away from the
+  address path. ``s4_entry`` follows, and at stage 4 it names the slot to
+  free (``redirty_free_id``). The candidate may have been reloaded by
+  then, so the slot to free is never taken from it.
+
+Re-dirty operation
+  A re-dirty is issued when the candidate is valid, the reset sweep is
+  done and no fill or flush step holds the slot. It goes ahead of installs,
+  flush steps, replays and new requests, and it does not wait for
+  writeback room, because it takes neither a buffer nor a slot. Marked
+  slots count against room, so a re-dirty that waited for room could be
+  blocked by the slots it is meant to free. A re-dirty never takes the
+  middle slot of a fill, the fill's tag-write slot or a flush step's second
+  slot. The tag SRAM's output must hold the row that the fill or step read
+  until its stage 4 has taken the address of the line to write back. The
+  fill's tag write then rebuilds the row from that held output, and its
+  slot uses the SRAM's port.
+
+  After a B transfer with an error at edge T, the top passes the response
+  to the slice at T+1, the slice registers it at T+2 and marks the slot at
+  T+3, and an empty candidate loads at T+4. The re-dirty then reads the
+  tag row at T+5 at the earliest. A fill that has just started holds it
+  back by up to two cycles, and each other marked slot of the slice that
+  goes first by one. The interface document gives the resulting bound.
+
+  The re-dirty reads the tag row and the register-file row of its set like
+  a lookup. The loop compares the tag row with the line's tag and on a hit
+  sets that way's dirty bit and nothing else. No re-reference value
+  changes, nothing is answered, and no event goes to the tenant policy. The
+  new row goes through the two-deep same-set bypass like an update's, so a
+  request, fill or flush step right behind the re-dirty sees the bit. Its
+  path through the loop is that of an update hit, a tag compare and an OR
+  into the dirty bits. The line counts as still cached if its tag is in the
+  set at the re-dirty's tag read. If it was evicted or replaced before
+  that, the write is lost.
+
+  A line that was evicted after its flush step cannot be fetched and
+  installed again before its re-dirty reads the tag row. The fetch waits
+  for the flush write's response, because the miss matches the slot while
+  it is not yet marked (``issue_match``, then ``wait_write`` in the miss
+  table), so its read leaves no earlier than the edge that marks the slot.
+  From the next edge the candidate stays valid until every marked slot has
+  issued, and no install issues while it is (``maintenance_ok`` needs
+  ``redirty_valid`` low). A re-dirty that finds its line therefore finds
+  the copy whose write failed, never a copy read back from DRAM (the
+  design review, row F17).
+
+  The slot is freed when the re-dirty leaves the loop at stage 4, hit or
+  miss. Until then the slot stands for the re-dirty in ``room`` and
+  ``empty``, and from then on the dirty bit is in the loop's flops.
+
+Loop, tag SRAM and register file
+  The loop gains two stage-3 inputs, both registered at issue:
+  ``s3_redirty`` (``op_redirty``) and the flush step's way mask
+  ``s3_ways`` (``op_ways``). Three inputs that it had in 1.0 take new
+  sources: ``op_set`` (``s3_set``, now also from ``redirty_set`` and the
+  walk's set), ``op_tag`` (the re-dirty's line in the stage-3 record) and
+  the tag row, which the tag SRAM now also reads for re-dirties and at the
+  walk's set. Inside the loop four functions change: a tag compare for the
+  re-dirty (``redirty_match``), the way mask in the flush candidate, the OR
+  of ``redirty_match`` into the next dirty bits, and the re-dirty in the
+  write flag (``near_valid``). The loop's flops ``near_dirty``,
+  ``near_valid``, ``pick_dirty``, ``pick_way`` and ``way_index`` therefore
+  compute new functions.
+
+  At the tag SRAM and the register file the read enable (``tag_read``) and
+  the read address (``tag_addr``) gain the re-dirty and the walk. The
+  register file's write enable and write data come from ``near_valid``
+  and ``near_dirty``, so they gain the re-dirty's dirty bit and the flush
+  step's masked pick. The write address (``state_set``) follows
+  ``op_set``. The ECO's equivalence check must compare all of them, that
+  is the whole patched slice and not only the new flops (the design
+  review, row F14).
+
+Flush walk
+  A 9-bit pointer (``walk_set``, 6 bits, and ``walk_way``, 3 bits), a busy
+  bit ``walk_busy`` (a pass is on) and an again bit ``walk_again`` replace
+  1.0's search for the lowest set with a dirty line. The slice registers
+  ``mem_flush`` as ``flush_request``. A core reset sets the pointer to set
+  0, way 0, busy to 0 and again to 1, and the walk holds these values in
+  every cycle in which ``flush_request`` is 0. A pass therefore starts only
+  while the flush is requested, and dropping ``CTRL.FLUSH`` ends a pass at
+  once, wherever the pointer is. A step that was already issued completes,
+  and its write goes out as usual.
+
+  A pass starts in a cycle with ``flush_request`` 1, busy 0 and again 1.
+  At that edge busy is set, the pointer goes to set 0, way 0, and again
+  takes the value of ``dirty_write`` in that cycle. A dirty-bit write in
+  that cycle thus wins over the clear, and this is the only place where
+  again clears.
+
+  At the pointer's set, if the per-set dirty summary (``set_dirty``, as in
+  1.0) shows no dirty line and no step is in flight, the pointer moves to
+  the next set, one set a cycle. Otherwise a flush step is issued. It picks
+  the first dirty way at or after the pointer's way through the way mask,
+  which is decoded from the way pointer at issue. A step issued in cycle c
+  reads the tag row and the register-file row at the end of c, passes the
+  loop in c+1 and is in stage 4 in c+2. At the end of c+2 the pointer
+  moves, to way v+1 when the step found way v below 7, and otherwise to way
+  0 of the next set, and ``set_dirty`` takes the step's write at the same
+  edge. Until then no other step issues (``issue_flush`` needs no step in
+  stage 3 or 4 and the slot sequencer idle) and the pointer stays
+  (``walk_next_set`` needs ``flush_in_flight`` low), so one step at most is
+  in flight, and the next step can issue from c+3 with both the new
+  pointer and the new summary. A step that finds no dirty way at or after
+  the way pointer moves the pointer to the next set. That happens when the
+  set's only dirty lines lie behind the way pointer.
+
+  Busy clears at the edge at which the pointer leaves set 63. In the next
+  cycle a new pass starts if again is set. Otherwise the walk waits with
+  the pointer at set 0, and a dirty-bit write in any set sets again and
+  starts another pass.
+
+  During a pass, again is set by a dirty-bit write other than a re-dirty
+  (``dirty_write``: an update or invalidate hit, or a fill that installs a
+  dirty line) whose set is at or behind the pointer's set in the write's
+  stage-4 cycle. ``set_dirty`` takes the write at the end of that cycle,
+  while the walk may leave the pointer's set in the same cycle on the old
+  summary, so the pointer's own set counts as behind. A write ahead of the
+  pointer needs no flag, since the pointer moves one set a cycle at most
+  and reads the new summary when it gets there.
+
+  A re-dirty never sets again. Its bit reaches the same-set bypass at its
+  stage 3 and ``set_dirty`` at the end of its stage 4. The walk writes the
+  line once more in the same pass only if, in the re-dirty's stage-4
+  cycle, the pointer is below the line's set, or is in the line's set at
+  or before its way and does not leave the set in that cycle. Every step
+  of that set is then issued after the re-dirty and sees the bit through
+  the bypass. In any other case the line stays dirty until the next pass,
+  flush or eviction. For example, if the pointer is at set 20, way 0 in
+  that cycle and no other line of set 20 is dirty, the walk leaves set 20
+  on the old summary, and the line waits.
+
+Flush done
+  ``mem_flush_done`` is registered from the flush request (``mem_flush``
+  and ``flush_request``), no pass on, again clear, nothing in the pipeline
+  (re-dirties included), the input buffer and retry queue empty, the miss
+  table idle and the writeback side empty (marked slots included). The 1.0
+  term for no dirty line is gone. The top forms ``STATUS.FLUSH_DONE`` from
+  the slices' done as in 1.0.
+
+  When ``CTRL.FLUSH`` is written 0, the top's ``flush_done`` falls at the
+  next edge, ``flush_q`` too, ``mem_flush`` reaches the slices one spine
+  register later, and each slice's walk takes its reset values at the
+  fourth edge after the write. The next register write lands at least six
+  ``cfg_clk`` cycles later, because each access passes both synchronizers
+  of the bridge, so a drop of ``CTRL.FLUSH`` followed by a new write of 1
+  always reaches every slice and restarts its walk from set 0. A
+  ``FLUSH_DONE`` read after that write belongs to the new flush.
+
+Core reset
+  A core reset clears the slots and their marks, the candidate and the walk
+  (set 0, way 0, busy 0, again 1). The register file ``l2pc_regs`` and the
+  top's flush control are reset by the core reset only, so it also clears
+  ``CTRL.FLUSH``, ``WR_ERR_COUNT``, the line registers and ``flush_done``.
+  The flush is over, and ``FLUSH_DONE`` stays 0 until ``CTRL.FLUSH`` is
+  written 1 again. A re-dirty not yet done is dropped. Nothing is lost by
+  that beyond what the reset loses anyway, since it discards every cached
+  line, dirty ones too.
+
+  The walk does not wait for the reset sweep, and it need not. ``set_dirty``
+  is reset to 0, so a flush requested during the sweep finds no dirty set,
+  and flush steps and re-dirties issue only after the sweep
+  (``sweep_done``).
+
+  As in 1.0, the core reset is also the reset of the AXI link, and DRAM
+  drops every transaction outstanding at it. ``axi_bready`` is 0 during the
+  reset (``link_up``), and no B response of a write issued before the reset
+  arrives after it, so a slot used again after the reset never receives
+  the response of an older write. The block relies on that rule and does
+  not check it. A stale B response would free a new write's slot early, or
+  mark it if the new write were a flush step's.
+
+Register-port reset
+  ``CTRL.FLUSH``, ``STATUS.FLUSH_DONE`` and the error registers are
+  ``core_clk`` registers, and neither the flush request nor the write-error
+  event crosses a clock. A register-port reset alone clears only the
+  bridge's ``cfg_clk`` side, so a flush goes on, the counts keep their
+  values and ``FLUSH_DONE`` rises as it would have. A write of ``CTRL``
+  that the reset cuts short has been performed on the core side or has
+  not, as for any register.
+
+Outcomes on one set, line or slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the table, X is a line whose flush write failed and R is its re-dirty.
+"After R" means issued in a later slot than R. The last column names the
+bench run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 45 15
+
+   * - meets
+     - case
+     - outcome
+     - bench run
+   * - fill
+     - a fill for X's set issues its first slot after R
+     - The fill's victim choice sees X dirty, through the bypass if it is
+       one or two slots after R. If X is the victim it is written back as
+       an eviction, and an error on that write loses it. Otherwise X stays
+       dirty.
+     - ``redirty_install_same_set``
+   * - fill
+     - the error response for X and an install for X's set reach the slice
+       in one cycle
+     - The install can issue before R, which issues only once the
+       registered candidate holds X's slot. If the install picks X as its
+       victim, X is clean (its flush step took the dirty bit) and is
+       replaced without a write. R then misses and the write is lost. If
+       the install picks another way, R reads the row that the fill wrote
+       and sets X dirty.
+     - ``redirty_install_same_set``
+   * - fill
+     - R and the slots that a fill or flush step holds
+     - R never takes them. It waits and issues in the next free slot.
+     - not run
+   * - fill
+     - X is evicted and fetched again before R
+     - The fetch waits for X's flush write to be answered, and from the
+       edge after the slot is marked no install issues until R has. R
+       misses, and the write is lost. The new fetch reads the data from
+       before the failed write.
+     - ``redirty_miss``
+   * - eviction
+     - X is updated after its flush step and evicted before R
+     - The eviction writes X with the update. An error on that write loses
+       X and is counted too. R misses.
+     - not run
+   * - eviction
+     - an eviction's write fails during a flush that also has flush write
+       errors
+     - The eviction's line is lost and the flush lines are kept. The count
+       holds both.
+     - ``evict_write_error``
+   * - flush step
+     - X is behind the pointer when R sets it, which is the usual case,
+       since the walk passed X when it wrote it
+     - X stays dirty after the pass. A later pass writes it if again is
+       set, otherwise the next flush or its eviction does.
+     - ``flush_write_error``
+   * - flush step
+     - R lands in a later pass while the pointer has not yet passed X
+     - X is written again in this pass if the pointer is below X's set in
+       R's stage-4 cycle, or in X's set at or before X's way and staying
+       there. If the pointer leaves X's set in that cycle, X waits for the
+       next pass, flush or eviction.
+     - not run
+   * - flush step
+     - a step on X's set issues after R while the way pointer is at or
+       before X's way (a later pass)
+     - The step sees X dirty, through the bypass if it is one or two slots
+       after R, and writes it again in this pass with a new slot.
+     - not run
+   * - flush step
+     - every write of the flush fails
+     - Each line is written once a pass and made dirty again behind the
+       pointer. The flush ends with the lines dirty, and ``WR_ERR_COUNT``
+       equals the number of failed writes.
+     - ``flush_all_errors``
+   * - flush step
+     - a step of a later pass writes X again while X's old slot is still
+       marked (X was updated after its first flush step)
+     - The new write is not held by the marked slot. R then sets X dirty
+       even if the new write succeeds, which costs one extra write later.
+     - not run
+   * - flush step
+     - a fill installs a dirty line, or a buffered update hits, at or
+       behind the pointer (no re-dirty involved)
+     - Again is set and another pass writes the line. A core reset after
+       ``FLUSH_DONE`` loses nothing.
+     - ``flush_late_dirty``
+   * - miss
+     - a miss to X (evicted) while X's slot is marked
+     - The miss does not wait for the slot and reads X at once. DRAM
+       returns the data from before the failed write. R misses and the
+       write is lost.
+     - ``redirty_miss``
+   * - miss
+     - a miss to X that was already waiting for X's flush write when the
+       error came back
+     - ``write_done`` releases it and its read goes out. R misses, because
+       X is not cached, and the write is lost.
+     - ``redirty_miss``
+   * - miss
+     - the retry queue's head for X takes a released entry while X's slot
+       is marked
+     - The hand-over's pending-write check leaves the marked slot out, so
+       the new entry does not wait.
+     - not run
+   * - request
+     - an update or invalidate hit to X one or two slots before or after R
+     - Both reach the row through the bypass, and X ends dirty with the
+       update. The update sets again if X's set is at or behind the
+       pointer during a pass.
+     - not run
+   * - request
+     - a lookup hit in X's set one or two slots before or after R
+     - R writes back the values it read, through the bypass, so the
+       lookup's promotion is kept. R sends no response and no policy event.
+     - not run
+   * - slot
+     - a flush slot's write fails
+     - The slot is marked and stays taken until R leaves the loop.
+     - ``flush_write_error``
+   * - slot
+     - all ten slots are marked at once
+     - There is no room, so fills and flush steps wait. The re-dirties need
+       no room and free the slots, one in each free issue slot.
+     - ``redirty_all_slots``
+   * - slot
+     - a new write takes the slot that R has just freed
+     - The slot can be allocated again once R has left the loop. Its AXI
+       ID has no transaction outstanding, because the old write was
+       answered.
+     - ``redirty_all_slots``
+   * - slot
+     - a flush slot's write fails after ``CTRL.FLUSH`` was dropped before
+       ``FLUSH_DONE``
+     - The slot keeps ``slot_flush``, so X is made dirty again with no flush
+       on. No pass starts.
+     - ``redirty_miss``
+   * - slot
+     - a core reset while a slot is marked or R is in the pipeline, then
+       an access in the first cycle after the reset
+     - R is dropped, and the reset clears the cache, the count and
+       ``CTRL.FLUSH`` as any core reset does. The access waits for the
+       sweep, as after any core reset, and misses.
+     - ``redirty_reset``
+
+No run covers the cases marked not run yet. Those on one set that depend
+on the exact slot (a fill, flush step or request next to R) are the
+subject of the 1.1 pipeline model.
+
+Protocol models of 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The message and pipeline models of 1.1 are still to be written beside
+those of 1.0. Their results will be added here, and until then the rows
+above that no run covers rest on review alone.
+
+RTL change
+~~~~~~~~~~
+
+The RTL change is the patch ``eco/rtl.patch``, which ``make eco-rtl``
+applies to a copy of ``rtl/`` in ``build/eco/rtl``. ``rtl/`` stays as it
+was frozen for 1.0, so make still rebuilds the 1.0 database from it, and
+the ECO starts from that database. The testbench change is
+``eco/tb.patch``, applied the same way by ``make eco-tb``. The RTL patch
+adds one assertion, ``redirty_of_marked``, which requires that a re-dirty
+issues only from a valid candidate whose slot is marked and still carries
+``slot_flush``.
+
+The ECO synthesizes the patched RTL and copies into the routed slice the
+fan-in cones of the changed registers and of the changed macro inputs
+(the tag SRAM's and register file's address, enables and write data).
+Copying only register cones would miss the macro inputs. The plan review
+(row E6) wanted the change to enter the loop only at decoded stage-3
+flops, so that the loop would not be placed again. As built, it also
+changes the functions of the loop's own stage-4 flops (see Loop, tag SRAM
+and register file), and the ECO's plan lists ``near_dirty``,
+``near_valid``, ``pick_dirty``, ``pick_way`` and ``way_index`` among its
+changed endpoints. The ECO keeps every gate of the layout that it can
+match to the new netlist, so the loop's cells stay where they are and the
+gates of the changed functions are added beside them. The loop's timing
+after the ECO is read from the routed slice like the rest. New cells are
+placed in
+free space without moving any other cell, new flops become scan flops on
+the nearest chain, and only the changed nets are routed again. The
+slice's outline, pins, macros, grid and clock tree stay, apart from new
+flops on existing leaves.
