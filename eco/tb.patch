@@ -195,7 +195,7 @@ index ecaecdc..a3cae7f 100644
      function int compare_line(logic [LINE_W-1:0] line);
        logic [LINE_BITS-1:0] stored;
 diff --git a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
-index cb4f1af..8931344 100644
+index cb4f1af..9bcc020 100644
 --- a/tb/l2pc_tb.sv
 +++ b/tb/l2pc_tb.sv
 @@ -235,6 +235,7 @@ module l2pc_tb;
@@ -236,7 +236,7 @@ index cb4f1af..8931344 100644
      if (alive == 0 && !replacement_failed[slice]) begin
        replacement_failed[slice] = 1'b1;
        complain($sformatf("slice %0d: line %h %s, which no choice of victims in the specification explains",
-@@ -1883,6 +1884,784 @@ module l2pc_tb;
+@@ -1883,6 +1884,824 @@ module l2pc_tb;
      reg_read(ADDR_STATUS, data);
    endtask
  
@@ -424,6 +424,14 @@ index cb4f1af..8931344 100644
 +    marker = make_line(3, 20, 32'h0022_0300);
 +    lines.push_back(marker);
 +    update_line(0, marker, 0);
++    wait_idle();
++
++    // A dense walk in slice 7 reuses its slots while free ones remain, so
++    // that a flush step can take a slot in the cycle after its re-dirty.
++    for (int number = 0; number < 40; number++) begin
++      lines.push_back(make_line(7, 2 + number, 32'h0022_0500 + number));
++      update_line(number % CHANNELS, lines[lines.size() - 1], number % 8);
++    end
 +    wait_idle();
 +
 +    // SLVERR for half of the lines, DECERR for the rest
@@ -876,26 +884,40 @@ index cb4f1af..8931344 100644
 +  // ------------------------------------------------------------------
 +  // redirty_all_slots: every pending-write slot of a slice holds a failing
 +  // flush write; the walk goes on through one freed slot, then the other
-+  // nine errors come one a cycle while fills arrive
++  // nine errors come one a cycle and each freed slot is taken again at once
 +
 +  task automatic test_redirty_all_slots();
 +    localparam int SLICE = 7;
 +    logic [LINE_W-1:0] failing[$];
-+    logic [LINE_W-1:0] last_set[WAYS];
++    logic [LINE_W-1:0] cycling[WAYS];
++    logic [LINE_W-1:0] waiting_set[WAYS];
++    logic [LINE_W-1:0] waiting_lines[$];
 +    logic [LINE_W-1:0] fills[$];
 +    logic [LINE_W-1:0] lines[$];
-+    bit in_last_set[logic [LINE_W-1:0]];
++    bit is_cycling[logic [LINE_W-1:0]];
++    bit is_waiting[logic [LINE_W-1:0]];
 +    bit slot_used[int];
++    bit slot_taken_again[int];
 +    longint unsigned release_cycle;
 +
 +    reg_write(ADDR_WINDOW, 32'hFFFF);
 +    u_dram.read_latency = 40;
 +    u_dram.write_latency = 4;
-+    fill_set(SLICE, 62, 32'h0027_0200, last_set);
++
++    // Ten failing lines in low sets take every slot. A set of eight failing
++    // ways follows, then ten lines whose writes succeed but are held.
++    fill_set(SLICE, 60, 32'h0027_0200, cycling);
++    fill_set(SLICE, 62, 32'h0027_0300, waiting_set);
 +    for (int way = 0; way < WAYS; way++) begin
-+      update_line(way % CHANNELS, last_set[way], way);
-+      in_last_set[last_set[way]] = 1'b1;
++      update_line(way % CHANNELS, cycling[way], way);
++      update_line((way + 1) % CHANNELS, waiting_set[way], way);
++      is_cycling[cycling[way]] = 1'b1;
++      waiting_lines.push_back(waiting_set[way]);
 +    end
++    waiting_lines.push_back(make_line(SLICE, 63, 32'h0027_0400));
++    waiting_lines.push_back(make_line(SLICE, 63, 32'h0027_0401));
++    update_line(2, waiting_lines[WAYS], 0);
++    update_line(3, waiting_lines[WAYS + 1], 0);
 +    for (int number = 0; number < MISS_ENTRIES; number++) begin
 +      failing.push_back(make_line(SLICE, 4 * number + 2, 32'h0027_0000 + number));
 +      update_line(number % CHANNELS, failing[number], number % 8);
@@ -905,7 +927,11 @@ index cb4f1af..8931344 100644
 +      u_dram.fail_write_always[dram_line(failing[number])] = number % 2 == 0 ? 2'b10 : 2'b11;
 +      u_dram.hold_write[dram_line(failing[number])] = '1;
 +    end
-+    foreach (last_set[way]) u_dram.fail_write_always[dram_line(last_set[way])] = 2'b11;
++    foreach (cycling[way]) u_dram.fail_write_always[dram_line(cycling[way])] = 2'b11;
++    foreach (waiting_lines[number]) begin
++      u_dram.hold_write[dram_line(waiting_lines[number])] = '1;
++      is_waiting[waiting_lines[number]] = 1'b1;
++    end
 +
 +    // every miss entry waits for its data too
 +    for (int number = 0; number < MISS_ENTRIES; number++) begin
@@ -918,34 +944,46 @@ index cb4f1af..8931344 100644
 +    start_flush();
 +    foreach (failing[number]) wait_for_writes(failing[number], 1);
 +    cycles(50);
-+    foreach (last_set[way]) expect_writes(last_set[way], 0, "flush with every slot open");
++    foreach (cycling[way]) expect_writes(cycling[way], 0, "flush with every slot open");
 +    foreach (u_dram.aw_log[number]) slot_used[int'(u_dram.aw_log[number].id[3:0])] = 1'b1;
 +    if (slot_used.size() != MISS_ENTRIES) complain($sformatf("%0d pending-write slots in use, expected %0d", slot_used.size(), MISS_ENTRIES));
 +
-+    // One slot comes free. The ways of the last set pass through it one at
-+    // a time, each made dirty again behind the way pointer before the next
-+    // is written, and each is written once in the pass.
++    // One slot comes free. The eight ways pass through it one at a time,
++    // each made dirty again behind the way pointer before the next is
++    // written, and each is written once in the pass. The first held line
++    // then takes the slot.
 +    u_dram.hold_write[dram_line(failing[0])] = cycle;
-+    foreach (last_set[way]) wait_for_writes(last_set[way], 1);
++    foreach (cycling[way]) wait_for_writes(cycling[way], 1);
++    wait_for_writes(waiting_lines[0], 1);
 +    cycles(50);
-+    foreach (last_set[way]) expect_writes(last_set[way], 1, "ways written through one slot");
++    foreach (cycling[way]) expect_writes(cycling[way], 1, "ways written through one slot");
 +    foreach (u_dram.aw_log[number]) begin
-+      if (in_last_set.exists(u_dram.aw_log[number].line[LINE_W-1:0]) && u_dram.aw_log[number].cycle <= u_dram.b_log[0].cycle) begin
++      if (is_cycling.exists(u_dram.aw_log[number].line[LINE_W-1:0]) && u_dram.aw_log[number].cycle <= u_dram.b_log[0].cycle) begin
 +        complain($sformatf("line %h written before any slot was free", u_dram.aw_log[number].line));
 +      end
 +    end
 +
-+    // the other nine errors one a cycle, with the fills
++    // The other nine errors one a cycle, with the fills. Every slot that a
++    // re-dirty frees is taken at once by a held line.
 +    release_cycle = cycle + 10;
 +    for (int number = 1; number < MISS_ENTRIES; number++) u_dram.hold_write[dram_line(failing[number])] = release_cycle + number;
 +    foreach (fills[number]) u_dram.hold_read[dram_line(fills[number])] = release_cycle;
++    foreach (waiting_lines[number]) wait_for_writes(waiting_lines[number], 1);
++    cycles(50);
++    foreach (u_dram.aw_log[number]) begin
++      if (is_waiting.exists(u_dram.aw_log[number].line[LINE_W-1:0])) slot_taken_again[int'(u_dram.aw_log[number].id[3:0])] = 1'b1;
++    end
++    if (slot_taken_again.size() != MISS_ENTRIES) complain($sformatf("%0d slots taken again by held lines, expected %0d", slot_taken_again.size(), MISS_ENTRIES));
++    foreach (waiting_lines[number]) u_dram.hold_write[dram_line(waiting_lines[number])] = cycle;
 +    flush_and_wait();
 +    account_writes();
 +    if (u_dram.write_errors != MISS_ENTRIES + WAYS) complain($sformatf("DRAM answered %0d write errors, expected %0d", u_dram.write_errors, MISS_ENTRIES + WAYS));
 +    foreach (failing[number]) expect_writes(failing[number], 1, "flush with every slot failing");
-+    foreach (last_set[way]) expect_writes(last_set[way], 1, "flush with every slot failing");
++    foreach (cycling[way]) expect_writes(cycling[way], 1, "flush with every slot failing");
++    foreach (waiting_lines[number]) expect_writes(waiting_lines[number], 1, "flush with every slot failing");
 +    lines = failing;
-+    foreach (last_set[way]) lines.push_back(last_set[way]);
++    foreach (cycling[way]) lines.push_back(cycling[way]);
++    foreach (waiting_lines[number]) lines.push_back(waiting_lines[number]);
 +    foreach (fills[number]) lines.push_back(fills[number]);
 +    check_flushed(lines, "flush with every slot failing");
 +    expect_write_error_registers(" after eighteen failed flush writes");
@@ -954,7 +992,7 @@ index cb4f1af..8931344 100644
 +    u_dram.fail_write_always.delete();
 +    expect_flush_writes(MISS_ENTRIES + WAYS, "flush after the failed writes");
 +    foreach (failing[number]) expect_writes(failing[number], 2, "flush after the failed writes");
-+    foreach (last_set[way]) expect_writes(last_set[way], 2, "flush after the failed writes");
++    foreach (cycling[way]) expect_writes(cycling[way], 2, "flush after the failed writes");
 +    check_flushed(lines, "flush after the failed writes");
 +    if (model.kept.size() != 0) complain("a line is still dirty after the flush that followed the errors");
 +  endtask
@@ -1005,6 +1043,8 @@ index cb4f1af..8931344 100644
 +        end
 +      join
 +      check_ready_after_reset();
++      reg_expect(ADDR_CTRL, 32'd0, 32'h1, " (CTRL after a core reset during a flush)");
++      reg_expect(ADDR_STATUS, 32'd1, 32'h3, " (STATUS after a core reset during a flush)");
 +      wait_idle();
 +      u_dram.fail_write_always.delete();
 +      expect_write_error_registers($sformatf(" after a core reset %0d cycles from the error", delay));
@@ -1021,7 +1061,7 @@ index cb4f1af..8931344 100644
    // ------------------------------------------------------------------
    // run control
  
-@@ -1936,6 +2715,14 @@ module l2pc_tb;
+@@ -1936,6 +2755,14 @@ module l2pc_tb;
        "resets": test_resets();
        "registers": test_registers();
        "replacement": test_replacement();
