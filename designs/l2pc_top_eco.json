@@ -80,14 +80,7 @@
       "+test=resets",
       "+test=registers",
       "+test=replacement",
-      "+test=flush_write_error",
-      "+test=flush_all_errors",
-      "+test=evict_write_error",
-      "+test=redirty_install_same_set",
-      "+test=redirty_miss",
-      "+test=flush_late_dirty",
-      "+test=redirty_all_slots",
-      "+test=redirty_reset"
+      "+test=write_errors"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,8 +1,7 @@
-diff --git a/tb/l2pc_dram_model.sv b/tb/l2pc_dram_model.sv
-index 5482c50..98051b4 100644
+diff -ruN a/tb/l2pc_dram_model.sv b/tb/l2pc_dram_model.sv
 --- a/tb/l2pc_dram_model.sv
 +++ b/tb/l2pc_dram_model.sv
-@@ -42,6 +42,13 @@ module l2pc_dram_model
+@@ -42,6 +42,13 @@
      dram_line_t          line;
    } address_t;
  
@@ -16,7 +15,7 @@ index 5482c50..98051b4 100644
    // settings, written by the testbench
    dram_store   store;
    // Read latency in cycles from the AR handshake to the R beat, chosen so
-@@ -62,6 +69,15 @@ module l2pc_dram_model
+@@ -62,6 +69,15 @@
    bit fail_read[dram_line_t];
    bit fail_write[dram_line_t];
  
@@ -32,7 +31,7 @@ index 5482c50..98051b4 100644
    // record of traffic since the last reset
    int unsigned reads_of[dram_line_t];
    int unsigned writes_of[dram_line_t];
-@@ -78,6 +94,10 @@ module l2pc_dram_model
+@@ -78,6 +94,10 @@
    longint unsigned ar_log[$];
    logic [AXI_ID_W-1:0] ar_log_id[$];
  
@@ -43,7 +42,7 @@ index 5482c50..98051b4 100644
    beat_t    reads[$];
    beat_t    writes[$];
    address_t write_addresses[$];
-@@ -90,6 +110,8 @@ module l2pc_dram_model
+@@ -90,6 +110,8 @@
    bit       b_presented;
    beat_t    r_beat;
    beat_t    b_beat;
@@ -52,7 +51,7 @@ index 5482c50..98051b4 100644
  
    // the testbench hands over the store it shares with its reference model
    initial rng = new(64'd7);
-@@ -119,6 +141,8 @@ module l2pc_dram_model
+@@ -119,6 +141,8 @@
      ar_cycle_of.delete();
      ar_log.delete();
      ar_log_id.delete();
@@ -61,7 +60,7 @@ index 5482c50..98051b4 100644
      read_count = 0;
      write_count = 0;
      write_errors = 0;
-@@ -157,11 +181,32 @@ module l2pc_dram_model
+@@ -157,11 +181,32 @@
        if (fail_write.exists(address.line)) begin
          beat.resp = 2'b10;
          fail_write.delete(address.line);
@@ -94,7 +93,7 @@ index 5482c50..98051b4 100644
    always @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        clear();
-@@ -227,6 +272,7 @@ module l2pc_dram_model
+@@ -227,6 +272,7 @@
          writes_of[address.line] = writes_of.exists(address.line) ? writes_of[address.line] + 1 : 1;
          write_count++;
          write_addresses.push_back(address);
@@ -102,7 +101,7 @@ index 5482c50..98051b4 100644
        end
        if (wvalid && wready) begin
          write_data.push_back(wdata);
-@@ -246,13 +292,18 @@ module l2pc_dram_model
+@@ -246,13 +292,18 @@
        end
  
        // next beats
@@ -125,11 +124,10 @@ index 5482c50..98051b4 100644
          if (b_beat.resp == 2'b00) begin
            store.write(b_beat.line, b_beat.data);
          end else begin
-diff --git a/tb/l2pc_ref_model.sv b/tb/l2pc_ref_model.sv
-index ecaecdc..a3cae7f 100644
+diff -ruN a/tb/l2pc_ref_model.sv b/tb/l2pc_ref_model.sv
 --- a/tb/l2pc_ref_model.sv
 +++ b/tb/l2pc_ref_model.sv
-@@ -82,6 +82,14 @@ package l2pc_ref_pkg;
+@@ -82,6 +82,14 @@
      bit failing[logic [LINE_W-1:0]];
      bit unknown[logic [LINE_W-1:0]];
  
@@ -144,7 +142,7 @@ index ecaecdc..a3cae7f 100644
      function new(dram_store store);
        dram = store;
        map_base = 2'd0;
-@@ -135,9 +143,49 @@ package l2pc_ref_pkg;
+@@ -135,9 +143,49 @@
        entries.delete();
        failing.delete();
        unknown.delete();
@@ -194,11 +192,10 @@ index ecaecdc..a3cae7f 100644
      // Compares DRAM with the map for one line; returns the number of entries that differ
      function int compare_line(logic [LINE_W-1:0] line);
        logic [LINE_BITS-1:0] stored;
-diff --git a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
-index cb4f1af..9bcc020 100644
+diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
 --- a/tb/l2pc_tb.sv
 +++ b/tb/l2pc_tb.sv
-@@ -235,6 +235,7 @@ module l2pc_tb;
+@@ -235,6 +235,7 @@
    int               cfg_reset_age;
    bit               flush_closed;
    bit               accept_closed;
@@ -206,7 +203,7 @@ index cb4f1af..9bcc020 100644
  
    // measurements
    longint unsigned  accepted_total;
-@@ -556,6 +557,7 @@ module l2pc_tb;
+@@ -556,6 +557,7 @@
        model.core_reset();
        u_dram.map_base = 2'd0;
        flush_closed = 1'b0;
@@ -214,7 +211,7 @@ index cb4f1af..9bcc020 100644
      end
      if (cfg) cfg_rst_n = 1'b0;
      #(RESET_NS);
-@@ -1647,8 +1649,6 @@ module l2pc_tb;
+@@ -1647,8 +1649,6 @@
    // agree with what DRAM saw. Policy -1 is a merged fill of both policies.
    function automatic void judge(int slice, logic [LINE_W-1:0] line, int policy, bit lower_by_one, bit missed);
      int alive;
@@ -223,7 +220,7 @@ index cb4f1af..9bcc020 100644
      alive = 0;
      for (int phase = 0; phase < PHASES; phase++) begin
        logic [1:0] insert;
-@@ -1658,9 +1658,10 @@ module l2pc_tb;
+@@ -1658,9 +1658,10 @@
        hit = touch(guess[slice][phase], line, insert, lower_by_one);
        if (hit == missed) guess_alive[slice][phase] = 1'b0;
        else alive++;
@@ -236,11 +233,10 @@ index cb4f1af..9bcc020 100644
      if (alive == 0 && !replacement_failed[slice]) begin
        replacement_failed[slice] = 1'b1;
        complain($sformatf("slice %0d: line %h %s, which no choice of victims in the specification explains",
-@@ -1883,6 +1884,824 @@ module l2pc_tb;
-     reg_read(ADDR_STATUS, data);
+@@ -1884,6 +1885,827 @@
    endtask
  
-+  // ------------------------------------------------------------------
+   // ------------------------------------------------------------------
 +  // write errors during a flush
 +
 +  // lines that the run knows to be gone from the cache when their failed
@@ -407,7 +403,10 @@ index cb4f1af..9bcc020 100644
 +    logic [LINE_W-1:0] late;
 +    longint unsigned flush_start;
 +    int unsigned writes_before[logic [LINE_W-1:0]];
++    int image_before;
 +
++    // DRAM keeps what earlier parts of a run wrote, so only growth counts
++    image_before = u_dram.store.written.size();
 +    reg_write(ADDR_WINDOW, 32'hFFFF);
 +    u_dram.read_latency = 40;
 +    u_dram.write_latency = 20;
@@ -448,7 +447,7 @@ index cb4f1af..9bcc020 100644
 +    $display("flush with every write failing took %0d cycles for %0d lines", cycle - flush_start, lines.size());
 +    foreach (lines[number]) expect_writes(lines[number], 1, "flush with every write failing");
 +    if (u_dram.write_errors != lines.size()) complain($sformatf("DRAM answered %0d write errors, expected %0d", u_dram.write_errors, lines.size()));
-+    if (u_dram.store.written.size() != 0) complain("a line reached DRAM while every write failed");
++    if (u_dram.store.written.size() != image_before) complain("a line reached DRAM while every write failed");
 +    expect_write_error_registers(" after a flush with every write failing");
 +    end_flush();
 +
@@ -1058,10 +1057,59 @@ index cb4f1af..9bcc020 100644
 +    end
 +  endtask
 +
-   // ------------------------------------------------------------------
++  // ------------------------------------------------------------------
    // run control
  
-@@ -1936,6 +2755,14 @@ module l2pc_tb;
+   // watchdog
+@@ -1894,6 +2716,47 @@
+     $finish;
+   end
+ 
++  // The eight write-error cases in one run, since sign-off takes twelve runs a
++  // bench. Each part starts from a core and register reset with the DRAM
++  // model's timing and error settings back at their defaults, as a run of
++  // its own would.
++  task automatic test_write_errors();
++    string parts[$] = '{"flush_write_error", "flush_all_errors", "evict_write_error",
++                        "redirty_install_same_set", "redirty_miss", "flush_late_dirty",
++                        "redirty_all_slots", "redirty_reset"};
++    foreach (parts[part]) begin
++      if (part > 0) begin
++        wait_idle();
++        cycles(20);
++        u_dram.read_latency = 234;
++        u_dram.write_latency = 200;
++        u_dram.read_jitter = 0;
++        u_dram.write_jitter = 0;
++        u_dram.ready_percent = 100;
++        u_dram.fail_read.delete();
++        u_dram.fail_write.delete();
++        u_dram.fail_write_always.delete();
++        u_dram.fail_every_write = 1'b0;
++        u_dram.every_write_resp = 2'b10;
++        u_dram.hold_read.delete();
++        u_dram.hold_write.delete();
++        reset_block(1'b1, 1'b1);
++        wait_ready();
++      end
++      $display("write_errors: part %s at cycle %0d", parts[part], cycle);
++      case (parts[part])
++        "flush_write_error": test_flush_write_error();
++        "flush_all_errors": test_flush_all_errors();
++        "evict_write_error": test_evict_write_error();
++        "redirty_install_same_set": test_redirty_install_same_set();
++        "redirty_miss": test_redirty_miss();
++        "flush_late_dirty": test_flush_late_dirty();
++        "redirty_all_slots": test_redirty_all_slots();
++        "redirty_reset": test_redirty_reset();
++      endcase
++    end
++  endtask
++
+   initial begin
+     int seed;
+     seed = 1;
+@@ -1936,6 +2799,15 @@
        "resets": test_resets();
        "registers": test_registers();
        "replacement": test_replacement();
@@ -1073,6 +1121,7 @@ index cb4f1af..9bcc020 100644
 +      "flush_late_dirty": test_flush_late_dirty();
 +      "redirty_all_slots": test_redirty_all_slots();
 +      "redirty_reset": test_redirty_reset();
++      "write_errors": test_write_errors();
        "xcheck": test_xcheck();
        default: complain($sformatf("unknown test %s", test_name));
      endcase

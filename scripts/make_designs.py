@@ -40,7 +40,10 @@ RUNS = [
 ]
 
 # release 1.1: write errors during a flush
-ECO_RUNS = [
+# Release 1.1's eight write-error cases run as parts of one run, since
+# sign-off takes twelve runs a bench; make bench-runs BENCH_RUNS=... runs
+# each on its own.
+ECO_PARTS = [
     "flush_write_error",
     "flush_all_errors",
     "evict_write_error",
@@ -50,6 +53,7 @@ ECO_RUNS = [
     "redirty_all_slots",
     "redirty_reset",
 ]
+ECO_RUNS = ["write_errors"]
 
 CORE_CLOCK = {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}
 CFG_CLOCK = {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
