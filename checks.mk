@@ -119,6 +119,7 @@ own-checks-eco:
 		LATENCY_DIR=build/netlist_sim_eco
 	$(MAKE) eco-frozen
 	$(MAKE) eco-check-cases
+	$(MAKE) check-cases-build
 
 x-after-reset-eco: eco-rtl eco-tb
 	@mkdir -p build/tb/x_after_reset_eco

@@ -69,7 +69,8 @@ def read_changes(path):
             if not words or words[0].startswith("#"):
                 continue
             if words[0] in changes and len(words) == (3 if words[0] == "flop" else 2):
-                changes[words[0]].add(words[1])
+                # A new register keeps its RTL name, whose brackets the DEF holds escaped.
+                changes[words[0]].add(re.sub(r"(?<!\\)([\[\]])", r"\\\1", words[1]))
             else:
                 raise ValueError(f"{path}:{number}: can't read '{line.strip()}'")
     return changes
