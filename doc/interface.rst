@@ -491,6 +491,17 @@ while two register writes are performed at least six ``cfg_clk`` cycles
 apart. The write of 1 therefore always starts a new flush from the first
 set, and ``FLUSH_DONE`` read after it belongs to that flush.
 
+Each round must run to ``FLUSH_DONE`` = 1 before ``CTRL.FLUSH`` is
+written 0, since done also means that no write is outstanding. A flush that
+is dropped earlier can leave a flush write outstanding. If that write fails
+after the clear of step 1 and its re-dirty lands behind the next flush's
+walk, the next round ends with the line dirty and the count at 1, and the
+procedure repeats it. If it fails before the clear, the clear hides it, and
+the round can end at 0 with the line dirty (the protocol models, section
+Release 1.1, give the trace). Software that abandons a flush should
+therefore wait for ``FLUSH_DONE`` of a full round before it trusts a count
+of 0.
+
 A count above 0 in any round must be reported as a possible loss, even
 when a later round ends at 0. The later round shows only that the lines
 kept by the earlier ones are now in DRAM. While ``CTRL.FLUSH`` is 0
