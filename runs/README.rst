@@ -264,3 +264,43 @@ and fix.
      - 0
      - 5,363
      - ``l2pc_slice_eco_trial`` (sign-off slack and electrical alone: +10.8, +6.2)
+   * - slice
+     - ECO, new cells legalized where the netlist step put them (3,559 in, 2,769 out)
+     - routed
+     - n/a
+     - n/a
+     - n/a
+     - 10,483
+     - about 100,000
+     - n/a
+     - ``l2pc_eco_record`` (spread by global placement at 0.65: overflow 268, routed clean)
+   * - slice
+     - ECO spread, repaired after routing only
+     - repair
+     - -819.4
+     - -1,034,149
+     - -4.0 FF
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_eco_record`` (new reset loads on the tree's source; repair on placement estimates added)
+   * - slice
+     - ECO with nearest tree copies and placement repair
+     - repair
+     - -56.8
+     - -2,086
+     - +5.0 FF
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_eco_record`` (walk and same-line paths; RTL patch changed)
+   * - slice
+     - ECO of the changed RTL patch, crowded area held to 45% (3,651 in, 2,665 out)
+     - routed
+     - 0 (+1.8)
+     - 0
+     - +5.5 FF
+     - 268
+     - 0
+     - n/a
+     - ``l2pc_eco_record``; sign-off trial: 29 checks pass, record not yet written

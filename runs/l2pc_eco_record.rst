@@ -65,13 +65,22 @@ flops and into the tag SRAM's address and enables on both layouts, each from
 its own SPEF (func mode):
 
 =========================  =========  =========  =========  =========
-Worst slack (ps)           1.0, SS    1.1, SS    1.0, FF    1.1, FF
+Worst slack (ps), func     1.0, SS    1.1, SS    1.0, FF    1.1, FF
 =========================  =========  =========  =========  =========
-Loop, setup                RESULT
-Loop, hold
-Tag address, setup
-Tag address, hold
+Loop, setup                +52.1      +30.3      +311.8     +310.1
+Loop, hold                 +60.8      +92.9      +27.0      +43.4
+Tag address, setup         +39.0      +24.5      +386.4     +377.1
+Tag address, hold          +110.3     +75.3      +34.2      +18.6
 =========================  =========  =========  =========  =========
+
+In shift mode every setup slack is above 3 ns and the hold slacks are those
+of func mode. The loop's worst setup path now starts at the stage-3 record
+(``s3_record``, the tag compare) and ends at ``near_valid``, which the
+re-dirty's match joins, and the tag address's at the miss table's state
+through the install select. Both keep more than 24 ps at SS. The worst
+setup path of the whole slice is elsewhere: +1.8 ps in the flow, from the
+fill port ``mem_fill_id`` to the miss table's entry state, a port path that
+the install select now also reads.
 
 What failed on the way
 ----------------------
