@@ -1569,9 +1569,26 @@ subject of the 1.1 pipeline model.
 Protocol models of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The message and pipeline models of 1.1 are still to be written beside
-those of 1.0. Their results will be added here, and until then the rows
-above that no run covers rest on review alone.
+Two models of 1.1 stand beside those of 1.0 (the protocol models, section
+Release 1.1; ``make model``). The message model (two sets of two ways, two
+pending-write slots, one miss entry, one request in flight, any write
+allowed to fail) checks that a flush ends, as a bound of one pass more than
+the updates already inside the slice at the flush request, and as the
+liveness of done, that an error-free flush loses no update, and that no
+message arrives that a state does not expect (3,099,040 states). The
+pipeline model puts a re-dirty into its issue slot beside a fill and a
+flush step on one set with the two-deep bypass (17,716,887 states). Both
+pass, and each of their sixteen broken variants is caught. They found no
+case against the mechanism. They fixed six rules that the RTL follows:
+installs wait for a pending re-dirty, a marked slot still releases the
+misses that waited for it, a re-dirty never waits for writeback room,
+"again" comes from the same register-file write that updates the per-set
+dirty summary, the candidate skips the slot that issues at the edge it
+loads, and the re-dirty's result is flagged as a register-file write so
+that both bypasses carry it. The message model also gave a rule for
+software: a flush abandoned before done can leave a failing write whose
+error the next round's clear of the count hides (the interface, section
+Write errors during a flush). No bench run replays that trace yet.
 
 RTL change
 ~~~~~~~~~~
