@@ -468,7 +468,10 @@ finding was checked against the 1.0 RTL, in particular the flush walk's
 per-set dirty summary and its done condition in the slice's pipeline
 control, and the plan was fixed as stated. The specification, section
 Release 1.1, describes the change as built. The state of each row follows
-the rule at the top.
+the rule at the top. The bench cases named run as parts of the run
+``write_errors``, which passed in the slice ECO's sign-off of record
+(``runs/l2pc_signoff_record_11.rst``), as did its equivalence and timing
+checks. The protocol models pass with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +495,7 @@ the rule at the top.
        line is written at most once a pass.
      - message model of 1.1 with persistent write errors (the flush ends);
        ``flush_all_errors``
-     - open
+     - closed
    * - E2
      - A forward walk alone misses dirt made behind it. A fill for an
        update that missed just before the flush installs U dirty in set 2
@@ -506,7 +509,7 @@ the rule at the top.
      - message model of 1.1 with late installs; ``flush_late_dirty`` (an
        install and a buffered update behind the walk, a core reset after
        ``FLUSH_DONE``, DRAM checked)
-     - open
+     - closed
    * - E3
      - A marked slot still matches its line as an outstanding write. A miss
        to X then waits for a response that has already come, possibly
@@ -518,7 +521,7 @@ the rule at the top.
        allocation and for flush done, and ``write_done`` still pulses for
        it, so a miss that was already waiting is released.
      - ``redirty_miss``
-     - open
+     - closed
    * - E4
      - An eviction's write error (lost) and a flush write error (kept) both
        raise ``WR_ERR_COUNT``, so software cannot tell whether a second
@@ -530,7 +533,7 @@ the rule at the top.
        repeats the flush.
      - interface, section Write errors during a flush;
        ``evict_write_error`` (both kinds in one flush)
-     - open
+     - closed
    * - E5
      - With fills ahead of the re-dirty, an install can evict X after its
        error has returned but before the re-dirty reads its tag, so "still
@@ -542,7 +545,7 @@ the rule at the top.
        "Still cached" is judged at its tag read, and the interface says so.
      - ``redirty_install_same_set`` (an error response and an install for
        one set in the same cycle)
-     - open
+     - closed
    * - E6
      - Copying only the fan-in cones of registers misses the changed macro
        inputs (the tag SRAM's and register file's address and enables), and
@@ -554,8 +557,8 @@ the rule at the top.
        set comes from a registered candidate.
      - equivalence of the slice's ECO netlist with the patched RTL, macro
        inputs compared; routed timing of the slice after the ECO, the loop
-       and the tag SRAM's address path included
-     - open
+       and the tag SRAM's address path included (``make eco-paths``)
+     - closed
 
 The reviewer found no fault in these cases: the same-set bypass carries a
 re-dirty to the victim choice of a fill right behind it, the in-flight miss
@@ -604,7 +607,7 @@ covered by none yet wait for their runs.
        would fail ``redirty_of_marked``. The specification now says so.
      - ``redirty_all_slots`` (nine errors one a cycle, re-dirties back to
        back); assertion ``redirty_of_marked``
-     - written
+     - closed
    * - F2
      - The section never says when again clears. If it cleared as a pass
        starts while a dirty write lands in that cycle, the walk would read
@@ -626,7 +629,7 @@ covered by none yet wait for their runs.
        specification says so.
      - ``flush_late_dirty`` (its sweep lands an install in the cycle the
        pointer leaves set 63)
-     - written
+     - closed
    * - F4
      - A second flush step issued at the same pointer before the first
        one's result could skip a set. Who moves the pointer, and when the
@@ -640,7 +643,7 @@ covered by none yet wait for their runs.
        these cycles.
      - ``flush_all_errors`` and ``redirty_all_slots`` (eight dirty ways of
        one set, walked way by way)
-     - written
+     - closed
    * - F5
      - The section says that again is held set while no flush is
        requested and that a pass ending with again set is followed by
@@ -664,7 +667,7 @@ covered by none yet wait for their runs.
        are empty. The specification now states it, with the bound of one
        pass more than the dirty writes seen during the flush.
      - ``flush`` (1.0 run: no request accepted during a flush)
-     - written
+     - closed
    * - F7
      - It is not said which slot number the re-dirty frees at stage 4,
        the candidate's (which may have been reloaded) or one carried with
@@ -676,7 +679,7 @@ covered by none yet wait for their runs.
        issue. The specification says so.
      - ``redirty_all_slots`` (the candidate reloads while re-dirties are in
        flight)
-     - written
+     - closed
    * - F8
      - Software cannot confirm a recovery. Kept and lost writes count
        alike, a repeated flush that ends at 0 says nothing about lines lost
@@ -701,7 +704,7 @@ covered by none yet wait for their runs.
        ``FLUSH_DONE``, then the count.
      - ``flush_write_error``, ``flush_all_errors`` (the count read after
        ``FLUSH_DONE``)
-     - written
+     - closed
    * - F10
      - After a drop and a new write of ``CTRL.FLUSH``, a ``FLUSH_DONE``
        left from the earlier flush could be read as the new one's.
@@ -713,7 +716,7 @@ covered by none yet wait for their runs.
        no wait.
      - ``flush_write_error`` (three flushes back to back); ``flush`` (1.0
        run: ``STATUS`` after ``FLUSH`` is cleared)
-     - written
+     - closed
    * - F11
      - A core reset alone during a flush. ``CTRL.FLUSH`` could stay set
        and ``FLUSH_DONE`` rise with the lines discarded and the count at
@@ -800,7 +803,7 @@ covered by none yet wait for their runs.
        specification's outcome row is corrected.
      - ``redirty_miss`` (misses to X from 4 cycles before to 16 after the
        error, X lost in each)
-     - written
+     - closed
    * - F18
      - Outcome rows marked not run lie outside any model, and the 1.1
        models have no results.
@@ -819,7 +822,7 @@ covered by none yet wait for their runs.
        the reset. The specification cites the rule.
      - ``redirty_reset`` (failed writes still held at the reset); ``resets``
        (1.0 run); the 1.0 message model
-     - written
+     - closed
 
 The reviewer found no fault in these cases: persistent errors end, all ten
 slots marked at once drain without a deadlock, a re-dirty never takes a
