@@ -110,7 +110,7 @@ ECO_TOP := build/top_eco
 ECO_SLICE_LEF := $(ECO_SLICE)/views/l2pc_slice.lef
 
 .PHONY: eco-top
-ECO_TOP_COPIES := 6_final.def 6_final.v 6_final_slow.spef 6_final_fast.spef
+ECO_TOP_COPIES := 6_final.def 6_final.odb 6_final.v 6_final_slow.spef 6_final_fast.spef
 
 # The copies are made here, by a recipe, so that a make that reads the ECO's
 # slice views (make handoff) never sees a rule back into the top's flow.
