@@ -130,10 +130,12 @@ x-after-reset-eco: eco-rtl eco-tb
 	SIM_FOUR_STATE='$(SIM_FOUR_STATE)' X_AFTER_RESET_DIR=build/tb/x_after_reset_eco \
 		tests/x_after_reset.sh build/tb/x_after_reset_eco/files.f
 
+# The floorplan check reads the ECO's placement, as 1.0's reads its own: the
+# final DEF holds fill, which its utilization band does not allow for.
 slice-checks-eco:
 	scripts/check_no_256x64.sh $(ECO_SLICE)/synth.v $(ECO_SLICE)/final.def
 	scripts/check_slvt_share.tcl $(ECO_SLICE)/final.def
-	L2PC_LEFS='$(SLICE_LEFS)' L2PC_DEF=$(ECO_SLICE)/final.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	L2PC_LEFS='$(SLICE_LEFS)' L2PC_DEF=$(ECO_SLICE)/place.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 top-checks-eco:
 	scripts/check_no_256x64.sh $(TOP)/6_final.def $(ECO_TOP)/6_final.gds $(ECO_SLICE)/final.def $(ECO_SLICE)/final.gds
