@@ -537,7 +537,7 @@ abstract are those of 1.0, and it takes the new slice views.
      - 1.0's
      - 1.0's
 
-The figures that only the ECO run can give are these:
+The figures of the ECO's run of record (``runs/l2pc_signoff_record_11.rst``, at commit 494f44a) are these:
 
 .. list-table::
    :header-rows: 1
@@ -547,40 +547,40 @@ The figures that only the ECO run can give are these:
      - 1.1
    * - cells added to each slice by the ECO
      - none
-     - TBD-1.1
+     - 3,834 (3,651 by the netlist step, 183 by repair), 2,665 removed
    * - flops added to each slice's scan chains
      - none
-     - TBD-1.1
+     - 54 a slice (432 in all), 77,792 scan flops
    * - slice setup slack at SS
      - +10.1 ps
-     - TBD-1.1
+     - +5.6 ps
    * - slice hold slack at FF
      - +6.2 ps
-     - TBD-1.1
+     - +4.5 ps
    * - top setup slack at SS, both modes
      - +49.0 ps
-     - TBD-1.1
+     - +49.0 ps
    * - top hold slack at FF
      - +9.4 ps
-     - TBD-1.1
+     - +9.4 ps
    * - ``core_clk`` mean arrival at the top's registers, SS and FF
      - 398.2 ps, 253.2 ps
-     - TBD-1.1
+     - 398.2 ps, 253.2 ps
    * - ``core_clk`` port registers at SS, farthest from the mean
      - 24.3 ps (limit 45.5 ps)
-     - TBD-1.1
+     - 24.3 ps (limit 45.5 ps)
    * - hit latency on the final netlists
      - 9 cycles
-     - TBD-1.1
+     - 9 cycles
    * - static IR drop inside a slice, VDD
      - 0.244%
-     - TBD-1.1
+     - 0.244%
    * - equivalence of the slice's ECO netlist with the patched RTL
      - not applicable
-     - TBD-1.1
+     - proved (sign-off equiv and the project's own check)
    * - sign-off of each level
      - SIGNOFF PASS
-     - TBD-1.1
+     - SIGNOFF PASS (slice 29 checks, top 30)
    * - release commit
      - 0b4aa64
-     - TBD-1.1
+     - the commit that declares it in the README (tag release-1.1)

@@ -304,3 +304,23 @@ and fix.
      - 0
      - n/a
      - ``l2pc_eco_record``; sign-off trial: 29 checks pass, record not yet written
+   * - slice
+     - run of record of release 1.1 at 494f44a
+     - sign-off
+     - +5.6
+     - 0
+     - +4.5
+     - n/a
+     - 0
+     - 5,485
+     - ``l2pc_signoff_record_11``, SIGNOFF PASS (l2pc_slice_eco)
+   * - top
+     - run of record of release 1.1 at 494f44a
+     - sign-off
+     - +49.0
+     - 0
+     - +9.4
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_signoff_record_11``, SIGNOFF PASS (l2pc_top_eco)

@@ -8,7 +8,7 @@ routed slice of 1.0: ``make eco-slice`` takes 1.0's final database, which
 slice views and GDS with its own layout unchanged (``make eco-top``). This
 record gives what the ECO changed, the paths before and after, and what
 failed on the way. The figures of the run of record are in
-``l2pc_signoff_record_11``.
+``l2pc_signoff_record_11.rst``.
 
 Netlist step
 ------------

@@ -11,7 +11,7 @@ at the die's notch, and a tenant policy unit at the top (`l2pc_top`) sets
 insertion and promotion per tenant. The slice is hardened once and placed
 eight times.
 
-![Top level: placement with the slices named, and signal routing](runs/l2pc_top_layout.png)
+![Top level, release 1.1: placement with the slices named, and signal routing](runs/l2pc_top_eco_layout.png)
 
 ## Release 1.1
 
@@ -31,7 +31,77 @@ routes the changed nets again. The top keeps 1.0's netlist, placement,
 routing and pins and takes the new slice views and GDS. The ECO is recorded
 in `runs/l2pc_eco_record.rst`.
 
-STATE_11
+Release 1.1 is the commit that adds this section (tag `release-1.1`). Its design
+inputs are those of commit `494f44a`, on which `make signoff THREADS=4
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` ran on a clean clone with an empty
+build folder (the run of record, `runs/l2pc_signoff_record_11.rst`). It
+rebuilt 1.0's slice and top, applied the ECO, whose layout came out
+identical to the trial builds, and ended SIGNOFF PASS for
+`l2pc_slice_eco` with 29 checks. The top's sign-off run then stopped when
+the machine's disk filled under other runs (its checks reported errors of
+the disk, none of the design), so the rest of `make signoff`
+(`signoff-top-eco own-checks-eco`, then `records-eco`) ran again on the same
+build, where every stage was up to date by its content stamps: SIGNOFF PASS for `l2pc_top_eco` with 30 checks, and the own scripts stopped at the ECO's floorplan check, which had read the final DEF with its fill instead of the placement; with that fixed (commit `e2a5b89`), `make own-checks-eco` passed on the same build.
+The later commits change documents, run records, the copy list of the
+top's ECO folder, which only `make handoff` reads, and that floorplan check. `make handoff` builds
+1.1's views from the ECO layouts (passed at commit `33add1d`: 33 views, every SDC checked at its corner, after a first run stopped at the top's views for a missing copy in the top's ECO folder), and `make ci` passed on a
+clean clone of commit `9e5cabe` with no HOME in 59 min 7 s, while three
+other full runs shared the machine; the commits after it change the ECO's
+change report, own checks and hand-off, documents and records, and CI was
+not run again on them.
+
+Closed for 1.1:
+
+- The behaviour, for the chip side and the designers, in the specification
+  and the interface document, with 1.0's kept as 1.0's; the protocol models
+  of 1.1 (`make model`), which found no case against the mechanism and fixed
+  six rules that the RTL follows; a review of the change by a reviewer who
+  had no part in it, whose 19 findings are rows of the design review with
+  their disposition.
+- The RTL patch (`eco/rtl.patch`) and the testbench patch (`eco/tb.patch`):
+  the eight write-error cases run as parts of the run `write_errors`, and
+  each on its own; error-free runs give 1.0's figures (hit latency 9, 4.0
+  and 1.0 requests a cycle, miss interval 25 at 10 entries); coverage 99.8%
+  of lines and 99.3% of branches; mutants 93.3% and 90.0% in control logic
+  (the same two survivors as 1.0).
+- The slice ECO on 1.0's routed database: 3,834 cells added (3,651 by the
+  netlist step, 183 by repair), 2,665 removed, none of 1.0's moved or
+  resized, 12,456 nets with other wiring than 1.0's, no router violation;
+  the ECO netlist proved equal to the patched RTL; scan shift through all 36
+  chains with the 54 new flops of each slice (77,792 flops). The top is
+  1.0's with the new slice views and GDS.
+- The hand-off SDCs are written for each mode and corner and
+  `make handoff-sdc-corners` passes as part of `make handoff`; the
+  equivalence, scan shift and hand-off targets name their netlists.
+
+Open, and known weaknesses:
+
+- The slice's margins are smaller than 1.0's: setup +5.6 ps (1.0 +10.1),
+  hold +4.5 ps at FF (1.0 +6.2), clock slew 49.0 ps (1.0 36.0, limit 60),
+  because the new flops join the leaves of their nearest registers.
+- The ECO is larger than the mechanism: the re-dirty takes its slot ahead
+  of requests, so the request select changes and its line compares are
+  copied. A rewiring ECO that moved only the select's loads would cut the
+  change to roughly half; it is not built. Incremental routing closed only
+  with the new cells spread by global placement and the crowded area west
+  of the tag SRAM's channel held to 45%.
+- The top's [frozen] table compares 1.0's final netlist only, because its
+  DEF is 1.0's own, which sign-off refuses as a start; its moved cells and
+  rerouted nets are not measured by sign-off (the DEF is a byte copy).
+- The count of write errors mixes kept and lost lines, so a loss is never
+  excluded once the count rose (review finding F8; a lost-write count needs
+  a top change). Review findings F2, F5, F12, F13 and F16 and several
+  outcome rows of the specification have no directed run yet, nor has the
+  abandoned-flush trace of the message model.
+- Two mutants survive that no port can show (as in 1.0), and a second
+  mutant draw (seed 2) falls below the bars in 1.0's logic.
+- The run of record was split as said above. `make signoff` in one go from
+  an empty build folder has not been seen to end at this commit.
+- From 1.0 and unchanged: the top's Liberty keeps setup arcs to `scan_out`
+  and needs the chip's 5% cell derate, TT is not compared with full timing,
+  no shift-mode view, the top's LEF is its bounding box; the grid's via
+  stacks are not checked for current density; DRC checks a fifth of the
+  top's windows; hold margins were measured on one layout of 1.0.
 
 ## Release 1.0
 
@@ -44,7 +114,35 @@ views.
 
 ## Targets and results
 
-TARGETS_11
+Every figure comes from the run of record at commit `494f44a` (release 1.1),
+unless the last column names another run; 1.0's figures of record are in
+`runs/l2pc_signoff_record.rst`.
+
+| Target (Adelaide-L2PC requirements) | Limit | Measured, release 1.1 | Source |
+|---|---|---|---|
+| core_clk setup at SS, slice | 909 ps, slack >= 0 | +5.6 ps (1.0: +10.1) | slice ECO sign-off, SIGNOFF PASS |
+| core_clk hold at SS and FF, slice | slack >= 0 | +4.5 ps (FF), +14.1 ps (SS) | slice ECO sign-off |
+| core_clk and cfg_clk setup at SS, top | slack >= 0 | +49.0 ps, both modes, every corner | top ECO sign-off |
+| hold at SS and FF, top | slack >= 0 | +25.2 ps (SS), +9.4 ps (FF) | top ECO sign-off |
+| port registers' clock arrival, top | within 5% of the period (45.5 ps) of the mean | within 24.3 ps (core_clk) at SS | top ECO sign-off, `clocks` |
+| clock slew | at most 60 ps | 49.0 ps (slice), 37.1 ps (top) | sign-off `clocks` |
+| flat timing across both levels | slack >= 0 | setup +2.2 ps (SS), hold +5.5 ps (FF), +11.8 ps (TT), both modes | `make flat-timing` on the ECO's slice |
+| hit latency, sustained workload | at most 11 cycles | 9 (patched RTL), 9 (final netlists) | bench `workload`; `make netlist-latency` |
+| requests a cycle at the ports, four slices, hits | at least 4.0 | 4.000 | bench `throughput` |
+| requests a cycle by one slice | at least 1.0 | 1.000 | bench `throughput` |
+| miss interval x miss entries | at most 250 | 25.0 x 10 = 250 | bench `miss_saturation` |
+| fill round trip | at least 250 cycles | 250 | bench `miss_saturation` |
+| static IR drop, slice share | at most 0.5% | 0.244% | slice ECO sign-off, `ir` |
+| static IR drop, top share | at most 2.0% | 1.53% (worst rail), at 755.6 mW | top ECO sign-off, `ir` |
+| SLVT share | at most 28% each level | slice 21.7%, top 4.3% | `scripts/check_slvt_share.tcl` on the final DEFs |
+| outline | slice at most 20,347 um2, top at most 329,840 um2 | 20,346.7 um2, 329,839 um2 (1.0's) | sign-off `goals`, [frozen] outline |
+| ECO: 1.0 cells moved or resized, slice | 0 | 0 | slice ECO sign-off, `goals` |
+| ECO: cells added, removed, slice | at most 4,020 and 2,665 | 3,834 and 2,665 | slice ECO sign-off, `goals` |
+| ECO: nets rerouted, slice | at most 16,675 | 12,456 | slice ECO sign-off, `goals` |
+| ECO: cells added, removed, resized, top | 0 | 0 | top ECO sign-off, `goals` |
+| 256x64 SRAM instances | none | none in any netlist, DEF or GDS | `scripts/check_no_256x64.sh` |
+| placed cells, all levels | about 300,000 | 329,683 (8 x 33,278 + 63,459) | `make records-eco` (`runs/cell_census_11.rst`) |
+| scan | 36 chains, every flop | 36 chains, 77,792 flops shift through | `make slice-scan-sim top-scan-sim` on the ECO netlists |
 
 ## Building and testing
 
