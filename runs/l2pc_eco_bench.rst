@@ -199,7 +199,8 @@ Each sweep now shows its hit at the ports:
   ``STATUS`` once, 12 to 15 ``cfg_clk`` cycles after the write, and the
   case takes the distance between the two requests in core cycles, since
   both accesses are performed equally late after their requests. The reads
-  bound the rise to 73 to 76 cycles.
+  place the rise after 71 or 72 cycles and by 77, against 73 in the
+  specification.
 
 A copy of the bench with probes of slice 0 and of the top's ``ctrl_flush``
 and ``flush_done`` (on the patched RTL only, not committed) agreed in the
@@ -301,8 +302,8 @@ Not checked
 
 Of the new cases, ``flush_pass_start_write`` lands only a late install at
 the pass start, not a buffered update or a re-dirty, and only at the first
-pass of a flush. ``flush_idle_time`` bounds ``FLUSH_DONE`` at the ports to
-73 to 76 cycles, and the exact 73 rests on the probe copy.
+pass of a flush. ``flush_idle_time`` places ``FLUSH_DONE`` at the ports
+only between 71 and 77 cycles, and the exact 73 rests on the probe copy.
 ``flush_core_reset_regs`` does not write ``CTRL.FLUSH`` during the line
 sweep after the reset.
 
