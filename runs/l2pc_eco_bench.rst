@@ -270,7 +270,9 @@ as well, where the failed writes are lost. ``flush_drop_raise`` and
 ports. The check case ``flush-write-lost`` still builds the bench on 1.0's
 RTL and gets its message.
 
-The seven cases add about 56,000 cycles to ``write_errors``:
+The seven cases add about 56,000 cycles to ``write_errors``. The sign-off
+figures are from the slice's configuration, and two later runs of the same
+gave 9.8 s and 18.7 s, so they move with the machine's load:
 
 ============================== ========== ==========
 ``write_errors``               before     after
