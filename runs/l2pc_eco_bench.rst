@@ -271,7 +271,7 @@ ports. The check case ``flush-write-lost`` still builds the bench on 1.0's
 RTL and gets its message.
 
 The seven cases add about 56,000 cycles to ``write_errors``. The sign-off
-figures are from the slice's configuration, and two later runs of the same
+figures are from the slice's configuration, and a later run of the same
 gave 9.8 s and 18.7 s, so they move with the machine's load:
 
 ============================== ========== ==========
