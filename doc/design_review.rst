@@ -581,8 +581,9 @@ and, where it asks about 1.0 behaviour, against the top's RTL of 1.0
 Most of them found the RTL right and the section silent or wrong, and the
 specification and the interface document now say what the RTL does. The
 cycle counts come from the RTL and were confirmed in simulation of the
-patched RTL. F8 stays open as a limitation of the registers, and the rows
-covered by none yet wait for their runs.
+patched RTL. F8 stays open as a limitation of the registers. F15 has no
+run, because the ports show the same either way, and F18 waits for runs of
+the outcome rows still marked not run.
 
 .. list-table::
    :header-rows: 1
@@ -617,8 +618,11 @@ covered by none yet wait for their runs.
        starts, where it takes that cycle's ``dirty_write``, so the write
        wins, and busy is set at the same edge. The specification gives the
        rule and the walk's reset values.
-     - none yet: no run lands a dirty write in the cycle a pass starts
-     - open
+     - ``flush_pass_start_write`` (an install lands in the cycle the
+       first pass starts and is written in that pass, with a second pass
+       after it); a buffered update or a re-dirty in that cycle, or a later
+       pass's start, is not run
+     - closed
    * - F3
      - At the wrap from set 63 to set 0, a busy bit that cleared a cycle
        late would let a write to set 5 count as ahead of pointer 0, and it
@@ -654,9 +658,9 @@ covered by none yet wait for their runs.
        reset values (set 0, way 0, busy 0, again 1), so a drop ends the
        pass at once and a pass starts only while the flush is requested.
        Fixed in the specification.
-     - none yet: no run drops ``CTRL.FLUSH`` during a pass and raises it
-       again
-     - open
+     - ``flush_drop_raise`` (the walk stopped in set 30, the flush dropped
+       and set again, set 5 written first)
+     - closed
    * - F6
      - Termination rests on no request entering during a flush, which the
        section does not state.
@@ -730,9 +734,11 @@ covered by none yet wait for their runs.
        resets to 0 and steps and re-dirties wait for ``sweep_done``. The
        specification and interface say so, and tell software to read
        ``CTRL`` while it polls.
-     - ``redirty_reset`` (lines and count); none yet for ``CTRL`` and
-       ``STATUS`` read right after such a reset
-     - open
+     - ``redirty_reset`` (lines and count); ``flush_core_reset_regs``
+       (``CTRL``, ``STATUS`` and the error registers read 0 right after
+       the reset, ``FLUSH_DONE`` 0 until ``CTRL.FLUSH`` is written). A write
+       of ``CTRL.FLUSH`` during the line sweep after the reset is not run
+     - closed
    * - F12
      - A register-port reset alone during a flush is not described, and
        no run covers it.
@@ -742,8 +748,9 @@ covered by none yet wait for their runs.
        the bridge's ``cfg_clk`` side, so the flush goes on and the
        registers keep their values. The specification and interface say
        so.
-     - none yet during a flush; ``resets`` (1.0 run) for the bridge alone
-     - open
+     - ``flush_cfg_reset`` (a register-port reset with every write of the
+       flush open, one failing); ``resets`` (1.0 run) for the bridge alone
+     - closed
    * - F13
      - "Without write errors nothing changes that the ports can show" is
        wrong. A clean flush takes longer, the write order differs, and a
@@ -755,9 +762,12 @@ covered by none yet wait for their runs.
        written in set and way order, lines dirtied behind the walk in the
        next pass, and a line at most once a pass. Requests, hit latency
        and rates do not change.
-     - ``flush`` (1.0 run, lines written and clean lines not); none yet
-       for the 73 cycles
-     - open
+     - ``flush`` (1.0 run, lines written and clean lines not);
+       ``flush_idle_time`` (nine lines written in set and way order, each
+       once; ``FLUSH_DONE`` read 0 at 71 and 72 cycles and 1 at 77, since
+       the register port resolves about one ``cfg_clk`` period, so 73 is
+       bounded, not read exactly)
+     - closed
    * - F14
      - The section says that ``s3_redirty`` is the only new control into
        the loop, but the way mask enters it too, the loop's own flops
@@ -788,8 +798,11 @@ covered by none yet wait for their runs.
      - Fixed in the specification, which states the rule at the re-dirty's
        stage 4. It is no fault: the line stays dirty for the next pass,
        flush or eviction, and the count has risen.
-     - none yet
-     - open
+     - ``redirty_walk_leaves_set`` (the error swept over nine cycles: the
+       line is written again up to the cycle the walk leaves its set, and
+       from that cycle on left dirty, counted, and written by the next
+       flush)
+     - closed
    * - F17
      - X is evicted, fetched again and installed before its re-dirty. The
        re-dirty hits and X counts as kept, but the failed write's data is

@@ -393,6 +393,11 @@ trace, as the testbench can replay it:
    from before step 1, and ``WR_ERR_COUNT`` is one more than at step 3. A
    second flush writes the line.
 
+The bench run ``abandoned_flush`` replays it on page ``0x000`` with the
+error swept over 2 to 20 cycles after the start of the second write of
+``CTRL.FLUSH``. Early errors are written by the new flush, and from the
+cycle in which the walk has left set 0 the line ends dirty as above.
+
 The pipeline model of the re-dirty
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1479,7 +1479,7 @@ bench run that covers the case.
        R's stage-4 cycle, or in X's set at or before X's way and staying
        there. If the pointer leaves X's set in that cycle, X waits for the
        next pass, flush or eviction.
-     - not run
+     - ``redirty_walk_leaves_set``
    * - flush step
      - a step on X's set issues after R while the way pointer is at or
        before X's way (a later pass)
@@ -1553,7 +1553,7 @@ bench run that covers the case.
        ``FLUSH_DONE``
      - The slot keeps ``slot_flush``, so X is made dirty again with no flush
        on. No pass starts.
-     - ``redirty_miss``
+     - ``redirty_miss``, ``abandoned_flush``
    * - slot
      - a core reset while a slot is marked or R is in the pipeline, then
        an access in the first cycle after the reset
@@ -1588,7 +1588,8 @@ loads, and the re-dirty's result is flagged as a register-file write so
 that both bypasses carry it. The message model also gave a rule for
 software: a flush abandoned before done can leave a failing write whose
 error the next round's clear of the count hides (the interface, section
-Write errors during a flush). No bench run replays that trace yet.
+Write errors during a flush). The bench run ``abandoned_flush`` replays
+that trace.
 
 RTL change
 ~~~~~~~~~~
