@@ -323,3 +323,263 @@ inverted clock at one target slot's clock gate, which is written and read
 hundreds of cycles apart, and a lost reset of ``s3_flush``, whose input is
 0 from the first cycle of reset. Neither shows at a port. The ECO's
 netlists do not exist yet, so gate-level simulation was not run.
+
+Second mutant draw
+------------------
+
+Sign-off draws its mutants from the text of each expression, and
+``--seed 2`` draws another thirty over all modules and twenty in control
+logic. We ran that draw on the patched RTL with the bench of commit
+``797d1c3``, with ``--only lock,design,bench,mutants --seed 2 -j 4`` on
+both ECO configurations (runs ``top-mut-seed2`` and ``slice-mut-seed2``).
+The top's draw fell below the bar over all modules:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1696 s
+         fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+
+The slice's draw, which covers only the slice's modules, caught 25 of 30
+(83.3%, two more set aside by rule) and 19 of 20 in control logic. Every
+survivor lies in logic of 1.0.
+
+Survivors
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 40 22
+
+   * - draw
+     - place
+     - change
+     - answer
+   * - top 3
+     - ``l2pc_merge.sv:191``
+     - ``rsp_valid`` loses its reset
+     - ``response_credits``
+   * - top 10
+     - ``l2pc_slice_rsp.sv:75``, slice 0
+     - response credits count ``drain_ack`` inverted
+     - ``response_credits``
+   * - top 11
+     - ``l2pc_clock_gate.sv:9``, slice 6
+     - clock gate of entry 6, target 3 always open
+     - ``full_miss_table``
+   * - top 13
+     - ``l2pc_pkg.sv:72``, slice 2
+     - ``leader_b`` of the retry head with set bit 2 of the compare held at 0
+     - ``handoff_policy``
+   * - top 14
+     - ``l2pc_slice_retry.sv:82``, slice 2
+     - bit 34 (entry bit 20) of the third retry place inverted
+     - ``full_miss_table``
+   * - top 15
+     - ``l2pc_regs.sv:83``
+     - ``TARGET`` written on every access, reads included
+     - ``target_registers``
+   * - top 22
+     - ``l2pc_rf_64x64.sv:14``, slice 4
+     - write mask bit 24 of the re-reference file stuck at 0
+     - none, see below
+   * - top 25
+     - ``l2pc_top_delay.sv:20``
+     - reset value of slice 4's policy select for tenant 14 inverted
+     - none, see below
+   * - top 97
+     - ``l2pc_top_arbiter.sv:28``
+     - channel 0's merge arbiter moves its last winner on idle cycles
+     - ``merge_round_robin``
+   * - top 99
+     - ``l2pc_slice_pipe.sv:783``, slice 4
+     - response and policy event registers lose their reset
+     - none, see below
+   * - top 100
+     - ``l2pc_miss_table.sv:213``, slice 2
+     - merge condition of the entry's dirty bit inverted
+     - ``full_miss_table``
+   * - top 103
+     - ``l2pc_miss_table.sv:245``, slice 6
+     - entry 1, target 3 loaded on every merge into the entry
+     - none, see below
+   * - top 109
+     - ``l2pc_regs.sv:98``
+     - one tenant's ``TARGET`` written by a write of any ``TARGET``
+     - ``target_registers``
+   * - slice 3
+     - ``l2pc_writeback.sv:276``
+     - the line of a failed write taken from another slot
+     - ``write_error_slots``
+   * - slice 9
+     - ``l2pc_pkg.sv:72``
+     - ``leader_b`` of stage 4 with ``s4_set[3]`` held at 0
+     - ``plain_set_insertion``
+   * - slice 12
+     - ``l2pc_slice.sv:83``
+     - test-mode reset select ignores ``core_rst_n``
+     - none, see below
+   * - slice 14
+     - ``l2pc_sram_64x256.sv:11``
+     - tag SRAM write data bit 94 stuck at 1
+     - none, see below
+   * - slice 28
+     - ``l2pc_rrip.sv:185``
+     - way 7's value bit 1 held at 0 in a fill while the set has an invalid way
+     - none, see below
+   * - slice 99
+     - ``l2pc_slice_pipe.sv:458``
+     - ``sequence_state == SEQ_IDLE`` stuck at 1 in ``maintenance_ok``
+     - none, see below
+
+Top 97, 99, 100, 103 and 109 and slice 99 are in the control draw.
+
+New cases
+~~~~~~~~~
+
+Seven cases were added as parts of ``write_errors``, after
+``abandoned_flush``, and each also runs alone. All are checked at the ports
+against the reference model or the register map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - case
+     - what it checks at the ports
+   * - ``target_registers``
+     - ``TARGET`` written from tenant 15 down, each read twice, then
+       ``TARGET[0]`` written again and the others read. The registers run
+       of 1.0 writes from tenant 0 up and reads once, which hides a write
+       that also lands in tenant 15 and a read that writes.
+   * - ``response_credits``
+     - 24 hits a slice on all eight slices with every ``rsp_ready`` low for
+       500 cycles, then all answered within 4,000 cycles. Then a lookup
+       waiting on each channel when a core reset comes, so that
+       ``rsp_valid`` must fall during the reset (the bench's own check).
+   * - ``full_miss_table``
+     - Eleven lookups on one channel fill slice 2's miss table and its retry
+       queue, and two updates of a cached line follow, the second into the
+       last retry place. The updated entries are read back, and the flush
+       after must write exactly one line. Then ten lines of slice 6 with
+       four lookups each, so that every target list is full while later
+       requests pass stage 4.
+   * - ``handoff_policy``
+     - Tenant 0 at policy 0 (``POLICY[0]`` read back), ways 0 to 6 of set 24
+       of slice 2 filled at 2, and a line handed a miss entry from the retry
+       queue into way 7. The next miss must evict way 0, and the handed-off
+       line stays cached.
+   * - ``merge_round_robin``
+     - Channels 1 and 2 filled and held, with slices 2 and 6 each queueing a
+       response for them ahead of one for channel 0, and every channel let
+       go in the same cycle. After slice 5 last won channel 0, slice 6 must
+       answer first, and after slice 7, slice 2. Had the two responses not
+       met, both rounds would give the same order.
+   * - ``write_error_slots``
+     - Ten dirty lines of slice 0 held in the ten writeback slots, with a
+       different one failing in each of ten flushes. ``WR_ERR_LINE_LO`` and
+       ``WR_ERR_LINE_HI`` must name the failing line.
+   * - ``plain_set_insertion``
+     - Tenant 0 at policy 0 by a miss in slice 5, eight lines into set 15 of
+       slice 2, which leads for neither policy, then one more miss. Way 0
+       must be the victim and way 1 must stay.
+
+Each case was run alone in the simulator on a scratch copy of the patched
+RTL with its mutant made by hand, and failed. A hand-made mutant sits in
+the module, so it acts in every slice where the drawn one acts in one.
+Which slot the drawn slice 3 maps to which is not given by the report, so
+the copy reads slot 3's line for slot 1. Top 109 was made for tenant 15,
+the only tenant that the registers run leaves hidden.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - case
+     - mutant
+     - first message
+   * - ``target_registers``
+     - top 15
+     - register 0040 (TARGET[0], read 2 after the writes from tenant 15
+       down) reads 00000000, expected 00000a00
+   * - ``target_registers``
+     - top 109
+     - register 007c (TARGET[15], read 1 after the writes from tenant 15
+       down) reads 00000a00, expected 00000ebf
+   * - ``response_credits``
+     - top 3
+     - rsp_valid 1111 during core reset
+   * - ``response_credits``
+     - top 10
+     - 128 requests still busy after 4000 cycles
+   * - ``full_miss_table``
+     - top 11
+     - channel 0 tag ef: op 0 page 3202094ff answered status 0 ppn
+       6e919c1d, expected status 0 ppn 28179396
+   * - ``full_miss_table``
+     - top 14
+     - channel 2 tag bb: op 0 page 320000f02 answered status 0 ppn
+       00ba55aa, expected status 0 ppn 00aa55aa
+   * - ``full_miss_table``
+     - top 100
+     - flush after lookups behind a full miss table: 12 lines written,
+       expected 1
+   * - ``handoff_policy``
+     - top 13
+     - line that waited for an entry, after the next miss in its set: line
+       0660600c7 read 2 times, expected 1
+   * - ``merge_round_robin``
+     - top 97
+     - channel 0 after slice 5 won it: slice 2 answered at cycle 566 and
+       slice 6 at 567, expected slice 6 first
+   * - ``write_error_slots``
+     - slice 3
+     - register 001c (WR_ERR_LINE_LO with the write of the line in slot 1
+       failing) reads 6a000669, expected 6a00022a
+   * - ``plain_set_insertion``
+     - slice 9
+     - way 0, after the next miss in its set: line 06c020078 read 1 times,
+       expected 2
+
+``write_errors`` fails on each of the eleven copies as well. Those of top
+14, top 100 and slice 3 already fail in earlier parts, because the copy
+acts in every slice or slot. On the unmutated patched RTL every new case
+passes, alone and in ``write_errors``.
+
+Survivors that stay
+~~~~~~~~~~~~~~~~~~~
+
+No port can show the other eight, so they get no case:
+
+- Top 22: the re-reference file holds the values in bits 0 to 15 of a row
+  and the dirty bits in 16 to 23. Bits 24 to 63 are written only by the
+  reset sweep and read by nothing, so a lost write of bit 24 changes no
+  output.
+- Top 25: only the value that slice 4's policy-select register holds
+  during reset changes. It reloads from the policy unit in the first cycle
+  after reset. The slice enters and leaves reset two cycles after that
+  register, resets its own copy, and takes no request before its 64-cycle
+  sweep is done.
+- Top 99: ``pipe_respond`` and ``pol_valid`` load from stage-4 flags that
+  the same reset clears, so from the second cycle of reset they hold 0 as
+  they would with their reset, and the tag, channel and tenant beside them
+  are read only behind them. The first cycle's response and policy event
+  go to the slice's response unit, itself in reset, and to the policy
+  unit, which has been in reset for two cycles.
+- Top 103: slot 3 of entry 1 is loaded by every merge into the entry
+  instead of only the third. Merges fill the slots in order and slot 3 is
+  read only when the list holds four targets, so its last load is always
+  the fourth target's.
+- Slice 12: the change acts only with ``test_mode`` high, which the
+  testbench ties low, as every functional run does. Scan shift is checked
+  by the scan testbench outside sign-off.
+- Slice 14: bit 30 of way 2's tag word is the top bit of the stored
+  tenant, which nothing reads. The hit compare and the victim's tag use
+  the tag bits and the valid bit only.
+- Slice 28: the changed branch is taken only while the set has an invalid
+  way. Ways fill lowest invalid first and become invalid only in the reset
+  sweep, so way 7 is then invalid, and it takes its insertion value at its
+  own fill.
+- Slice 99: the stage-3 and stage-4 fill and flush flags in the same
+  product already hold maintenance off for exactly the cycles in which the
+  sequence is not idle (the gap and tag write of a fill, the gap of a flush
+  step).
