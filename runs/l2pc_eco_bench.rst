@@ -583,3 +583,65 @@ No port can show the other eight, so they get no case:
   product already hold maintenance off for exactly the cycles in which the
   sequence is not idle (the gap and tag write of a fill, the gap of a flush
   step).
+
+Figures
+~~~~~~~
+
+The runs before are those above, on commit ``797d1c3``. The runs after are
+on commit ``6f6147b``, which holds all seven cases, with the same options
+(``top-mut-seed2-after``, ``slice-mut-seed2-after``) and, for the default
+draw, without ``--seed`` (``top-mut-default-after``,
+``slice-mut-default-after``). Each of these ran ``lock``, ``design`` and
+``bench`` as well, and passed ``design`` (14 of 14 items) and ``bench``
+(every run, 16 items at the top and 15 at the slice). For the default draw
+before, the README gives 93.3% and 90.0% for release 1.1 without naming the
+configuration, and we did not run it again on commit ``797d1c3``. In
+the default draw after, ``write_errors`` caught no mutant of the top and
+two of the slice, both in parts of 1.1 that were there before (cycles 2,853
+and 2,163). The other runs are unchanged, so each default draw gives
+the same before and after. The top's two survivors are those of 1.0 (see
+Not checked, above). The slice's are the unread bit 24 of the re-reference
+file and the test-mode reset select, as in the second draw, and two in
+control logic of the re-reference loop (``~cancel`` in ``near_write`` and
+``|flush_candidate`` in ``next_pick_dirty``), which were not looked at
+here. The slice's figures are the README's.
+
+=================================== ============= =============
+draw (configuration)                before        after
+=================================== ============= =============
+seed 2 (top), all modules           22 of 30      28 of 30
+seed 2 (top), control logic         15 of 20      18 of 20
+seed 2 (slice), all modules         25 of 30      27 of 30
+seed 2 (slice), control logic       19 of 20      19 of 20
+default (top), all modules          29 of 30      29 of 30
+default (top), control logic        19 of 20      19 of 20
+default (slice), all modules        28 of 30      28 of 30
+default (slice), control logic      18 of 20      18 of 20
+=================================== ============= =============
+
+The bars are 85% over all modules (26 of 30) and 70% in control logic (14
+of 20). The top's second draw now passes both, and the slice's passes with
+one mutant to spare over all modules.
+
+The seven cases add about 17,600 cycles to ``write_errors``. Its times in
+sign-off's simulator move with the machine's load:
+
+======================================= ============= =============
+``write_errors``                        before        after
+======================================= ============= =============
+simulated time (top bench)              110 us        126 us
+sign-off's simulator (top bench)        10.2 s        13.1 s
+sign-off's simulator (slice bench)      10.6 s        15.0 s
+one survivor's run, mutant check (top)  26.0 s        33.3 s
+======================================= ============= =============
+
+Not checked
+~~~~~~~~~~~
+
+The cases were run against hand-made copies of the mutants, not against
+sign-off's own mutated netlist, which sign-off ran in the runs after. Top
+13 and slice 9 rest on the one-in-32 count of policy-1 fills being 0 after
+the reset that starts each part, and ``plain_set_insertion`` keeps every
+policy-1 fill out of slice 2 for that reason. ``merge_round_robin`` sets
+two orders in one channel with fixed slices and does not sweep the
+arbiter's state. Coverage was not run again.
