@@ -537,7 +537,7 @@ abstract are those of 1.0, and it takes the new slice views.
      - 1.0's
      - 1.0's
 
-The figures of the ECO's run of record (``runs/l2pc_signoff_record_11.rst``, at commit 494f44a) are these:
+The figures of the ECO's run of record (``runs/l2pc_signoff_record_11.rst``, at commit ec924c9) are these:
 
 .. list-table::
    :header-rows: 1

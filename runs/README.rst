@@ -305,7 +305,7 @@ and fix.
      - n/a
      - ``l2pc_eco_record``; sign-off trial: 29 checks pass, record not yet written
    * - slice
-     - run of record of release 1.1 at 494f44a
+     - first run of record of release 1.1 at 494f44a, split (the disk filled during the top's run, which ran again on the same build)
      - sign-off
      - +5.6
      - 0
@@ -315,7 +315,7 @@ and fix.
      - 5,485
      - ``l2pc_signoff_record_11``, SIGNOFF PASS (l2pc_slice_eco)
    * - top
-     - run of record of release 1.1 at 494f44a
+     - first run of record of release 1.1 at 494f44a, split (the disk filled during the top's run, which ran again on the same build)
      - sign-off
      - +49.0
      - 0
@@ -324,3 +324,23 @@ and fix.
      - 0
      - n/a
      - ``l2pc_signoff_record_11``, SIGNOFF PASS (l2pc_top_eco)
+   * - slice
+     - run of record of release 1.1 at ec924c9, ``make signoff`` in one go from an empty build folder
+     - sign-off
+     - +5.6
+     - 0
+     - +4.5
+     - n/a
+     - 0
+     - 5,485
+     - ``l2pc_signoff_record_11``, SIGNOFF PASS (l2pc_slice_eco); figures and records byte-equal to the run at 494f44a
+   * - top
+     - run of record of release 1.1 at ec924c9, ``make signoff`` in one go from an empty build folder
+     - sign-off
+     - +49.0
+     - 0
+     - +9.4
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_signoff_record_11``, SIGNOFF PASS (l2pc_top_eco); figures and records byte-equal to the run at 494f44a

@@ -2,45 +2,31 @@ Run of record, release 1.1
 ==========================
 
 The run of record of release 1.1 is ``make signoff THREADS=4
-SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` on a clean clone of commit 494f44a
-with an empty build folder. It rebuilt 1.0's slice and top, whose layouts
-came out identical to those of 1.0's run of record, applied the ECO (the
-slice's final DEF identical to the trial builds'), and ran the whole
-sign-off of ``l2pc_slice_eco`` in 41 min from the start, while other full
-runs shared the machine:
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` on a clean clone of commit ec924c9
+with an empty build folder, with nothing else running on the machine at
+its start. It ran in one go and ended with exit 0 after 2 h 30 min 40 s
+(12:59 to 15:29). It rebuilt 1.0's slice and top (7 min), applied the ECO
+and built the top's ECO folder (9 min), and ran the whole sign-off of
+``l2pc_slice_eco`` (17 min) and of ``l2pc_top_eco`` (105 min), the own
+scripts on the ECO layouts (12 min) and the records:
 
 .. code-block:: text
 
    SIGNOFF PASS l2pc_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-The top's sign-off run then reported errors of the disk, which the other
-runs had filled (``OSError(28, 'No space left on device')`` in ``bench``,
-and OpenROAD ending with no output in ``placement``, ``macros``, ``grid``,
-``antenna``, ``ir``). It was stopped, space was freed, and the rest of
-``make signoff`` ran on the same build: ``make signoff-top-eco
-own-checks-eco`` and then ``make records-eco``. Every build stage was up to
-date by its content stamps, so nothing was built again. The top's run took
-106 min:
-
-.. code-block:: text
-
    SIGNOFF PASS l2pc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The own scripts then stopped at the ECO's floorplan check, which read the
-final DEF with its fill (utilization 79.3%, outside its 56% to 70% band)
-instead of the placement, as 1.0's does. The check now reads the placement
-DEF (65.5%, commit e2a5b89), and ``make own-checks-eco`` ran again on the
-same build:
+The own scripts (``make own-checks-eco``) passed:
 
 .. code-block:: text
 
    x_after_reset: PASS, no control output unknown after reset, no RTL assertion failure after the release at 44088 ps (0 before it; simulator exit 0)
    check_slvt_share: pass build/l2pc_slice_eco/final.def: 7232 of 33278 cells SLVT (21.7%, limit 28%)
    check_floorplan: pass utilization 65.5% lies within 56% to 70%
+   check_floorplan: all passed
    check_no_256x64: pass build/l2pc_slice_eco/final.gds
    check_slvt_share: pass build/top_flow/6_final.def: 2713 of 63459 cells SLVT (4.3%, limit 28%)
-   check_top_floorplan: all passed (final top DEF: edges, channels, notch, 36 chains)
-   l2pc_slice (ECO netlist against the patched RTL): Verdict: EQUIVALENT (exit 0): the Lean checker accepted the  ...
+   check_top_floorplan: all passed
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate ...   (ECO netlist against the patched RTL)
    scan shift: 4 chains, 7577 scan flops PASS
    scan shift: 36 chains, 77792 scan flops PASS
    flat slow func: setup 2.2 ps (TNS 0.0), hold 14.8 ps (TNS 0.0), across slices setup 82.9 ps, hold 60.3 ps PASS
@@ -54,13 +40,33 @@ same build:
    check cases: 2 of 2 checks failed on their bad inputs
    check cases: 7 of 7 checks failed on their bad inputs
 
-``make own-checks-eco`` took 10 min 34 s.
+The 1.0 layouts, the ECO's final DEF and netlist, the sign-off figures
+written to ``runs/signoff.csv``, the cell census, the worst-path records
+and both pictures came out byte-equal to those of the earlier run at
+494f44a below and to the committed files. The top's merged GDS differs
+only in the time stamps that the GDS writer puts into each structure.
+
+Earlier run at 494f44a
+----------------------
+
+The first run of record, at commit 494f44a, was split. It ended SIGNOFF
+PASS for ``l2pc_slice_eco``, and then the top's sign-off reported errors
+of the disk, which other runs on the machine had filled
+(``OSError(28, 'No space left on device')`` in ``bench``, and the layout
+tool ending with no output in ``placement``, ``macros``, ``grid``,
+``antenna``, ``ir``). It was stopped, space was freed, and ``make
+signoff-top-eco own-checks-eco`` ran on the same build (SIGNOFF PASS,
+30 checks, 106 min). The own scripts then stopped at the ECO's floorplan
+check, which read the final DEF with its fill (utilization 79.3%, outside
+its 56% to 70% band) instead of the placement, as 1.0's does. The check now
+reads the placement DEF (65.5%, commit e2a5b89). The run at ec924c9 above
+replaces that split run.
 
 Figures
 -------
 
 =====================================  ===============  ===============
-Figure                                 1.0 (03e84fb)    1.1 (494f44a)
+Figure                                 1.0 (03e84fb)    1.1 (ec924c9)
 =====================================  ===============  ===============
 slice setup slack, SS func             +10.1 ps         +5.6 ps
 slice hold slack, FF                   +6.2 ps          +4.5 ps
@@ -87,6 +93,13 @@ ECO configurations, written by this run.
 Not run
 -------
 
-``make signoff`` was not seen to end in one go from an empty build folder at
-this commit. ``make signoff-1.0`` was not run in this session; 1.0's levels
-were rebuilt by this run with the same layouts as its run of record.
+``make signoff-1.0`` was not run with this run. The 1.0 layouts that it
+rebuilt are byte-equal to those of the run at 494f44a, whose record found
+them identical to 1.0's run of record. ``make
+handoff`` was not run at ec924c9; it last passed at 33add1d, and the
+commits since change no input of the hand-off views.
+
+The commits after ec924c9 add fourteen parts to the bench run
+``write_errors`` (``l2pc_eco_bench.rst``) and change documents. Their bench
+and mutant checks ran with ``--only`` and in ``make ci``, not in a whole
+``make signoff``.

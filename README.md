@@ -31,24 +31,25 @@ routes the changed nets again. The top keeps 1.0's netlist, placement,
 routing and pins and takes the new slice views and GDS. The ECO is recorded
 in `runs/l2pc_eco_record.rst`.
 
-Release 1.1 is the commit that adds this section (tag `release-1.1`). Its design
-inputs are those of commit `494f44a`, on which `make signoff THREADS=4
-SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` ran on a clean clone with an empty
-build folder (the run of record, `runs/l2pc_signoff_record_11.rst`). It
-rebuilt 1.0's slice and top, applied the ECO, whose layout came out
-identical to the trial builds, and ended SIGNOFF PASS for
-`l2pc_slice_eco` with 29 checks. The top's sign-off run then stopped when
-the machine's disk filled under other runs (its checks reported errors of
-the disk, none of the design), so the rest of `make signoff`
-(`signoff-top-eco own-checks-eco`, then `records-eco`) ran again on the same
-build, where every stage was up to date by its content stamps: SIGNOFF PASS for `l2pc_top_eco` with 30 checks, and the own scripts stopped at the ECO's floorplan check, which had read the final DEF with its fill instead of the placement; with that fixed (commit `e2a5b89`), `make own-checks-eco` passed on the same build.
-The later commits change documents, run records, the copy list of the
-top's ECO folder, which only `make handoff` reads, and that floorplan check. `make handoff` builds
-1.1's views from the ECO layouts (passed at commit `33add1d`: 33 views, every SDC checked at its corner, after a first run stopped at the top's views for a missing copy in the top's ECO folder), and `make ci` passed on a
-clean clone of commit `9e5cabe` with no HOME in 59 min 7 s, while three
-other full runs shared the machine; the commits after it change the ECO's
-change report, own checks and hand-off, documents and records, and CI was
-not run again on them.
+Release 1.1 is commit `ec924c9` (tag `release-1.1`). `make signoff THREADS=4
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` ran on a clean clone of it with an
+empty build folder, in one go, and ended with exit 0 after 2 h 31 min (the
+run of record, `runs/l2pc_signoff_record_11.rst`). It rebuilt 1.0's slice
+and top, applied the ECO, and ended SIGNOFF PASS for `l2pc_slice_eco` with
+29 checks and for `l2pc_top_eco` with 30, and the project's own scripts
+passed on the ECO layouts. Its layouts, figures and records are byte-equal
+to those of an earlier, split run at `494f44a` (the disk filled during the
+top's sign-off), which the record also describes. `make handoff` builds
+1.1's views from the ECO layouts (passed at commit `33add1d`: 33 views,
+every SDC checked at its corner), and CI passed on `ec924c9` in 53 min 18 s.
+
+The commits after `ec924c9` add fourteen parts to the bench run
+`write_errors` (directed cases for review findings F2, F5, F11, F12, F13 and
+F16 and the message model's abandoned-flush trace, and cases for the
+mutants that survived a second mutant draw) and update the documents. They
+change no RTL, constraint, flow script or layout. Sign-off's design, bench
+and mutant checks ran on them with `--only` (`runs/l2pc_eco_bench.rst`) and
+in `make ci`, but a whole `make signoff` did not.
 
 Closed for 1.1:
 
@@ -60,7 +61,8 @@ Closed for 1.1:
   their disposition.
 - The RTL patch (`eco/rtl.patch`) and the testbench patch (`eco/tb.patch`):
   the eight write-error cases run as parts of the run `write_errors`, and
-  each on its own; error-free runs give 1.0's figures (hit latency 9, 4.0
+  each on its own, with fourteen later parts for review findings, the
+  abandoned-flush trace and a second mutant draw; error-free runs give 1.0's figures (hit latency 9, 4.0
   and 1.0 requests a cycle, miss interval 25 at 10 entries); coverage 99.8%
   of lines and 99.3% of branches; mutants 93.3% and 90.0% in control logic
   (the same two survivors as 1.0).
@@ -90,13 +92,18 @@ Open, and known weaknesses:
   rerouted nets are not measured by sign-off (the DEF is a byte copy).
 - The count of write errors mixes kept and lost lines, so a loss is never
   excluded once the count rose (review finding F8; a lost-write count needs
-  a top change). Review findings F2, F5, F12, F13 and F16 and several
-  outcome rows of the specification have no directed run yet, nor has the
-  abandoned-flush trace of the message model.
-- Two mutants survive that no port can show (as in 1.0), and a second
-  mutant draw (seed 2) falls below the bars in 1.0's logic.
-- The run of record was split as said above. `make signoff` in one go from
-  an empty build folder has not been seen to end at this commit.
+  a top change). Review finding F15 has no run, since the ports show the
+  same either way, and nine outcome rows of the specification have no
+  directed run yet (F18). `flush_idle_time` bounds the idle flush's 73
+  cycles between 71 and 77, as the register port resolves about one
+  `cfg_clk` period, and F2's case lands only an install, not an update or a
+  re-dirty, at a pass start.
+- Two mutants of the default draw survive that no port can show (as in
+  1.0). A second draw (seed 2) fell below the bars in 1.0's logic; with
+  seven new cases it passes them (top 28 of 30, slice 27 of 30), and eight
+  survivors remain that no port can show (`runs/l2pc_eco_bench.rst`).
+- The fourteen later bench parts have not been through a whole `make
+  signoff`, only its function checks with `--only` and `make ci`.
 - From 1.0 and unchanged: the top's Liberty keeps setup arcs to `scan_out`
   and needs the chip's 5% cell derate, TT is not compared with full timing,
   no shift-mode view, the top's LEF is its bounding box; the grid's via
@@ -114,7 +121,7 @@ views.
 
 ## Targets and results
 
-Every figure comes from the run of record at commit `494f44a` (release 1.1),
+Every figure comes from the run of record at commit `ec924c9` (release 1.1),
 unless the last column names another run; 1.0's figures of record are in
 `runs/l2pc_signoff_record.rst`.
 
