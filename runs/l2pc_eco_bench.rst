@@ -321,8 +321,10 @@ arrive one a cycle and each re-dirty takes the next issue slot. In
 four were marked at once. The two surviving mutants are those of 1.0: an
 inverted clock at one target slot's clock gate, which is written and read
 hundreds of cycles apart, and a lost reset of ``s3_flush``, whose input is
-0 from the first cycle of reset. Neither shows at a port. The ECO's
-netlists do not exist yet, so gate-level simulation was not run.
+0 from the first cycle of reset. Neither shows at a port. When these runs
+were made the ECO's netlists did not exist yet. Gate-level simulation of
+them is sign-off's ``gatesim`` check, which passed in the run of record
+(``l2pc_signoff_record_11.rst``).
 
 Second mutant draw
 ------------------

@@ -49,7 +49,7 @@ F16 and the message model's abandoned-flush trace, and cases for the
 mutants that survived a second mutant draw) and update the documents. They
 change no RTL, constraint, flow script or layout. Sign-off's design, bench
 and mutant checks ran on them with `--only` (`runs/l2pc_eco_bench.rst`) and
-in `make ci`, but a whole `make signoff` did not.
+in `make ci` (passed at `d848017`), but a whole `make signoff` did not.
 
 Closed for 1.1:
 
@@ -172,7 +172,8 @@ and OpenROAD. Which tool runs each step, with versions, is in
 | `make records` | from the final layouts and sign-off runs as they stand: layout pictures, a cell census by class and the worst paths of each mode, in `build/records/` (`make records-eco` for 1.1's, in `build/records_eco/`) |
 
 The test command that CI runs is `make ci`. On a fresh clone of commit
-`03e84fb` with an empty build folder and no HOME it passed in 26 min 52 s.
+`d848017` with an empty build folder and no HOME it passed in 53 min 18 s,
+alone on the machine (1.0's checks alone took 26 min 52 s at `03e84fb`).
 `build/` holds everything made; link it to a cache folder if you like, since
 every stage reruns when the content of its inputs changes. The flows repeat
 exactly at a fixed thread count (`THREADS`, 4 by default).
