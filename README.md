@@ -93,7 +93,7 @@ Open, and known weaknesses:
 - The count of write errors mixes kept and lost lines, so a loss is never
   excluded once the count rose (review finding F8; a lost-write count needs
   a top change). Review finding F15 has no run, since the ports show the
-  same either way, and nine outcome rows of the specification have no
+  same either way, and seven outcome rows of the specification have no
   directed run yet (F18). `flush_idle_time` bounds the idle flush's 73
   cycles between 71 and 77, as the register port resolves about one
   `cfg_clk` period, and F2's case lands only an install, not an update or a
