@@ -95,9 +95,11 @@ Not run
 
 ``make signoff-1.0`` was not run with this run. The 1.0 layouts that it
 rebuilt are byte-equal to those of the run at 494f44a, whose record found
-them identical to 1.0's run of record. ``make
-handoff`` was not run at ec924c9; it last passed at 33add1d, and the
-commits since change no input of the hand-off views.
+them identical to 1.0's run of record. ``make handoff`` ran afterwards on
+this run's build, checked out at b20de4c (whose later commits change only
+the bench and documents), and passed in 22 min: 33 views, every hand-off
+SDC equal to the original within 0.5 ps at each corner, 100 view figures
+within 5 ps.
 
 The commits after ec924c9 add fourteen parts to the bench run
 ``write_errors`` (``l2pc_eco_bench.rst``) and change documents. Their bench

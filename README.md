@@ -40,8 +40,8 @@ and top, applied the ECO, and ended SIGNOFF PASS for `l2pc_slice_eco` with
 passed on the ECO layouts. Its layouts, figures and records are byte-equal
 to those of an earlier, split run at `494f44a` (the disk filled during the
 top's sign-off), which the record also describes. `make handoff` builds
-1.1's views from the ECO layouts (passed at commit `33add1d`: 33 views,
-every SDC checked at its corner), and CI passed on `ec924c9` in 53 min 18 s.
+1.1's views from the ECO layouts (passed at commit `b20de4c` on the run of
+record's build in 22 min: 33 views, every SDC checked at its corner), and CI passed on `ec924c9` in 53 min 18 s.
 
 The commits after `ec924c9` add fourteen parts to the bench run
 `write_errors` (directed cases for review findings F2, F5, F11, F12, F13 and
