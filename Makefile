@@ -176,3 +176,4 @@ FORCE:
 -include records.mk
 -include handoff.mk
 -include eco.mk
+-include g1200.mk

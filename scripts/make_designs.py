@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Write the design descriptions of release 1.0 and of the release 1.1 ECO.
+"""Write the design descriptions of release 1.0, of the release 1.1 ECO and of
+the 1.2 GHz grade.
 
 designs/l2pc_top.json and designs/l2pc_slice.json name rtl/ and tb/.
 designs/l2pc_top_eco.json and designs/l2pc_slice_eco.json name the patched
 copies under build/eco/, which make writes from eco/ before it runs this
-script, and add the runs of release 1.1. All four are output of this script
+script, and add the runs of release 1.1. designs/l2pc_top_g1200.json and
+designs/l2pc_slice_g1200.json describe the same RTL and bench with the
+grade's clock (833 ps) and constraints. All six are output of this script
 and are not edited by hand, because JSON holds no comment. Run it from the
 repository's root (make designs) after a file is added to rtl/ or tb/, a
 patch in eco/ adds one, or a run is added.
@@ -57,6 +60,21 @@ ECO_RUNS = ["write_errors"]
 
 CORE_CLOCK = {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}
 CFG_CLOCK = {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+
+# the 1.2 GHz grade: core_clk at 833 ps, constraints of its own
+GRADE_CORE_CLOCK = {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833}
+GRADE_TOP_SDC = ["constraints/g1200/l2pc_top.sdc"]
+GRADE_SLICE_SDC = [
+    "constraints/g1200/l2pc_slice_clock.sdc",
+    "constraints/l2pc_slice_func.sdc",
+    "constraints/g1200/l2pc_slice_io.sdc",
+]
+TOP_SDC = ["constraints/l2pc_top.sdc"]
+SLICE_SDC = [
+    "constraints/l2pc_slice_clock.sdc",
+    "constraints/l2pc_slice_func.sdc",
+    "constraints/l2pc_slice_io.sdc",
+]
 
 
 def strip_comments(text):
@@ -136,7 +154,7 @@ def write(path, content):
     print(f"make_designs: wrote {path} ({len(content['files'])} RTL files)")
 
 
-def describe(rtl, tb, runs, suffix):
+def describe(rtl, tb, runs, suffix, core_clock=CORE_CLOCK, top_sdc=TOP_SDC, slice_sdc=SLICE_SDC):
     """Top and slice descriptions of the RTL in folder rtl with the bench in folder tb."""
     file_of, children = read_modules(rtl)
     plusargs = [f"+test={run}" for run in runs]
@@ -155,13 +173,13 @@ def describe(rtl, tb, runs, suffix):
     top = design(
         "l2pc_top",
         top_files,
-        [CORE_CLOCK, CFG_CLOCK],
+        [core_clock, CFG_CLOCK],
         {"port": "core_rst_n", "active": "low", "sync": False},
         [{"port": "cfg_rst_n", "active": "low", "sync": False}],
         bench(bench_files, plusargs),
         model,
         ["l2pc_slice"] + MEMORIES,
-        ["constraints/l2pc_top.sdc"],
+        top_sdc,
     )
     write(f"designs/l2pc_top{suffix}.json", top)
 
@@ -172,17 +190,13 @@ def describe(rtl, tb, runs, suffix):
     part = design(
         "l2pc_slice",
         slice_files,
-        [CORE_CLOCK],
+        [core_clock],
         {"port": "core_rst_n", "active": "low", "sync": True},
         None,
         slice_bench,
         model,
         MEMORIES,
-        [
-            "constraints/l2pc_slice_clock.sdc",
-            "constraints/l2pc_slice_func.sdc",
-            "constraints/l2pc_slice_io.sdc",
-        ],
+        slice_sdc,
     )
     write(f"designs/l2pc_slice{suffix}.json", part)
 
@@ -194,6 +208,7 @@ def main():
         if not Path(folder, probe).is_file():
             sys.exit(f"make_designs: {folder} is missing; make eco-rtl eco-tb writes it")
     describe(f"{ECO}/rtl", f"{ECO}/tb", RUNS + ECO_RUNS, "_eco")
+    describe(f"{ECO}/rtl", f"{ECO}/tb", RUNS + ECO_RUNS, "_g1200", GRADE_CORE_CLOCK, GRADE_TOP_SDC, GRADE_SLICE_SDC)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,109 @@
+{
+  "top": "l2pc_top",
+  "files": [
+    "build/eco/rtl/l2pc_pkg.sv",
+    "build/eco/rtl/l2pc_clock_gate.sv",
+    "build/eco/rtl/l2pc_top_arbiter.sv",
+    "build/eco/rtl/l2pc_top_delay.sv",
+    "build/eco/rtl/l2pc_top_pipe.sv",
+    "build/eco/rtl/l2pc_top_wb_node.sv",
+    "build/eco/rtl/l2pc_dram_port.sv",
+    "build/eco/rtl/l2pc_merge.sv",
+    "build/eco/rtl/l2pc_policy.sv",
+    "build/eco/rtl/l2pc_port_in.sv",
+    "build/eco/rtl/l2pc_sync.sv",
+    "build/eco/rtl/l2pc_reg_bridge.sv",
+    "build/eco/rtl/l2pc_regs.sv",
+    "build/eco/rtl/l2pc_reset_sync.sv",
+    "build/eco/rtl/l2pc_router.sv",
+    "build/eco/rtl/l2pc_sram_256x32.sv",
+    "build/eco/rtl/l2pc_data_array.sv",
+    "build/eco/rtl/l2pc_miss_table.sv",
+    "build/eco/rtl/l2pc_rf_64x64.sv",
+    "build/eco/rtl/l2pc_rrip.sv",
+    "build/eco/rtl/l2pc_slice_fifo.sv",
+    "build/eco/rtl/l2pc_slice_retry.sv",
+    "build/eco/rtl/l2pc_slice_pipe.sv",
+    "build/eco/rtl/l2pc_slice_rsp.sv",
+    "build/eco/rtl/l2pc_sram_64x256.sv",
+    "build/eco/rtl/l2pc_tag_array.sv",
+    "build/eco/rtl/l2pc_writeback.sv",
+    "build/eco/rtl/l2pc_slice.sv",
+    "build/eco/rtl/l2pc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "l2pc_tb",
+    "files": [
+      "build/eco/tb/l2pc_ref_model.sv",
+      "build/eco/tb/l2pc_dram_model.sv",
+      "build/eco/tb/l2pc_reg_driver.sv",
+      "build/eco/tb/l2pc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=throughput",
+      "+test=miss_saturation",
+      "+test=sequential",
+      "+test=retry",
+      "+test=fill_slots",
+      "+test=errors",
+      "+test=flush",
+      "+test=resets",
+      "+test=registers",
+      "+test=replacement",
+      "+test=write_errors"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/tb/l2pc_ref_model.sv",
+  "macros": [
+    "l2pc_slice",
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/g1200/l2pc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
