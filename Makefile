@@ -41,20 +41,21 @@ design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(ope
 # ---------------------------------------------------------------- slice
 
 SLICE := build/l2pc_slice
+SLICE_FLOW := flow/l2pc_slice
 SLICE_MACROS := fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64
 SLICE_RTL := $(call design_files,designs/l2pc_slice.json)
 SLICE_SYNTH_SDC := constraints/l2pc_slice_clock.sdc constraints/l2pc_slice_flow.sdc constraints/l2pc_slice_io.sdc
 SLICE_LAYOUT_SDC := constraints/l2pc_slice_clock.sdc constraints/l2pc_slice_flow.sdc constraints/l2pc_slice_io.sdc
 SLICE_LIBS := $(call cell_libs,SS) $(call macro_libs,$(SLICE_MACROS))
 SLICE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS))
-SLICE_COMMON := flow/common/setup.tcl flow/common/report.tcl flow/common/scan.tcl flow/l2pc_slice/setup.tcl
+SLICE_COMMON := flow/common/setup.tcl flow/common/report.tcl flow/common/scan.tcl $(SLICE_FLOW)/setup.tcl
 
 # From the clock tree on, both corners are loaded for repair. The memories
 # have only a typical view, which serves both.
 SLICE_LIBS_FF := $(call cell_libs,FF) $(call macro_libs,$(SLICE_MACROS))
 SLICE_LIBS_TT := $(call cell_libs,TT) $(call macro_libs,$(SLICE_MACROS))
 SLICE_CORNERS := L2PC_CORNERS='slow fast' L2PC_LIBS_SLOW='$(SLICE_LIBS)' L2PC_LIBS_FAST='$(SLICE_LIBS_FF)'
-SLICE_BUILT := flow/common/corners.tcl flow/l2pc_slice/built.tcl
+SLICE_BUILT := flow/common/corners.tcl $(SLICE_FLOW)/built.tcl
 SLICE_VIEW_FILES := $(addprefix $(SLICE)/views/,l2pc_slice.lef l2pc_slice_ss.lib l2pc_slice_ff.lib l2pc_slice_tt.lib)
 SLICE_STAMP_TEXT = $(TOOL_VERSIONS) $(SLICE_LEFS) $(SLICE_LIBS) $(SLICE_LIBS_FF) $(LAYOUT_DONT_USE)
 
@@ -92,17 +93,17 @@ $(SLICE)/synth.v: $(SLICE)/synth.stamp
 
 $(SLICE)/floorplan.stamp: $(SLICE)/synth.v FORCE
 	+@scripts/stamp.sh $@ '$(TOOL_VERSIONS) $(SLICE_LEFS) $(SLICE_LIBS) $(LAYOUT_DONT_USE)' $< $(SLICE_COMMON) \
-		$(SLICE_LAYOUT_SDC) flow/l2pc_slice/floorplan.tcl flow/l2pc_slice/pins.tcl flow/l2pc_slice/grid.tcl
+		$(SLICE_LAYOUT_SDC) $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/pins.tcl $(SLICE_FLOW)/grid.tcl
 
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
-	$(call layout,flow/l2pc_slice/floorplan.tcl,$(SLICE)/floorplan.log)
+	$(call layout,$(SLICE_FLOW)/floorplan.tcl,$(SLICE)/floorplan.log)
 
 $(SLICE)/place.stamp: $(SLICE)/floorplan.odb FORCE
 	+@scripts/stamp.sh $@ '$(TOOL_VERSIONS) $(SLICE_LEFS) $(SLICE_LIBS) $(LAYOUT_DONT_USE)' $< $(SLICE_COMMON) \
-		$(SLICE_LAYOUT_SDC) flow/l2pc_slice/place.tcl
+		$(SLICE_LAYOUT_SDC) $(SLICE_FLOW)/place.tcl
 
 $(SLICE)/place.odb: $(SLICE)/place.stamp
-	$(call layout,flow/l2pc_slice/place.tcl,$(SLICE)/place.log)
+	$(call layout,$(SLICE_FLOW)/place.tcl,$(SLICE)/place.log)
 	scripts/check_no_256x64.sh $(SLICE)/place.def
 	scripts/check_slvt_share.tcl $(SLICE)/place.def
 
@@ -112,28 +113,28 @@ $(SLICE)/place.png: $(SLICE)/place.odb flow/common/picture.tcl
 
 $(SLICE)/cts.stamp: $(SLICE)/place.odb FORCE
 	+@scripts/stamp.sh $@ '$(SLICE_STAMP_TEXT)' $< $(SLICE_COMMON) \
-		$(SLICE_LAYOUT_SDC) constraints/l2pc_slice_shift.sdc $(SLICE_BUILT) flow/l2pc_slice/cts.tcl
+		$(SLICE_LAYOUT_SDC) constraints/l2pc_slice_shift.sdc $(SLICE_BUILT) $(SLICE_FLOW)/cts.tcl
 
 $(SLICE)/cts.odb: $(SLICE)/cts.stamp
-	$(SLICE_CORNERS) $(call layout,flow/l2pc_slice/cts.tcl,$(SLICE)/cts.log)
+	$(SLICE_CORNERS) $(call layout,$(SLICE_FLOW)/cts.tcl,$(SLICE)/cts.log)
 
 $(SLICE)/grt.stamp: $(SLICE)/cts.odb FORCE
-	+@scripts/stamp.sh $@ '$(SLICE_STAMP_TEXT)' $< $(SLICE_COMMON) $(SLICE_LAYOUT_SDC) $(SLICE_BUILT) flow/l2pc_slice/grt.tcl
+	+@scripts/stamp.sh $@ '$(SLICE_STAMP_TEXT)' $< $(SLICE_COMMON) $(SLICE_LAYOUT_SDC) $(SLICE_BUILT) $(SLICE_FLOW)/grt.tcl
 
 $(SLICE)/grt.odb: $(SLICE)/grt.stamp
-	$(SLICE_CORNERS) $(call layout,flow/l2pc_slice/grt.tcl,$(SLICE)/grt.log)
+	$(SLICE_CORNERS) $(call layout,$(SLICE_FLOW)/grt.tcl,$(SLICE)/grt.log)
 
 $(SLICE)/route.stamp: $(SLICE)/grt.odb FORCE
-	+@scripts/stamp.sh $@ '$(SLICE_STAMP_TEXT)' $< $(SLICE_COMMON) $(SLICE_LAYOUT_SDC) $(SLICE_BUILT) flow/l2pc_slice/route.tcl
+	+@scripts/stamp.sh $@ '$(SLICE_STAMP_TEXT)' $< $(SLICE_COMMON) $(SLICE_LAYOUT_SDC) $(SLICE_BUILT) $(SLICE_FLOW)/route.tcl
 
 $(SLICE)/route.odb: $(SLICE)/route.stamp
-	$(SLICE_CORNERS) $(call layout,flow/l2pc_slice/route.tcl,$(SLICE)/route.log)
+	$(SLICE_CORNERS) $(call layout,$(SLICE_FLOW)/route.tcl,$(SLICE)/route.log)
 
 $(SLICE)/final.stamp: $(SLICE)/route.odb FORCE
-	+@scripts/stamp.sh $@ '$(SLICE_STAMP_TEXT)' $< $(SLICE_COMMON) $(SLICE_LAYOUT_SDC) $(SLICE_BUILT) flow/l2pc_slice/final.tcl
+	+@scripts/stamp.sh $@ '$(SLICE_STAMP_TEXT)' $< $(SLICE_COMMON) $(SLICE_LAYOUT_SDC) $(SLICE_BUILT) $(SLICE_FLOW)/final.tcl
 
 $(SLICE)/final.odb: $(SLICE)/final.stamp
-	$(SLICE_CORNERS) $(call layout,flow/l2pc_slice/final.tcl,$(SLICE)/final.log)
+	$(SLICE_CORNERS) $(call layout,$(SLICE_FLOW)/final.tcl,$(SLICE)/final.log)
 	scripts/check_no_256x64.sh $(SLICE)/final.def
 	scripts/check_slvt_share.tcl $(SLICE)/final.def
 
@@ -145,10 +146,10 @@ $(SLICE)/final.gds: $(SLICE)/final.odb flow/common/gds.py
 		-rd allow_empty='fake.*' > $(SLICE)/gds.log 2>&1 || { tail -20 $(SLICE)/gds.log; exit 1; }
 
 # abstract and timing views, one session a corner
-$(SLICE_VIEW_FILES) &: $(SLICE)/final.odb flow/l2pc_slice/views.tcl $(SLICE_COMMON) $(SLICE_LAYOUT_SDC)
-	L2PC_VIEW_CORNER=SS L2PC_LIBS='$(SLICE_LIBS)' $(call layout,flow/l2pc_slice/views.tcl,$(SLICE)/views_ss.log)
-	L2PC_VIEW_CORNER=FF L2PC_LIBS='$(SLICE_LIBS_FF)' $(call layout,flow/l2pc_slice/views.tcl,$(SLICE)/views_ff.log)
-	L2PC_VIEW_CORNER=TT L2PC_LIBS='$(SLICE_LIBS_TT)' $(call layout,flow/l2pc_slice/views.tcl,$(SLICE)/views_tt.log)
+$(SLICE_VIEW_FILES) &: $(SLICE)/final.odb $(SLICE_FLOW)/views.tcl $(SLICE_COMMON) $(SLICE_LAYOUT_SDC)
+	L2PC_VIEW_CORNER=SS L2PC_LIBS='$(SLICE_LIBS)' $(call layout,$(SLICE_FLOW)/views.tcl,$(SLICE)/views_ss.log)
+	L2PC_VIEW_CORNER=FF L2PC_LIBS='$(SLICE_LIBS_FF)' $(call layout,$(SLICE_FLOW)/views.tcl,$(SLICE)/views_ff.log)
+	L2PC_VIEW_CORNER=TT L2PC_LIBS='$(SLICE_LIBS_TT)' $(call layout,$(SLICE_FLOW)/views.tcl,$(SLICE)/views_tt.log)
 
 # small picture of the final layout for the run records
 $(SLICE)/final.png: $(SLICE)/final.odb flow/common/picture.tcl

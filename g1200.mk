@@ -15,7 +15,7 @@ G1200_SLICE_RTL = $(addprefix $(ECO)/,$(SLICE_RTL))
 G1200_TOP_RTL = $(call design_files,designs/l2pc_top_g1200.json)
 
 # the slice's make variables for the grade
-G1200_SLICE_VARS = SLICE=$(G1200_SLICE) SLICE_RTL='$(G1200_SLICE_RTL)' \
+G1200_SLICE_VARS = SLICE=$(G1200_SLICE) SLICE_FLOW=flow/g1200_slice SLICE_RTL='$(G1200_SLICE_RTL)' \
 	SLICE_SYNTH_SDC='$(G1200_SLICE_SDC)' SLICE_LAYOUT_SDC='$(G1200_SLICE_SDC)'
 # the top's, on the grade's slice views and GDS
 G1200_TOP_VARS = TOP=$(G1200_TOP) TOP_SDC=$(G1200_TOP_SDC) TOP_RTL='$(G1200_TOP_RTL)' \
@@ -40,3 +40,31 @@ g1200-top-synth g1200-top-place g1200-top-final: g1200-%: g1200-rtl
 	$(MAKE) $(G1200_TOP_VARS) $*
 
 g1200-top: g1200-top-final
+
+# Setup endpoints below a bound at SS, counted by cause (the specification,
+# section "The 1.2 GHz grade"). CAUSE_STAGE is place, cts, grt or final for
+# the slice, 3_place, 4_cts, 5_1_grt or 6_final for the top.
+CAUSE_STAGE ?= place
+CAUSE_BOUND ?= 0
+CAUSE_BUILT = $(if $(filter place 3_place,$(CAUSE_STAGE)),0,1)
+.PHONY: g1200-slice-causes g1200-top-causes
+g1200-slice-causes:
+	@mkdir -p $(G1200_SLICE)/reports
+	L2PC_LEFS='$(SLICE_LEFS)' L2PC_LIBS='$(SLICE_LIBS)' L2PC_ODB=$(G1200_SLICE)/$(CAUSE_STAGE).odb \
+	L2PC_SDC='$(G1200_SLICE_SDC)' L2PC_MODE=func L2PC_LEVEL=slice L2PC_SLACK_BOUND=$(CAUSE_BOUND) \
+	L2PC_SPEF=$(if $(filter final,$(CAUSE_STAGE)),$(G1200_SLICE)/final_slow.spef) L2PC_PROPAGATED=$(CAUSE_BUILT) \
+	L2PC_PLATFORM=$(PLATFORM) L2PC_REPORT=$(G1200_SLICE)/reports/$(CAUSE_STAGE).causes_$(CAUSE_BOUND).rpt \
+		$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/endpoint_causes.tcl \
+		> $(G1200_SLICE)/causes.log 2>&1 || { tail -20 $(G1200_SLICE)/causes.log; exit 1; }
+	@cat $(G1200_SLICE)/reports/$(CAUSE_STAGE).causes_$(CAUSE_BOUND).rpt
+
+g1200-top-causes:
+	@mkdir -p $(G1200_TOP)/reports
+	L2PC_LEFS='$(TECH_LEF) $(CELL_LEFS) $(G1200_SLICE)/views/l2pc_slice.lef' \
+	L2PC_LIBS='$(SLICE_LIBS) $(G1200_SLICE)/views/l2pc_slice_ss.lib' L2PC_ODB=$(G1200_TOP)/$(CAUSE_STAGE).odb \
+	L2PC_SDC='$(G1200_TOP_SDC)' L2PC_MODE=func L2PC_LEVEL=top L2PC_SLACK_BOUND=$(CAUSE_BOUND) \
+	L2PC_SPEF=$(if $(filter 6_final,$(CAUSE_STAGE)),$(G1200_TOP)/6_final_slow.spef) L2PC_PROPAGATED=$(CAUSE_BUILT) \
+	L2PC_PLATFORM=$(PLATFORM) L2PC_REPORT=$(G1200_TOP)/reports/$(CAUSE_STAGE).causes_$(CAUSE_BOUND).rpt \
+		$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/endpoint_causes.tcl \
+		> $(G1200_TOP)/causes.log 2>&1 || { tail -20 $(G1200_TOP)/causes.log; exit 1; }
+	@cat $(G1200_TOP)/reports/$(CAUSE_STAGE).causes_$(CAUSE_BOUND).rpt
