@@ -40,3 +40,4 @@ g1200-top-synth g1200-top-place g1200-top-final: g1200-%: g1200-rtl
 	$(MAKE) $(G1200_TOP_VARS) $*
 
 g1200-top: g1200-top-final
+-include g1200_pins.mk

@@ -405,6 +405,16 @@ file is written only for an edge that has pins. ``make handoff`` also
 fails if a pin of the final DEF has left the place where the floorplan put
 it.
 
+The 1.2 GHz grade must fit the same chip floorplan as release 1.1, so its
+top keeps 1.1's outline, pins and pin order exactly. ``make g1200-top-pins``
+compares the grade's top floorplan and final DEF with
+``signoff/l2pc_top_eco.pins``, which ``make g1200-top-pins-reference``
+wrote from 1.1's final top, and fails on a changed outline, a missing or
+extra pin, a pin on another layer, place, size or edge, or a change of
+order along an edge. The power pins (the M8 and M9 straps of ``VDD`` and
+``VSS``) are compared in the final DEF only, because the floorplan is
+written before the grid.
+
 Rebanked and assumed floorplans
 -------------------------------
 
