@@ -18,6 +18,8 @@ endef
 
 SMALL_OUT := $(CASES_OUT)/small
 TOP_CASE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(CASES)/top_floorplan_slice.lef
+TOP_PINS_CASES := $(SMALL_OUT)/top_pins
+CHECK_TOP_PINS = python3 scripts/check_top_pins.py $(TOP_PINS_REFERENCE)
 
 check-cases: model-install
 	@rm -rf $(SMALL_OUT)
@@ -61,6 +63,32 @@ check-cases: model-install
 		'check_top_floorplan: 1 failed' -- \
 		env L2PC_LEFS='$(TOP_CASE_LEFS)' L2PC_DEF=$(CASES)/top_floorplan_pin_off_edge.def \
 		openroad -exit -no_init -no_splash scripts/check_top_floorplan.tcl
+# top pins against release 1.1's, on DEFs written from the reference; the good one must pass
+	@$(DERIVE) top-pins $(TOP_PINS_REFERENCE) $(TOP_PINS_CASES)/good.def
+	@$(CHECK_TOP_PINS) $(TOP_PINS_CASES)/good.def --power > $(SMALL_OUT)/top-pins-good.log 2>&1 \
+		|| { cat $(SMALL_OUT)/top-pins-good.log; echo "check cases: check_top_pins failed its good input"; exit 1; }
+	@$(DERIVE) top-pins $(TOP_PINS_REFERENCE) $(TOP_PINS_CASES)/moved.def --move cfg_rst_n 100 0
+	-@$(EXPECT_FAILURE) $(SMALL_OUT) top-pin-moved \
+		'check_top_pins: FAIL pin cfg_rst_n moved from (3.472, 0.2) to (3.572, 0.2) um' ': 1 difference from' -- \
+		$(CHECK_TOP_PINS) $(TOP_PINS_CASES)/moved.def --power
+	@$(DERIVE) top-pins $(TOP_PINS_REFERENCE) $(TOP_PINS_CASES)/swapped.def --swap axi_arvalid axi_arready
+	-@$(EXPECT_FAILURE) $(SMALL_OUT) top-pins-swapped \
+		'check_top_pins: FAIL notch_south edge order: axi_arready is pin 2 of 317, the reference has axi_arvalid there (2 places differ)' \
+		': 3 differences from' -- \
+		$(CHECK_TOP_PINS) $(TOP_PINS_CASES)/swapped.def --power
+	@$(DERIVE) top-pins $(TOP_PINS_REFERENCE) $(TOP_PINS_CASES)/missing.def --drop 'scan_out[34]'
+	-@$(EXPECT_FAILURE) $(SMALL_OUT) top-pin-missing \
+		'check_top_pins: FAIL pin scan_out[34] of the reference is missing' ': 1 difference from' -- \
+		$(CHECK_TOP_PINS) $(TOP_PINS_CASES)/missing.def --power
+	@$(DERIVE) top-pins $(TOP_PINS_REFERENCE) $(TOP_PINS_CASES)/outline.def --die-east 703512
+	-@$(EXPECT_FAILURE) $(SMALL_OUT) top-outline-changed \
+		'check_top_pins: FAIL die outline (0, 0) (0, 468.99) (422.064, 468.99) (422.064, 234.36) (703.512, 234.36) (703.512, 0) um' \
+		': 1 difference from' -- \
+		$(CHECK_TOP_PINS) $(TOP_PINS_CASES)/outline.def --power
+	@$(DERIVE) top-pins $(TOP_PINS_REFERENCE) $(TOP_PINS_CASES)/unreadable.def --append 'req_valid[0]' '+ ANTENNAPINDIFFAREA 1000'
+	-@$(EXPECT_FAILURE) $(SMALL_OUT) top-pins-unreadable \
+		'check_top_pins: FAIL $(TOP_PINS_CASES)/unreadable.def: pin req_valid[0]: unknown keyword ANTENNAPINDIFFAREA' -- \
+		$(CHECK_TOP_PINS) $(TOP_PINS_CASES)/unreadable.def --power
 # stage results, against an empty pending list
 	-@$(EXPECT_FAILURE) $(SMALL_OUT) stage-negative-slack \
 		'FAIL l2pc_slice: negative slack that signoff/pending does not list' -- \
@@ -88,7 +116,7 @@ check-cases: model-install
 		'bench flush_write_error: FAIL' 'second flush: 0 lines written, expected 1' -- \
 		$(MAKE) --no-print-directory bench-runs BENCH_DESIGN=$(SMALL_OUT)/bench_old_rtl/design.json \
 		BENCH_RUNS=flush_write_error BENCH_DIR=$(SMALL_OUT)/bench_old_rtl
-	$(call tally,$(SMALL_OUT),15)
+	$(call tally,$(SMALL_OUT),20)
 
 # ---------------------------------------------------------------- inputs derived from the build
 

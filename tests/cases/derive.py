@@ -177,6 +177,92 @@ def bench_on_old_rtl(args):
     print(f"derive: the release 1.1 bench on the RTL of release 1.0 in {out}")
 
 
+def top_pins(args):
+    # a top DEF that holds only the outline and pins of the reference, with one fault at most
+    design, units, outline, pins, powers, edges = None, None, [], {}, {}, {}
+    for line in Path(args.reference).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "design":
+            design = words[1]
+        elif words[0] == "units":
+            units = int(words[1])
+        elif words[0] == "outline":
+            values = [int(word) for word in words[1:]]
+            outline = list(zip(values[0::2], values[1::2]))
+        elif words[0] == "edge":
+            edge = words[1]
+        elif words[0] == "pin":
+            pins[words[1]] = [words[2], words[3], [int(word) for word in words[4:]]]
+            edges[words[1]] = edge
+        elif words[0] == "power":
+            powers[words[1]] = (words[2], [])
+            power = words[1]
+        elif words[0] == "shape":
+            powers[power][1].append((words[1], [int(word) for word in words[2:]]))
+        else:
+            fail(f"{args.reference}: cannot read '{line}'")
+
+    def known(name):
+        if name not in pins:
+            fail(f"{args.reference}: no signal pin {name}")
+        return pins[name]
+
+    if args.move:
+        name, dx, dy = args.move[0], int(args.move[1]), int(args.move[2])
+        box = known(name)[2]
+        box[:] = [box[0] + dx, box[1] + dy, box[2] + dx, box[3] + dy]
+        print(f"derive: {name} moved by ({dx}, {dy}) DEF units")
+    if args.swap:
+        first, second = args.swap
+        if edges.get(first) != edges.get(second):
+            fail(f"{first} and {second} are not on one edge")
+        one, other = known(first)[2], known(second)[2]
+        one_centre = ((one[0] + one[2]) // 2, (one[1] + one[3]) // 2)
+        other_centre = ((other[0] + other[2]) // 2, (other[1] + other[3]) // 2)
+        for box, start, end in ((one, one_centre, other_centre), (other, other_centre, one_centre)):
+            box[:] = [box[0] - start[0] + end[0], box[1] - start[1] + end[1],
+                      box[2] - start[0] + end[0], box[3] - start[1] + end[1]]
+        print(f"derive: {first} and {second} swapped on the {edges[first]} edge")
+    if args.drop:
+        known(args.drop)
+        del pins[args.drop]
+        print(f"derive: {args.drop} left out")
+    if args.die_east:
+        east = max(x for x, _ in outline)
+        corners = [index for index, (x, _) in enumerate(outline) if x == east]
+        if len(corners) != 2:
+            fail(f"{args.reference}: {len(corners)} outline corners on the east edge, not two")
+        outline = [(args.die_east if x == east else x, y) for x, y in outline]
+        print(f"derive: die's east edge moved from x = {east} to {args.die_east}")
+    append = {}
+    if args.append:
+        known(args.append[0])
+        append[args.append[0]] = " " + args.append[1]
+        print(f"derive: '{args.append[1]}' added to {args.append[0]}")
+
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {design} ;",
+             f"UNITS DISTANCE MICRONS {units} ;",
+             "DIEAREA " + " ".join(f"( {x} {y} )" for x, y in outline) + " ;",
+             f"PINS {len(pins) + len(powers)} ;"]
+    for name, (use, shapes) in powers.items():
+        lines.append(f"    - {name} + NET {name} + SPECIAL + DIRECTION INOUT + USE {use}")
+        lines.append("      + PORT")
+        lines.extend(f"        + LAYER {layer} ( {x0} {y0} ) ( {x1} {y1} )" for layer, (x0, y0, x1, y1) in shapes)
+        lines.append("        + FIXED ( 0 0 ) N ;")
+    for name, (direction, layer, (x0, y0, x1, y1)) in pins.items():
+        # placed at the shape's centre, as the layout tool writes pins, where the centre is on the grid
+        x, y = ((x0 + x1) // 2, (y0 + y1) // 2) if (x0 + x1) % 2 == 0 and (y0 + y1) % 2 == 0 else (x0, y0)
+        lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL{append.get(name, '')}")
+        lines.append("      + PORT")
+        lines.append(f"        + LAYER {layer} ( {x0 - x} {y0 - y} ) ( {x1 - x} {y1 - y} )")
+        lines.append(f"        + FIXED ( {x} {y} ) N ;")
+    lines += ["END PINS", "END DESIGN"]
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(required=True)
@@ -227,6 +313,17 @@ def main():
     command = commands.add_parser("bench-on-old-rtl", help="the release 1.1 bench on the RTL of release 1.0")
     command.add_argument("out")
     command.set_defaults(run=bench_on_old_rtl)
+
+    command = commands.add_parser("top-pins", help="a top DEF of the outline and pins of a reference, with one fault")
+    command.add_argument("reference")
+    command.add_argument("out")
+    faults = command.add_mutually_exclusive_group()
+    faults.add_argument("--move", nargs=3, metavar=("PIN", "DX", "DY"))
+    faults.add_argument("--swap", nargs=2, metavar="PIN")
+    faults.add_argument("--drop", metavar="PIN")
+    faults.add_argument("--die-east", type=int, metavar="X")
+    faults.add_argument("--append", nargs=2, metavar=("PIN", "TEXT"))
+    command.set_defaults(run=top_pins)
 
     args = parser.parse_args()
     args.run(args)
