@@ -160,3 +160,9 @@ The delay cells that remain are mostly on data paths: 3,620 of the top's
 from the slices' outputs and between nearby registers, which need them at
 any chain order. The placed total of 320,331 is 7% over the estimate of
 about 300,000, and the hold delay cells are 3.6% of it.
+
+``scripts/hold_cells.py`` makes the same count from a final DEF alone: the
+cells that hold repair inserted, by their name ``hold<N>``, whatever their
+master. ``make g1200-hold-cells`` prints each level's count for release 1.1
+beside the 1.2 GHz grade's (1.1 has 897 in the slice, 340 of them HB cells,
+and 4,238 at the top, 3,179 HB).
