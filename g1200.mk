@@ -68,3 +68,5 @@ g1200-top-causes:
 		$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/endpoint_causes.tcl \
 		> $(G1200_TOP)/causes.log 2>&1 || { tail -20 $(G1200_TOP)/causes.log; exit 1; }
 	@cat $(G1200_TOP)/reports/$(CAUSE_STAGE).causes_$(CAUSE_BOUND).rpt
+
+-include g1200_pins.mk
