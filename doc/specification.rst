@@ -26,7 +26,9 @@ findings that shaped it are listed in the design review.
 The text describes release 1.0. Release 1.1 is a functional ECO of the
 slice that makes a line dirty again when DRAM fails the write of a flush
 step. It is described in the section Release 1.1 at the end, and each place
-below where 1.1 behaves differently says so.
+below where 1.1 behaves differently says so. Release 1.2 builds 1.1's
+function again at 1.2 GHz (833 ps) as a drop-in for the same chip, and the
+section The 1.2 GHz grade, last, derives its budgets.
 
 Data flow
 ---------
@@ -1701,3 +1703,343 @@ of 0. Its [frozen] table compares 1.0's final netlist (ports, every cell and
 connection, clock tree and logic), because its DEF is 1.0's final DEF
 itself, which sign-off refuses as a start. The figures of moved cells and
 rerouted nets need a layout as the start, so the top has no goal on them.
+
+The 1.2 GHz grade
+-----------------
+
+The controller's next product pairs the block with DDR5-4800, whose DFI
+clock at 1:2 is 1.2 GHz. Release 1.2 is a grade of release 1.1 for that
+clock. Every port sees 1.1's function in every cycle, and the block drops
+into the same chip floorplan. The top keeps its outline, pins and pin
+order, and each slice keeps its outline, its 17 SRAMs and its register
+file, 136 SRAMs and eight register files in all. The grade is a new
+implementation from synthesis to GDS, not an ECO, and 1.0 and 1.1 stay
+buildable from the same checkout.
+
+The grade's RTL and testbench are those of 1.1 (``rtl/`` and ``tb/`` with
+``eco/rtl.patch`` and ``eco/tb.patch``), and both are locked. If placed
+timing shows a path that layout cannot close, the RTL may change by a patch
+applied after ``eco/rtl.patch``. Such a patch moves logic between the same
+registers where it can, so that the grade's netlists can still be proved
+equal to 1.1's RTL. It never changes what a port sees in any cycle, and it
+names the report that asked for it.
+
+The grade has its own constraints in ``constraints/g1200/``, its own flow
+targets in ``g1200.mk``, which build into ``build/g1200/``, and its own
+sign-off configurations ``l2pc_slice_g1200`` and ``l2pc_top_g1200``. Their
+locked limits differ from 1.1's only in the period and the SRAM power given
+below. The figures of this section are estimates, 1.1's records worked
+through at the new period. The grade's own runs replace them.
+
+Clocks
+~~~~~~
+
+===================== ================================ ================================
+item                  release 1.1                      grade
+===================== ================================ ================================
+``core_clk``          909 ps (1.1 GHz)                 833 ps (1.2 GHz)
+uncertainty           27 ps setup and 8 ps hold on     unchanged
+                      ``core_clk``, 150 ps and 8 ps on
+                      ``cfg_clk``
+``cfg_clk``           5 ns (200 MHz)                   unchanged
+scan shift            both clocks at 10 ns             unchanged
+corners and derates   as in Clocks and constraints     unchanged
+===================== ================================ ================================
+
+The period of 1.2 GHz is 833.3 ps, and we round it down to 833 ps, as 1.0
+rounded 909.1 ps down to 909 ps. Every register-to-register path on
+``core_clk`` loses 76 ps. The bounds on the bridge's crossings and on the
+reset pins are one ``core_clk`` period, so they become 833 ps. The minimum
+reset of 40 ns is now 48 ``core_clk`` cycles. Its derivation in Resets
+still comes to about 30 ns, because the ``cfg_clk`` side of the bridge sets
+it.
+
+Port budgets
+~~~~~~~~~~~~
+
+The lookup and DRAM budgets stay the same in picoseconds, because they are
+wire across the die and to the neighbour, which does not get shorter with
+the clock. The block's side of each port therefore takes the whole 76 ps.
+As in Clocks and constraints, the inside is the period less the outside
+delay and the setup uncertainty.
+
+================== ================= ============================== ==============================
+interface          outside (delay)   inside at 909 ps               inside at 833 ps
+================== ================= ============================== ==============================
+lookup ports       455 ps            909 - 455 - 27 = 427 ps        833 - 455 - 27 = 351 ps
+DRAM port          364 ps            909 - 364 - 27 = 518 ps        833 - 364 - 27 = 442 ps
+register port      2.25 ns           5,000 - 2,250 - 150 = 2,600 ps unchanged, on ``cfg_clk``
+================== ================= ============================== ==============================
+
+Note that the uncertainty comes off too. The period less the delay alone,
+378 ps and 469 ps, overstates what is left inside by 27 ps.
+
+Slice boundary
+~~~~~~~~~~~~~~
+
+The slice's port budgets are shares of the period, so both sides of a
+slice interface shrink. At 833 ps the top's side (its register, the spine
+or channel wire and the slice's pin) gets 60%, 499.8 ps, and the slice
+keeps 40%, 333.2 ps, against 545.4 ps and 363.6 ps at 909 ps. A path across
+the boundary therefore loses 45.6 ps on the top's side and 30.4 ps inside
+the slice, the 76 ps between them.
+
+The 60/40 split is our own choice, and only the flat path from register to
+register is real. Flat timing across both levels is therefore a target of
+the grade, like each level's own timing. In 1.1 the worst flat path across
+a slice boundary kept +82.9 ps at SS in functional mode, which leaves about
++6.9 ps at 833 ps, the smallest margin of the grade. A slice interface's
+budget may be re-split from the top's measured side towards the slice, but
+only inside that interface's flat margin. Every picosecond given to the
+slice is taken from the top, which must still close its side after the
+slice is frozen.
+
+Paths at 833 ps
+~~~~~~~~~~~~~~~
+
+1.1's sign-off timing at SS, with 5% OCV, gives the size of the job. A path
+inside one level loses 76 ps, and a path from or to a slice port 30.4 ps.
+The estimates below take that off 1.1's slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 13 13 38
+
+   * - path
+     - 1.1 at 909 ps
+     - estimate at 833 ps
+     - what limits it in 1.1
+   * - flat, worst path across a slice boundary
+     - +82.9 ps
+     - +6.9 ps
+     - it loses the whole 76 ps
+   * - slice, fill port ``mem_fill_id`` to the miss table's entry state
+     - +5.6 ps
+     - -24.8 ps
+     - 12 cells after the port, which the install select also reads
+   * - slice, fill port to the clock gates of a miss entry's fill words
+     - +6.1 ps
+     - -24.3 ps
+     - the gates are clocked about 100 ps ahead of their flops
+   * - slice, re-reference loop, ``s3_record`` to ``near_valid``
+     - +30.3 ps
+     - -45.7 ps
+     - the re-dirty's tag match joins the loop's write flag
+   * - slice, tag SRAM address and enables
+     - +24.5 ps
+     - -51.5 ps
+     - the install select with the re-dirty's priority
+   * - slice, tag SRAM to the loop's flops
+     - +136.9 ps
+     - +60.9 ps
+     - see Re-reference loop at 833 ps
+   * - slice, entry SRAM to the response register
+     - +152.7 ps
+     - +76.7 ps
+     - see SRAM read cycle
+   * - top, lookup input to its port register
+     - +49.0 ps
+     - -27.0 ps
+     - seven cells between the pin and the register
+   * - top, ``req_valid`` to the skid buffer's clock gate
+     - +57.6 ps
+     - -18.4 ps
+     - the gate is clocked about 135 ps early
+   * - top, each spine hop
+     - at least +59.1 ps
+     - at least -16.9 ps
+     - see Spine at 833 ps
+
+The slacks are those of 1.1's run of record (its worst paths, the ECO's
+path report and flat timing), except the two SRAM reads, which are 1.0's
+(see SRAM read cycle).
+
+The first job of the grade is to count, at each level, the endpoints of
+1.1's sign-off timing that keep less than their loss (76 ps, or 30.4 ps at
+a slice port), sorted by cause, against the SLVT headroom below. We then
+try the levers in this order:
+
+1. synthesis at 833 ps with SLVT where a path needs it, up to the cap at
+   each level;
+2. clock gates placed and clocked late enough for their enables, either
+   cloned for each cluster of flops or with the tree built so that a gate's
+   clock pin is not far ahead of its flops;
+3. a re-split of a slice interface's budget from its measured top side,
+   inside the interface's flat margin;
+4. the re-dirty's tag match and the issue select placed beside their
+   flops;
+5. only then, RTL restructuring of the loop's write flag or of the issue
+   select, as a patch of the kind described above.
+
+Re-reference loop at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop's one-cycle update with its two-deep same-set bypass is a
+requirement, and it stays one cycle. The budget of the section
+Re-reference loop no longer fits at 833 ps:
+
+===================================================== ========== ==========
+item                                                  909 ps     833 ps
+===================================================== ========== ==========
+tag SRAM clock-to-output, 218 ps derated by 10%       240        240
+17 gates at about 32 ps each, SLVT at SS              545        545
+arrival                                               about 785  about 785
+required: period less 27 uncertainty and flop setup   about 855  about 779
+===================================================== ========== ==========
+
+The built loop is shallower than 17 gates, though. Its path from the tag
+SRAM arrives at 699 ps and keeps about +61 ps at 833 ps, so the SRAM read
+is not where the work lies. 1.1's worst end of the loop starts at the
+stage-3 record (``s3_record``) and ends at the write flag ``near_valid``,
+which the re-dirty's tag match joins. It keeps +30.3 ps at 909 ps and about
+-46 ps at 833 ps. The levers above aim at it and at the issue select into
+the tag SRAM's address.
+
+SRAM read cycle
+~~~~~~~~~~~~~~~
+
+The kit's Liberty gives the three memories (``fakeram7_256x32``,
+``fakeram7_64x256`` and ``fakeregfile_64x64``) the same figures at every
+input slew and load: 218 ps from the clock to the read data, 50 ps of setup
+on every input and a minimum period of 157 ps. The models are typical only
+(0.7 V, 25 C), so timing derates the access to 240 ps, as before, and every
+figure that rests on it is an estimate. None of these depends on the
+period, so the derated read now takes 29% of the cycle instead of 26%.
+
+=========================================== ========= ============ =============
+read, at SS                                 arrival   slack 909 ps slack 833 ps
+=========================================== ========= ============ =============
+entry SRAM to the response register         711.7 ps  +152.7 ps    about +77 ps
+tag SRAM to a re-reference value flop       699 ps    +136.9 ps    about +61 ps
+=========================================== ========= ============ =============
+
+Both figures are 1.0's, the entry read from the run of record and the tag
+read from the routed slice of the section Re-reference loop. The ECO of 1.1
+moved no cell of 1.0 and routed again only the nets near its change, so we
+take them for 1.1 as well. The entry select still takes its select lines
+from the loop's flops a cycle ahead, and the read cycle needs no stage at
+833 ps. The tighter end is at the SRAMs' inputs. The tag SRAM's address
+and enables must arrive 50 ps before its clock, and they keep about
+-51.5 ps (see Paths at 833 ps).
+
+Spine at 833 ps
+~~~~~~~~~~~~~~~
+
+``SPINE_STAGES`` stays 1, and the hit latency stays 9 cycles. Each way, the
+path between the west column and the farthest slice is two hops of about
+280 um, with the slice's spine registers held halfway. In 1.1's sign-off of
+the top the five worst setup paths at SS all start at the lookup ports, down
+to +59.1 ps, so every hop keeps at least that at 909 ps and at least
+-16.9 ps at 833 ps. In 1.0's first placement the hop at edge 8, from a
+spine register to a merge queue's clock gate, was the worst at -31.3 ps.
+A second spine stage would ease the wire, but it adds a register each way
+and makes the hit latency 11 cycles, which changes what the ports see. It
+is not open to the grade, and every hop must close at one stage at 833 ps.
+The credits and merge queues stay as they are, since they follow
+``SPINE_STAGES``.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Nearly all of the block's power is switching power, which grows with the
+clock, so it rises by 909 / 833 = 1.091, about 9%. The SRAM allowances
+rise the same way, to 1.64 mW an entry SRAM and 4.37 mW a tag SRAM, active
+every cycle (1.5 and 4 mW scaled and rounded up), and the grade's limits
+give these figures to the sign-off power analysis. A slice's bank rows then draw
+16 x 1.64 = 26.2 mW, about 3.0 W/mm2, and the SRAMs of the eight slices
+take 8 x (26.2 + 4.37) = 245 mW. The static drop is that current through
+the same grid, so it rises by the same factor:
+
+============================ ============ ================================ ======
+figure                       release 1.1  grade, estimate                  limit
+============================ ============ ================================ ======
+slice power, workload        92.6 mW      92.6 x 1.091 = 101 mW
+block power, top's sign-off  755.6 mW     755.6 x 1.091 = 825 mW
+slice static drop, VDD       0.244%       0.244 x 1.091 = 0.27% (1.87 mV)  0.5%
+top static drop, VDD         1.53%        1.53 x 1.091 = 1.67% (11.7 mV)   2.0%
+============================ ============ ================================ ======
+
+The figures of 1.1 are those of its run of record. Leakage does not rise
+with the clock, so the estimates are a little high. The VSS drops are lower
+at both levels and scale the same way. Both levels stay inside their
+shares of the 2.5%, so the grade keeps 1.0's grid and bumps.
+
+SLVT and hold
+~~~~~~~~~~~~~
+
+SLVT stays at most 28% of the cells at each level, and in the grade it is
+the main budget. 1.1's final layouts hold 7,232 SLVT cells of 33,278 in a
+slice (21.7%) and 2,713 of 63,459 at the top (4.3%). At those cell counts
+the cap leaves room for about 2,000 more SLVT cells in a slice and about
+15,000 at the top. ``scripts/check_slvt_share.tcl`` measures the share on
+each final layout of the grade.
+
+Hold does not depend on the period, and neither do the clock slew and the
+spread of the port registers around their mean arrival (24.3 ps in 1.1,
+against 5% of the period, now 41.65 ps). More SLVT makes short paths
+shorter, though, so the grade's hold delay cells are counted by ``make
+cell-census`` and compared with 1.1's 897 in a slice and 4,238 at the top.
+
+The outline stays that of 1.0, which was sized for 62% starting
+utilization from 1.0's synthesized areas (see RTL freeze). The grade's
+cells will take somewhat more area, and the slice's floorplan check reports
+the placed utilization against its band of 56% to 70%.
+
+Throughput and DRAM latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hit latency, the rates and the miss interval are counted in cycles, and
+they do not change. The testbench's DRAM model counts in cycles too (a read
+answered 234 cycles after its AR, a write 200 cycles after its AW and W),
+so the bench reports a fill round trip of 250 cycles at any clock. A DRAM
+controller that answered reads in 213 ns, which met 1.1's 234 cycles at
+909 ps, would take 256 cycles at 833 ps. The round trip would then be 272 cycles, and a slice
+would miss only once every 27.2 cycles at ten entries. The grade therefore
+needs reads answered within 195 ns of AR and writes within 167 ns, and at
+the same rates in cycles the DRAM load rises to 24.6 GB/s. The integration
+notes, section The 1.2 GHz grade, give this contract to the chip.
+
+What stays, and how it is checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - kept from 1.1
+     - check on the grade
+   * - top outline, the 703.296 x 468.990 um box with its notch
+     - the ``die_area_um2`` goal of the grade's top limits; the top's
+       floorplan check (``scripts/check_top_floorplan.tcl``, which ``make
+       top-checks`` runs) on the grade's placement and final DEF; the pin
+       comparison in the next row
+   * - top pins, their layers and positions, and their order on every edge
+     - a check of the grade that compares the top's pins, their order and
+       the outline in the grade's final DEF with 1.1's, and fails on any
+       difference (still being written)
+   * - slice outline, 105.84 x 192.24 um
+     - the ``die_area_um2`` goal of the grade's slice limits; the slice's
+       floorplan check (``scripts/check_floorplan.tcl``, which ``make
+       slice-checks`` runs) on the grade's placement
+   * - slice pins and macro places
+     - the slice's floorplan check. A slice pin or macro may move only
+       where a report shows the need, and the top's pins never move
+   * - 136 SRAMs and eight register files, none of them 256x64
+     - sign-off ``macros`` at both levels; ``scripts/check_no_256x64.sh``
+       on the grade's netlists, DEFs and GDS
+   * - power grid, bumps and routing layers
+     - sign-off ``grid``, ``routing`` and ``ir`` of the grade's
+       configurations, which keep 1.0's layers and read 1.0's bump array
+   * - 36 scan chains, four in each slice
+     - the scan shift simulation through every chain of the grade's final
+       netlists (``make slice-scan-sim`` and ``make top-scan-sim``)
+   * - function at every port in every cycle
+     - equivalence of each of the grade's final netlists with 1.1's RTL
+       (sign-off ``rtl``, and our own formal check, ``make
+       slice-equivalence`` and ``make top-equivalence``); the locked
+       testbench on the grade's RTL (sign-off ``bench`` of both
+       configurations)
+   * - hit latency of 9 cycles, 4.0 and 1.0 requests a cycle, a miss every
+       25 cycles at ten entries
+     - the testbench's figures, which the grade's top limits bind; the hit
+       latency on the grade's final netlists (``make netlist-latency``)
