@@ -14,8 +14,9 @@ budgets are derived in the specification.
 Every figure below comes from release 1.0, whose layouts are those of the
 run of record (``make signoff`` from a clean checkout at commit 03e84fb,
 run record "Run of record"), where both levels end SIGNOFF PASS. Release
-1.1 changes the slice only, and the section Release 1.1 at the end says
-what that means for the chip.
+1.1 changes the slice only, and the section Release 1.1 says what that
+means for the chip. The section The 1.2 GHz grade, at the end, gives what
+changes when the block runs at 1.2 GHz.
 
 Ports by edge
 -------------
@@ -584,3 +585,132 @@ The figures of the ECO's run of record (``runs/l2pc_signoff_record_11.rst``, at 
    * - release commit
      - 0b4aa64
      - the commit that declares it in the README (tag release-1.1)
+
+The 1.2 GHz grade
+-----------------
+
+Release 1.2 is release 1.1 built again for ``core_clk`` at 833 ps
+(1.2 GHz), for a chip whose DRAM is DDR5-4800 with its DFI clock at 1:2. It
+is a new layout of both levels with 1.1's function at every port in every
+cycle, and the specification, section The 1.2 GHz grade, derives its
+budgets. In the chip floorplan it replaces 1.1 without any change:
+
+=================================== ==========================================
+item                                grade against 1.1
+=================================== ==========================================
+outline and notch                   the same, 703.296 x 468.990 um with the
+                                    notch of Ports by edge
+signal pins                         the same names, layers, positions and
+                                    order on every edge
+power grid and bumps                the same M8 and M9 mesh and bump array
+routing layers                      the same, signals on M1 to M7
+port budgets outside the block      the same in ps (455 ps lookup, 364 ps
+                                    DRAM, 2.25 ns register port)
+scan                                the same 36 chains on the same ports
+register map and port behaviour     1.1's, cycle for cycle
+=================================== ==========================================
+
+What changes for the chip is the clock and what follows from it. The
+chip keeps 455 ps and 364 ps outside the lookup and DRAM ports, the same
+time as for 1.1, and the block's side shrinks to 833 - 455 - 27 = 351 ps
+and 833 - 364 - 27 = 442 ps. The grade's timing views give its own
+insertion delay and port arcs, which differ from 1.1's although the pins
+do not move. The block's port registers stay within 5% of the period of
+their mean arrival, now 41.65 ps, so the chip's registers at the other end
+should again be clocked near that mean.
+
+Times counted in cycles are shorter in ns. The minimum reset of 40 ns is
+48 ``core_clk`` cycles, ``req_ready`` rises about 75 cycles (62 ns) after
+the core reset is released, and a flush of a cache with no dirty line takes
+65 cycles (54 ns) more than in 1.0.
+
+DRAM contract
+~~~~~~~~~~~~~
+
+The block's throughput rests on the DRAM's latency counted in ``core_clk``
+cycles, so at 833 ps the controller must answer in fewer nanoseconds. A
+slice sustains a miss every 25 cycles at ten entries only if each read is
+answered within 234 cycles of its AR handshake and each write within 200
+cycles of taking both its AW and its W, as the testbench's DRAM model does.
+The load follows from the same rates in cycles, 0.32 line reads and 0.32
+line writes of 32 bytes a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - in cycles
+     - 1.1, 909 ps
+     - grade, 833 ps
+   * - read answered after AR, at most
+     - 234
+     - 212.7 ns
+     - 194.9 ns (195 ns)
+   * - write answered after AW and W, at most
+     - 200
+     - 181.8 ns
+     - 166.6 ns (167 ns)
+   * - line reads of eight slices
+     - 0.32 a cycle
+     - 11.3 GB/s
+     - 12.3 GB/s
+   * - line reads and writes, every victim dirty
+     - 0.64 a cycle
+     - 22.5 GB/s
+     - 24.6 GB/s
+
+The load is 0.64 x 32 bytes a cycle, 20.48 / 0.833 = 24.6 GB/s, which is
+1.1's 22.5 GB/s scaled by 909 / 833. It is still random 32-byte accesses
+with no locality between lines, and a slice still keeps at most 10 reads
+and 10 writes outstanding.
+
+The testbench counts these latencies in cycles, so its run
+``miss_saturation`` passes at any clock and cannot show a slow controller.
+For example, a controller that answers reads in 213 ns, which met 1.1's
+234 cycles at 909 ps, takes 256 cycles at 833 ps. The fill round trip becomes 272 cycles, and a
+slice misses only once every 27.2 cycles, 8% below the block's rate, while
+the bench still reports 250. The chip must therefore hold the latencies
+of the table in ns, at the load of the table.
+
+Configurations and views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is built by the targets of ``g1200.mk`` into
+``build/g1200/l2pc_slice`` and ``build/g1200/top_flow``, with the
+constraints in ``constraints/g1200/``, and signed off by the configurations
+``l2pc_slice_g1200`` and ``l2pc_top_g1200``. Every view of the grade comes
+from those layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - slice
+     - top
+   * - GDS
+     - new
+     - new, merged with the grade's slice GDS
+   * - LEF abstract
+     - new, with 1.1's outline and pins unless a report moved a slice pin
+     - new, with 1.1's outline and pins
+   * - Liberty (SS, FF, TT)
+     - new
+     - new, on the grade's slice views
+   * - netlist
+     - new
+     - new, instancing the grade's slice
+   * - SPEF
+     - new
+     - new
+   * - SDC
+     - the grade's constraints, ``core_clk`` at 833 ps
+     - the grade's constraints, ``core_clk`` at 833 ps
+   * - pin order
+     - 1.1's unless a report moved a slice pin
+     - 1.1's
+
+The views of one release must not be mixed with another's. The top's tree
+is balanced against the insertion delay in its own slice's timing view, so
+the grade's slice views go only with the grade's top. The hand-off has the
+files and names of Hand-off views above. ``make handoff`` builds 1.1's
+views, and the grade's hand-off target is not written yet.
