@@ -8,7 +8,8 @@ reported only faults that they could show. R1 to R14 come from the first
 review (the Adelaide-L2PC plan review), S1 to S6 from the second. The plan
 of release 1.1 got a review of the same kind, whose findings E1 to E6 are
 near the end, and the built change another, whose findings F1 to F19
-close the document. The plan
+follow. The plan of the 1.2 GHz grade got a fourth, whose findings G1 to
+G4 close the document. The plan
 was fixed as stated in each row, and the specification describes the
 fixed design. The bench runs are named by their ``+test=`` argument of the
 top-level testbench, and the protocol models' runs and broken variants by
@@ -821,10 +822,22 @@ the outcome rows still marked not run.
      - Outcome rows marked not run lie outside any model, and the 1.1
        models have no results.
      - moderate
-     - Open. The 1.1 models are not written yet. Five outcome rows are now
-       covered by the 1.1 runs, and the rest wait for the pipeline model
-       or a directed run.
-     - none yet for the rows marked not run
+     - Open. The 1.1 models are written and pass with ``make model``, and
+       each of their sixteen broken variants is caught (the protocol model
+       notes, section Results of release 1.1). Seven outcome rows of the
+       specification still have no directed bench run. The pipeline model
+       of 1.1 covers three of them: a re-dirty and the slots that a fill or
+       flush step holds, a flush step on X's set after the re-dirty, and an
+       update or invalidate hit beside it. The message model of 1.1 reaches
+       two more. It writes X again in a later pass while X's old slot is
+       marked, and it evicts X updated after its flush step before the
+       re-dirty, though only after an abandoned flush, since it has one
+       request in flight. The retry queue's hand-over while X's slot is
+       marked and a lookup hit beside the re-dirty lie outside both
+       models, whose hits are updates and which have no retry queue.
+     - ``pipeline11`` and ``messages11`` for five rows; none for the
+       hand-over and the lookup hit; no directed bench run for any of the
+       seven
      - open
    * - F19
      - The B response of a flush write outstanding at a core reset could
@@ -847,3 +860,99 @@ the pointer's own set, a drop of ``CTRL.FLUSH`` followed by an error, and
 the rates and hit latency without errors. The timing of the tag SRAM's
 address path and of the loop, and the ECO's placement and scan, were not
 checked.
+
+Release 1.2 plan review
+-----------------------
+
+The architecture's section on the 1.2 GHz grade and the grade's locked
+limits were given, with the requirements and the as-built records of 1.1,
+to one reviewer who had no part in them, to look for failures against the
+budgets. Each finding was checked against 1.1's constraints and run
+records, and the plan was fixed as stated. The specification, section The
+1.2 GHz grade, describes the fixed plan. No layout of the grade has been
+signed off yet, so every row stays open until the run that covers it is
+recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 17 5
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - G1
+     - The plan took the whole 76 ps off the fill port path inside the
+       slice. The slice's input delay is 60% of the period, so its side
+       loses only 30.4 ps (``mem_fill_id`` to the miss table's entry state
+       goes from +5.6 ps to about -24.8 ps) and the top's side 45.6 ps.
+       Flat timing across the boundary, +82.9 ps at 909 ps, falls to about
+       +6.9 ps. A re-split that gave the slice the 45.6 ps by which the
+       plan overstated its loss would put the flat path near -38 ps
+       (6.9 - 45.6) once the frozen slice had used them.
+     - serious
+     - The specification takes 30.4 ps off a slice port path and 45.6 ps
+       off the top's side, and names flat timing across the boundary as the
+       smallest margin of the grade. Flat timing is a target of the grade,
+       and a re-split of a slice interface stays inside that interface's
+       flat margin.
+     - flat timing at SS in both modes on the grade's layouts, with the
+       across-slice figure; sign-off timing of the grade's slice and top
+       (runs pending)
+     - open
+   * - G2
+     - The plan's loop row named the tag SRAM read and 17 gates. 1.1's
+       worst loop path runs from ``s3_record`` to ``near_valid``, where the
+       re-dirty's tag match joins (+30.3 ps at 909 ps, about -45.7 ps at
+       833 ps), while the path from the tag SRAM keeps about +61 ps. A
+       placement aimed at the SRAM read would fix nothing.
+     - moderate
+     - The specification names ``s3_record`` to ``near_valid`` as the
+       loop's worst end, and the levers aim at the re-dirty's match and
+       at the issue select into the tag SRAM's address.
+     - worst loop and tag address paths of the grade's placed and routed
+       slice, from the ECO's path script on the grade's layout (run
+       pending)
+     - open
+   * - G3
+     - The plan gave the longest spine hop as 560 um and 365 ps and called
+       it a fit. The 560 um is two hops of about 280 um with the spine
+       registers halfway. 1.1's records show only that every hop kept at
+       least +59 ps at 909 ps, so at least -17 ps at 833 ps, and the edge-8
+       hop to a merge queue's clock gate read -31.3 ps in 1.0's first
+       placement. Falling back to two spine stages would change the hit
+       latency.
+     - minor
+     - The specification gives the hops at their true length. Every hop
+       must close at one stage, and ``SPINE_STAGES`` 2 is not open to the
+       grade.
+     - timing of the grade's placed and routed top with the slack of each
+       spine hop listed; hit latency of 9 cycles on the grade's final
+       netlists (``make netlist-latency``) (runs pending)
+     - open
+   * - G4
+     - The locked testbench counts DRAM latency in cycles, so it reports a
+       250-cycle round trip at any clock. A controller that answers reads
+       in the 213 ns that 1.1 allowed takes 256 cycles at 833 ps, the
+       round trip becomes 272 cycles and the product of miss interval and
+       entries 272, above 250, while the bench still reports 250.
+     - moderate
+     - The grade's DRAM contract is given in ns, reads within 195 ns of AR
+       and writes within 167 ns of AW and W, with its load of 24.6 GB/s.
+       The integration notes state it.
+     - integration notes, section The 1.2 GHz grade; bench run
+       ``miss_saturation`` on the grade's RTL, in cycles (run pending)
+     - open
+
+The reviewer found no fault in these cases: the grade's limits differ from
+1.1's only in the period and the SRAM power scaled to 1.64 and 4.37 mW,
+the lookup and DRAM ports leave 351 ps and 442 ps inside, the register
+port and the crossing bounds hold, the 40 ns minimum reset still covers
+its derivation at 48 cycles, the port registers' spread (24.3 ps against
+41.65 ps), the clock slew and hold do not depend on the period, the static
+drop rises to about 1.67% at the top and 0.27% in the slice, the cell
+ceilings leave room, and the hit latency and credit loops do not change.
+The review did not count the endpoints that fall below their loss at each
+level, which is the grade's first job.
