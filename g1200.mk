@@ -9,7 +9,7 @@ G1200 := build/g1200
 G1200_SLICE := $(G1200)/l2pc_slice
 G1200_TOP := $(G1200)/top_flow
 G1200_SDC := constraints/g1200
-G1200_SLICE_SDC := $(G1200_SDC)/l2pc_slice_clock.sdc constraints/l2pc_slice_flow.sdc $(G1200_SDC)/l2pc_slice_io.sdc
+G1200_SLICE_SDC := $(G1200_SDC)/l2pc_slice_clock.sdc $(G1200_SDC)/l2pc_slice_flow.sdc $(G1200_SDC)/l2pc_slice_io.sdc
 G1200_TOP_SDC := $(G1200_SDC)/l2pc_top.sdc
 G1200_SLICE_RTL = $(addprefix $(ECO)/,$(SLICE_RTL))
 G1200_TOP_RTL = $(call design_files,designs/l2pc_top_g1200.json)
@@ -51,7 +51,7 @@ CAUSE_BUILT = $(if $(filter place 3_place,$(CAUSE_STAGE)),0,1)
 g1200-slice-causes:
 	@mkdir -p $(G1200_SLICE)/reports
 	L2PC_LEFS='$(SLICE_LEFS)' L2PC_LIBS='$(SLICE_LIBS)' L2PC_ODB=$(G1200_SLICE)/$(CAUSE_STAGE).odb \
-	L2PC_SDC='$(G1200_SLICE_SDC)' L2PC_MODE=func L2PC_LEVEL=slice L2PC_SLACK_BOUND=$(CAUSE_BOUND) \
+	L2PC_SDC='$(G1200_SDC)/l2pc_slice_clock.sdc constraints/l2pc_slice_func.sdc $(G1200_SDC)/l2pc_slice_io.sdc' L2PC_MODE=func L2PC_LEVEL=slice L2PC_SLACK_BOUND=$(CAUSE_BOUND) \
 	L2PC_SPEF=$(if $(filter final,$(CAUSE_STAGE)),$(G1200_SLICE)/final_slow.spef) L2PC_PROPAGATED=$(CAUSE_BUILT) \
 	L2PC_PLATFORM=$(PLATFORM) L2PC_REPORT=$(G1200_SLICE)/reports/$(CAUSE_STAGE).causes_$(CAUSE_BOUND).rpt \
 		$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/endpoint_causes.tcl \
@@ -70,3 +70,23 @@ g1200-top-causes:
 	@cat $(G1200_TOP)/reports/$(CAUSE_STAGE).causes_$(CAUSE_BOUND).rpt
 
 -include g1200_pins.mk
+
+# The re-reference loop's and the tag SRAM address's worst paths on the
+# grade's routed slice, at SS and FF in both modes (the ECO's path script)
+G1200_PATHS_DIR := $(G1200)/records/paths
+G1200_SDC_func = $(G1200_SDC)/l2pc_slice_clock.sdc constraints/l2pc_slice_func.sdc $(G1200_SDC)/l2pc_slice_io.sdc
+G1200_SDC_shift = constraints/l2pc_slice_shift.sdc $(G1200_SDC)/l2pc_slice_io.sdc
+.PHONY: g1200-paths
+g1200-paths:
+	@mkdir -p $(G1200_PATHS_DIR)
+	@rm -f $(G1200_PATHS_DIR)/paths.txt
+	@for corner in slow fast; do for mode in func shift; do \
+		case $$corner in slow) libs='$(SLICE_LIBS)';; *) libs='$(SLICE_LIBS_FF)';; esac; \
+		case $$mode in func) sdc='$(G1200_SDC_func)';; *) sdc='$(G1200_SDC_shift)';; esac; \
+		log=$(G1200_PATHS_DIR)/$${corner}_$$mode.log; \
+		L2PC_CORNER=$$corner L2PC_MODE=$$mode L2PC_LIBS="$$libs" L2PC_LEFS='$(SLICE_LEFS)' L2PC_SDC="$$sdc" \
+			L2PC_NETLIST=$(G1200_SLICE)/final.v L2PC_SPEF=$(G1200_SLICE)/final_$$corner.spef \
+			$(call layout,scripts/eco_paths.tcl,$$log); \
+		sed -n "s/^eco_paths /l2pc_slice_g1200 /p" $$log >> $(G1200_PATHS_DIR)/paths.txt; \
+	done; done
+	@cat $(G1200_PATHS_DIR)/paths.txt

@@ -85,8 +85,8 @@ foreach path $paths {
     if {![info exists worst($cause)] || $slack < $worst($cause)} {
         set worst($cause) $slack
     }
-    if {$cause eq "other" && [llength $others] < 40} {
-        lappend others [format "  %8.1f  %s -> %s" $slack $start $end]
+    if {$cause in {other "other port input" "to an output port"} && [llength $others] < 60} {
+        lappend others [format "  %8.1f  %s -> %s (%s)" $slack $start $end $cause]
     }
 }
 
@@ -99,8 +99,27 @@ foreach {name start_pattern end_pattern} [concat $causes($level) {other . .}] {
     }
 }
 if {[llength $others]} {
-    puts $out "other, worst first:"
+    puts $out "other, other port input and output port, worst first:"
     puts $out [join $others \n]
+}
+
+# Each spine hop: into the spine registers of a unit and slice, and out of them
+if {$level eq "top"} {
+    set groups {}
+    foreach cell [get_cells -hierarchical *u_spine*] {
+        if {![get_property $cell is_sequential]} continue
+        regexp {^(.*\.u_spine)\.} [get_full_name $cell] -> group
+        dict lappend groups $group $cell
+    }
+    puts $out "spine hops, worst setup slack at the slow corner (ps):"
+    puts $out [format "%-40s %9s %9s" "spine registers" into "out of"]
+    foreach group [lsort -dictionary [dict keys $groups]] {
+        set cells [dict get $groups $group]
+        set into [find_timing_paths -path_delay max -to $cells -group_path_count 1]
+        set from [find_timing_paths -path_delay max -from $cells -group_path_count 1]
+        puts $out [format "%-40s %9.1f %9.1f" $group [get_property [lindex $into 0] slack] \
+            [get_property [lindex $from 0] slack]]
+    }
 }
 close $out
 set handle [open $::env(L2PC_REPORT)]

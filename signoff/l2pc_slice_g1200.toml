@@ -29,7 +29,13 @@ sdc = ["constraints/g1200/l2pc_slice_clock.sdc", "constraints/l2pc_slice_func.sd
 name = "shift"
 sdc = ["constraints/l2pc_slice_shift.sdc", "constraints/g1200/l2pc_slice_io.sdc"]
 
-# Port budgets: the project gives the top 60% of the period outside the slice.
+# Port budgets: the project gives the top 60% of the period outside the slice,
+# and 55% on the fill interface, whose top side flat timing measures well
+# inside that (the specification, section "The 1.2 GHz grade").
+[[timing.port]]
+name = "mem_fill_*"
+input_pct = [0.0, 55.0]
+
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 60.0]

@@ -20,6 +20,13 @@ set period [get_property [get_clocks core_clk] period]
 set outside [at_mean_arrival core_clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max [expr {0.6 * $period}] $inputs
+
+# The fill interface is re-split to 55%, because its paths to the miss table's
+# word clock gates missed by up to 33 ps at 60% on the grade's first routed
+# slice, while flat timing of that pair read +89.6 ps through mem_fill_id at
+# SS. The top's side therefore arrives well inside 55%, which leaves the flat
+# margin of the interface unchanged and about 48 ps of it in reserve.
+set_input_delay {*}$outside -max [expr {0.55 * $period}] [get_ports mem_fill_*]
 if {![info exists port_hold_margin]} {
     set port_hold_margin 0
 }

@@ -21,6 +21,13 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# SLVT back to LVT where slack allows
+#
+# At 833 ps setup repair takes the slice past the 28% SLVT cap (28.3% on the
+# first routed slice of the grade), so the slack beyond a reserve for the
+# detailed route is given back as threshold voltage and area.
+repair_timing -recover_power 100 -setup_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt.congestion.rpt
 estimate_parasitics -global_routing

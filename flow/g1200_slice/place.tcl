@@ -112,6 +112,14 @@ estimate_parasitics -placement
 
 # setup repair at the slow corner
 repair_timing -setup -skip_pin_swap
+
+# SLVT back to LVT where slack allows
+#
+# At 833 ps the repair above leaves about +38 ps on the placement and most of
+# the slice's SLVT cells, which took the first routed slices of the grade past
+# the 28% cap. The slack beyond a reserve for the clock tree and the routes is
+# given back as threshold voltage and area.
+repair_timing -recover_power 100 -setup_margin 20
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
