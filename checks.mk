@@ -11,11 +11,14 @@ SIGNOFF_ARGS ?=
 
 -include tests/cases/cases.mk
 
-.PHONY: ci ci-function ci-slice ci-top signoff signoff-build signoff-slice signoff-top own-checks top-checks \
+.PHONY: ci ci-function ci-slice ci-top signoff signoff-1.1 signoff-build signoff-slice signoff-top own-checks top-checks \
 	signoff-1.0 eco-build signoff-slice-eco signoff-top-eco own-checks-eco slice-checks-eco top-checks-eco \
 	ci-eco-function ci-eco-slice
 
-ci: ci-function ci-slice ci-top ci-eco-function ci-eco-slice
+# CI runs the 1.2 GHz grade. 1.0's and 1.1's flows and checks leave it,
+# because their scripts no longer change; make signoff-1.0 and
+# make signoff-1.1 rebuild them at each release.
+ci: ci-g1200-function ci-g1200-slice ci-g1200-top
 	@echo "ci: every check passed"
 
 # function: lock, design description, testbench, coverage and mutants on the
@@ -51,7 +54,11 @@ ci-top:
 # census, worst paths), in a make of its own so that it finds the slice's
 # views. The runs end SIGNOFF OPEN while
 # signoff/pending lists misses; only SIGNOFF PASS on both is signed off.
-signoff: signoff-build eco-build signoff-slice-eco signoff-top-eco own-checks-eco
+signoff: g1200-build signoff-slice-g1200 signoff-top-g1200 own-checks-g1200
+	$(MAKE) records-g1200
+
+# release 1.1's sign-off (the ECO on 1.0's layouts), from the same checkout
+signoff-1.1: signoff-build eco-build signoff-slice-eco signoff-top-eco own-checks-eco
 	$(MAKE) records-eco
 
 # release 1.0's sign-off, from the same checkout
@@ -156,3 +163,42 @@ ci-eco-slice:
 	$(MAKE) slice-equivalence SLICE_EQUIV_RTL='$(ECO_SLICE_RTL_FILES)' SLICE_EQUIV_NETLIST=$(ECO_SLICE)/final.v \
 		EQCHECK_DIR=$(BUILD_REAL)/eqcheck_eco
 	$(MAKE) slice-scan-sim SLICE_SCAN_NETLIST=$(ECO_SLICE)/final.v SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_eco
+
+# ---------------------------------------------------------------- 1.2 GHz grade
+
+.PHONY: g1200-build signoff-slice-g1200 signoff-top-g1200 ci-g1200-slice ci-g1200-top records-g1200
+
+# both levels to GDS, the slice first, whose views the top reads
+g1200-build:
+	$(MAKE) g1200-slice-views
+	$(MAKE) g1200-top-final
+
+signoff-slice-g1200:
+	signoff run signoff/l2pc_slice_g1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/l2pc_slice_g1200
+
+signoff-top-g1200:
+	signoff run signoff/l2pc_top_g1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/l2pc_top_g1200
+
+# CI: the grade's slice and top through detailed routing with no negative
+# slack at 833 ps, equivalence, scan shift and the early sign-off of each level
+ci-g1200-slice:
+	$(MAKE) g1200-slice-views
+	python3 scripts/check_stage_result.py l2pc_slice_g1200 $(G1200_SLICE)/reports/final.slack.rpt \
+		--drc $(G1200_SLICE)/reports/route.drc.rpt
+	$(MAKE) g1200-slice-checks g1200-slice-equivalence g1200-slice-scan-sim
+	signoff run signoff/l2pc_slice_g1200.toml --early $(G1200_SLICE)/place.def --out $(CHECKS)/slice-g1200-early
+
+ci-g1200-top:
+	$(MAKE) g1200-top-final
+	python3 scripts/check_stage_result.py l2pc_top_g1200 $(G1200_TOP)/reports/6_final.slack.rpt \
+		--drc $(G1200_TOP)/reports/6_final_drc.rpt
+	$(MAKE) g1200-top-checks g1200-top-pins g1200-top-equivalence g1200-top-scan-sim
+	signoff run signoff/l2pc_top_g1200.toml --early $(G1200_TOP)/3_place.def --out $(CHECKS)/top-g1200-early
+
+# records of the grade: pictures, cell census, worst paths, loop and tag
+# address paths, hold cells against 1.1's
+records-g1200: g1200-paths g1200-hold-cells
+	$(MAKE) records RECORDS=$(G1200)/records RECORD_SUFFIX=_g1200 RECORD_SLICE_DEF=$(G1200_SLICE)/final.def \
+		RECORD_SLICE_NETLIST=$(G1200_SLICE)/final.v RECORD_TOP_DEF=$(G1200_TOP)/6_final.def \
+		RECORD_TOP_NETLIST=$(G1200_TOP)/6_final.v \
+		RECORD_TOP_LEFS='$(TECH_LEF) $(CELL_LEFS) $(G1200_SLICE)/views/l2pc_slice.lef'
