@@ -51,6 +51,32 @@ l2pc_slice_eco,setup_slack_ns,0.00563
 l2pc_slice_eco,synth_cells,25911
 l2pc_slice_eco,timed_endpoints,33458
 l2pc_slice_eco,wire_length_um,430952
+l2pc_slice_g1200,bench_fill_round_trip_cycles,250
+l2pc_slice_g1200,bench_hit_latency_cycles,9
+l2pc_slice_g1200,bench_invalidate_requests_per_cycle,1
+l2pc_slice_g1200,bench_miss_entries,10
+l2pc_slice_g1200,bench_miss_interval_cycles,25
+l2pc_slice_g1200,bench_port_requests_per_cycle,4
+l2pc_slice_g1200,bench_replacement_reset_handshakes,366
+l2pc_slice_g1200,bench_saturation_line_writes,207
+l2pc_slice_g1200,bench_slice_requests_per_cycle,1
+l2pc_slice_g1200,bench_workload_cycles,7833
+l2pc_slice_g1200,bench_workload_line_reads,1465
+l2pc_slice_g1200,bench_workload_line_writes,226
+l2pc_slice_g1200,bench_workload_requests,12000
+l2pc_slice_g1200,bench_writeback_lookups,27
+l2pc_slice_g1200,cell_area_um2,5379.68
+l2pc_slice_g1200,core_area_um2,10637.6
+l2pc_slice_g1200,die_area_um2,20346.7
+l2pc_slice_g1200,excepted_endpoints,0
+l2pc_slice_g1200,exceptions,4
+l2pc_slice_g1200,hold_slack_ns,0.00785
+l2pc_slice_g1200,period_ns,0.833
+l2pc_slice_g1200,power_mw,100.694
+l2pc_slice_g1200,setup_slack_ns,0.033371
+l2pc_slice_g1200,synth_cells,26223
+l2pc_slice_g1200,timed_endpoints,33458
+l2pc_slice_g1200,wire_length_um,410101
 l2pc_top,bench_fill_round_trip_cycles,250
 l2pc_top,bench_hit_latency_cycles,9
 l2pc_top,bench_invalidate_requests_per_cycle,1

@@ -46,8 +46,8 @@ set causes(slice) {
     {clock gate, other} {.} {u_gate\.u_icg}
 }
 set causes(top) {
-    {lookup input to port register} {^(req_|rsp_ready)} {^g_port\[[0-9]+\]\.u_port_in\.}
     {skid buffer clock gate} {.} {u_port_in\..*u_gate\.u_icg}
+    {lookup input to port register} {^(req_|rsp_ready)} {^g_port\[[0-9]+\]\.u_port_in\.}
     {spine hop into a slice} {.} {^u_slice[0-7]/}
     {spine hop out of a slice} {^u_slice[0-7]/} {.}
     {merge queue clock gate} {.} {^u_merge\..*u_gate\.u_icg}
