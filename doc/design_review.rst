@@ -869,9 +869,8 @@ limits were given, with the requirements and the as-built records of 1.1,
 to one reviewer who had no part in them, to look for failures against the
 budgets. Each finding was checked against 1.1's constraints and run
 records, and the plan was fixed as stated. The specification, section The
-1.2 GHz grade, describes the fixed plan. No layout of the grade has been
-signed off yet, so every row stays open until the run that covers it is
-recorded.
+1.2 GHz grade, describes the fixed plan, and ``runs/l2pc_g1200_trial.rst``
+records the grade's placed and routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -898,10 +897,13 @@ recorded.
        smallest margin of the grade. Flat timing is a target of the grade,
        and a re-split of a slice interface stays inside that interface's
        flat margin.
-     - flat timing at SS in both modes on the grade's layouts, with the
-       across-slice figure; sign-off timing of the grade's slice and top
-       (runs pending)
-     - open
+     - ``make flat-timing`` on the grade's final layouts passes at every
+       corner in both modes, +90.6 ps across the slice boundary at SS in
+       functional mode (+8.5 ps overall). The fill interface was re-split
+       to 55% from its measured flat margin of +89.6 ps and still reads
+       +90.6 ps. The slice's whole sign-off run passes (setup +33.4 ps);
+       the top's is in ``runs/l2pc_signoff_record_g1200.rst``.
+     - closed
    * - G2
      - The plan's loop row named the tag SRAM read and 17 gates. 1.1's
        worst loop path runs from ``s3_record`` to ``near_valid``, where the
@@ -912,10 +914,12 @@ recorded.
      - The specification names ``s3_record`` to ``near_valid`` as the
        loop's worst end, and the levers aim at the re-dirty's match and
        at the issue select into the tag SRAM's address.
-     - worst loop and tag address paths of the grade's placed and routed
-       slice, from the ECO's path script on the grade's layout (run
-       pending)
-     - open
+     - ``make g1200-paths`` on the grade's routed slice at SS in
+       functional mode: the loop's worst end keeps +51.3 ps and now starts
+       at the register file's read, and the tag SRAM's address keeps
+       +57.9 ps. ``s3_record`` to ``near_valid`` is no longer the worst
+       end, and no lever beyond the port budget was needed.
+     - closed
    * - G3
      - The plan gave the longest spine hop as 560 um and 365 ps and called
        it a fit. The 560 um is two hops of about 280 um with the spine
@@ -928,10 +932,13 @@ recorded.
      - The specification gives the hops at their true length. Every hop
        must close at one stage, and ``SPINE_STAGES`` 2 is not open to the
        grade.
-     - timing of the grade's placed and routed top with the slack of each
-       spine hop listed; hit latency of 9 cycles on the grade's final
-       netlists (``make netlist-latency``) (runs pending)
-     - open
+     - ``make g1200-top-causes`` lists every hop of the grade's routed top
+       at SS (``runs/l2pc_g1200_trial.rst``): all close at one stage, the
+       worst out of slice 4's response spine register into the merge queue
+       at +37.2 ps. Hit latency of 9 cycles on the grade's final netlists
+       comes from ``make g1200-netlist-latency``
+       (``runs/l2pc_signoff_record_g1200.rst``).
+     - closed
    * - G4
      - The locked testbench counts DRAM latency in cycles, so it reports a
        250-cycle round trip at any clock. A controller that answers reads
@@ -943,8 +950,10 @@ recorded.
        and writes within 167 ns of AW and W, with its load of 24.6 GB/s.
        The integration notes state it.
      - integration notes, section The 1.2 GHz grade; bench run
-       ``miss_saturation`` on the grade's RTL, in cycles (run pending)
-     - open
+       ``miss_saturation`` on the grade's RTL in the slice's whole sign-off
+       run of the grade: interval 25 cycles at 10 entries (250), round
+       trip 250 cycles, in cycles as the bench counts.
+     - closed
 
 The reviewer found no fault in these cases: the grade's limits differ from
 1.1's only in the period and the SRAM power scaled to 1.64 and 4.37 mW,
