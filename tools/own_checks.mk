@@ -45,12 +45,13 @@ flat-timing:
 LATENCY_DIR := build/netlist_sim
 LATENCY_TOP_NETLIST ?= $(TOP)/6_final.v
 LATENCY_SLICE_NETLIST ?= $(SLICE)/final.v
+LATENCY_LIMITS ?= signoff/l2pc_top.limits.toml
 HIT_LATENCY_LIMIT := $(shell python3 -c 'import sys, tomllib; \
 	print(*[goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb"))["goal"] \
-	if goal.get("figure") == "bench_hit_latency_cycles"])' signoff/l2pc_top.limits.toml 2>/dev/null)
+	if goal.get("figure") == "bench_hit_latency_cycles"])' $(LATENCY_LIMITS) 2>/dev/null)
 
 netlist-latency:
-	@test -n '$(HIT_LATENCY_LIMIT)' || { echo "netlist latency: no hit latency limit in signoff/l2pc_top.limits.toml FAIL"; exit 1; }
+	@test -n '$(HIT_LATENCY_LIMIT)' || { echo "netlist latency: no hit latency limit in $(LATENCY_LIMITS) FAIL"; exit 1; }
 	@rm -rf $(LATENCY_DIR)
 	@tclsh scripts/netlist_bench.tcl $(LATENCY_DIR) $(LATENCY_TOP_NETLIST) $(LATENCY_SLICE_NETLIST)
 	@cd $(LATENCY_DIR) && start=$$(date +%s) && \
