@@ -90,3 +90,4 @@ g1200-paths:
 		sed -n "s/^eco_paths /l2pc_slice_g1200 /p" $$log >> $(G1200_PATHS_DIR)/paths.txt; \
 	done; done
 	@cat $(G1200_PATHS_DIR)/paths.txt
+-include g1200_checks.mk

@@ -1,0 +1,125 @@
+# The project's own checks on the 1.2 GHz grade, and its CI pieces
+
+G1200_SLICE_LEF := $(G1200_SLICE)/views/l2pc_slice.lef
+G1200_SLICE_RTL_FILES = $(call design_files,designs/l2pc_slice_g1200.json)
+G1200_TOP_DESIGN := designs/l2pc_top_g1200.json
+G1200_SLICE_REPORT ?= build/signoff/l2pc_slice_g1200/report.json
+G1200_TOP_REPORT ?= build/signoff/l2pc_top_g1200/report.json
+
+.PHONY: own-checks-g1200 g1200-same-function g1200-slice-checks g1200-top-checks g1200-clock-figures \
+	g1200-clocks g1200-check-cases ci-g1200-function ci-g1200-slice-early ci-g1200-top-early
+
+own-checks-g1200:
+	$(MAKE) g1200-same-function
+	$(MAKE) x-after-reset-eco
+	$(MAKE) g1200-slice-checks g1200-top-checks
+	$(MAKE) slice-equivalence SLICE_EQUIV_RTL='$(G1200_SLICE_RTL_FILES)' SLICE_EQUIV_NETLIST=$(G1200_SLICE)/final.v \
+		EQCHECK_DIR=$(BUILD_REAL)/eqcheck_g1200
+	$(MAKE) top-equivalence TOP_EQUIV_RTL='$(G1200_TOP_RTL)' TOP_EQUIV_NETLIST=$(G1200_TOP)/6_final.v \
+		TOP_EQUIV_STAGES=$(G1200_TOP)/synth/stages EQCHECK_DIR=$(BUILD_REAL)/eqcheck_g1200
+	$(MAKE) slice-scan-sim SLICE_SCAN_NETLIST=$(G1200_SLICE)/final.v SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_g1200
+	$(MAKE) top-scan-sim SLICE_SCAN_NETLIST=$(G1200_SLICE)/final.v TOP_SCAN_NETLIST=$(G1200_TOP)/6_final.v \
+		SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_g1200
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(G1200_TOP)/6_final.v FLAT_TOP_SPEF=$(G1200_TOP)/6_final_CORNER.spef \
+		FLAT_SLICE_NETLIST=$(G1200_SLICE)/final.v FLAT_SLICE_SPEF=$(G1200_SLICE)/final_CORNER.spef \
+		FLAT_SDC=$(G1200_TOP_SDC) FLAT_DIR=build/flat_g1200
+	L2PC_DESIGN=$(CURDIR)/$(G1200_TOP_DESIGN) $(MAKE) netlist-latency LATENCY_TOP_NETLIST=$(G1200_TOP)/6_final.v \
+		LATENCY_SLICE_NETLIST=$(G1200_SLICE)/final.v LATENCY_LIMITS=signoff/l2pc_top_g1200.limits.toml \
+		LATENCY_DIR=build/netlist_sim_g1200
+	$(MAKE) g1200-clock-figures
+	$(MAKE) g1200-check-cases
+
+# The four-state run after reset is 1.1's (x-after-reset-eco), so this stops
+# the grade's checks once its RTL or bench stops being 1.1's.
+g1200-same-function:
+	@python3 -c 'import json, sys; \
+		pairs = [[json.load(open(name)) for name in pair] for pair in (sys.argv[1:3], sys.argv[3:5])]; \
+		same = all(a["files"] == b["files"] and a["bench"]["files"] == b["bench"]["files"] for a, b in pairs); \
+		print("grade RTL and bench:", "those of 1.1 PASS" if same else "differ from 1.1, so x-after-reset-eco does not cover them FAIL"); \
+		sys.exit(not same)' \
+		designs/l2pc_slice_eco.json designs/l2pc_slice_g1200.json $(ECO_TOP_DESIGN) $(G1200_TOP_DESIGN)
+
+# The floorplan check reads the placement, as for 1.0 and 1.1: the final DEF
+# holds fill, which its utilization band does not allow for.
+g1200-slice-checks:
+	scripts/check_no_256x64.sh $(G1200_SLICE)/synth.v $(G1200_SLICE)/final.def $(G1200_SLICE)/final.gds
+	scripts/check_slvt_share.tcl $(G1200_SLICE)/final.def
+	L2PC_LEFS='$(SLICE_LEFS)' L2PC_DEF=$(G1200_SLICE)/place.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+g1200-top-checks:
+	scripts/check_no_256x64.sh $(G1200_TOP)/synth/l2pc_top.v $(G1200_TOP)/3_place.def $(G1200_TOP)/6_final.def \
+		$(G1200_TOP)/6_final.gds $(G1200_SLICE)/final.def $(G1200_SLICE)/final.gds
+	scripts/check_slvt_share.tcl $(G1200_TOP)/6_final.def
+	L2PC_LEFS='$(TECH_LEF) $(CELL_LEFS) $(G1200_SLICE_LEF)' L2PC_DEF=$(G1200_TOP)/3_place.def \
+		openroad -exit -no_init -no_splash scripts/check_top_floorplan.tcl
+	L2PC_LEFS='$(TECH_LEF) $(CELL_LEFS) $(G1200_SLICE_LEF)' L2PC_DEF=$(G1200_TOP)/6_final.def \
+		openroad -exit -no_init -no_splash scripts/check_top_floorplan.tcl
+
+# clock figures
+# Port-register arrival and clock-pin slew are sign-off's own figures, so
+# they are read from its reports rather than measured again. Both levels are
+# printed even when the first fails.
+g1200-clock-figures:
+	@status=0; \
+	python3 scripts/clock_figures.py signoff/l2pc_slice_g1200.toml $(G1200_SLICE_REPORT) || status=1; \
+	python3 scripts/clock_figures.py signoff/l2pc_top_g1200.toml $(G1200_TOP_REPORT) || status=1; \
+	exit $$status
+
+# The clocks check alone, where no whole sign-off run has been made. Its exit
+# status is left to the figures, which fail on a missing report.
+g1200-clocks:
+	rm -rf $(CHECKS)/slice-g1200-clocks $(CHECKS)/top-g1200-clocks
+	-signoff run signoff/l2pc_slice_g1200.toml --only clocks -j $(SIGNOFF_JOBS) --out $(CHECKS)/slice-g1200-clocks
+	-signoff run signoff/l2pc_top_g1200.toml --only clocks -j $(SIGNOFF_JOBS) --out $(CHECKS)/top-g1200-clocks
+	$(MAKE) g1200-clock-figures G1200_SLICE_REPORT=$(CHECKS)/slice-g1200-clocks/report.json \
+		G1200_TOP_REPORT=$(CHECKS)/top-g1200-clocks/report.json
+
+# ---------------------------------------------------------------- check cases
+
+# The grade's own checks on bad inputs: the clock figures on a missing report,
+# on one with figures taken out and on one made from another layout, and the
+# hit latency against a limits file without the goal and against the grade's
+# limit cut to 2 cycles.
+G1200_CASES := build/cases/g1200
+DERIVE_G1200 := python3 $(CASES)/derive_g1200.py
+
+g1200-check-cases:
+	@rm -rf $(G1200_CASES)
+	@mkdir -p $(G1200_CASES)
+	-@$(EXPECT_FAILURE) $(G1200_CASES) clock-figures-no-report \
+		'no report $(G1200_CASES)/none/report.json' ' FAIL' -- \
+		python3 scripts/clock_figures.py signoff/l2pc_slice_g1200.toml $(G1200_CASES)/none/report.json
+	@$(DERIVE_G1200) drop $(G1200_SLICE_REPORT) $(G1200_CASES)/dropped/report.json \
+		clock_arrival_core_clk_func_SS_ns slew/shift/TT
+	-@$(EXPECT_FAILURE) $(G1200_CASES) clock-figures-absent \
+		'2 absent from the report (clock_arrival_core_clk_func_SS_ns, slew/shift/TT) FAIL' -- \
+		python3 scripts/clock_figures.py signoff/l2pc_slice_g1200.toml $(G1200_CASES)/dropped/report.json
+	@$(DERIVE_G1200) other-input $(G1200_SLICE_REPORT) $(G1200_CASES)/other_layout/report.json $(G1200_SLICE)/final.def
+	-@$(EXPECT_FAILURE) $(G1200_CASES) clock-figures-other-layout \
+		'was made from another $(G1200_SLICE)/final.def FAIL' -- \
+		python3 scripts/clock_figures.py signoff/l2pc_slice_g1200.toml $(G1200_CASES)/other_layout/report.json
+	-@$(EXPECT_FAILURE) $(G1200_CASES) latency-no-limit \
+		'no hit latency limit in signoff/l2pc_slice_g1200.limits.toml FAIL' -- \
+		$(MAKE) --no-print-directory netlist-latency LATENCY_LIMITS=signoff/l2pc_slice_g1200.limits.toml \
+		LATENCY_DIR=$(G1200_CASES)/latency_no_limit
+	@$(DERIVE_G1200) limit signoff/l2pc_top_g1200.limits.toml $(G1200_CASES)/limits_2.toml bench_hit_latency_cycles 2
+	-@$(EXPECT_FAILURE) $(G1200_CASES) latency-over-grade-limit \
+		'BENCH PASS' 'cycles, at most 2 (log $(G1200_CASES)/latency_over_limit/sim.log) FAIL' -- \
+		env L2PC_DESIGN=$(CURDIR)/$(G1200_TOP_DESIGN) $(MAKE) --no-print-directory netlist-latency \
+		LATENCY_TOP_NETLIST=$(G1200_TOP)/6_final.v LATENCY_SLICE_NETLIST=$(G1200_SLICE)/final.v \
+		LATENCY_LIMITS=$(G1200_CASES)/limits_2.toml LATENCY_DIR=$(G1200_CASES)/latency_over_limit
+	$(call tally,$(G1200_CASES),5)
+
+# ---------------------------------------------------------------- CI
+
+# function: lock, design description, testbench, coverage and mutants on 1.1's RTL and bench
+ci-g1200-function: g1200-rtl
+	signoff run signoff/l2pc_top_g1200.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECKS)/top-g1200-function
+	signoff run signoff/l2pc_slice_g1200.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECKS)/slice-g1200-function
+
+# early sign-off of each level on its placement
+ci-g1200-slice-early:
+	signoff run signoff/l2pc_slice_g1200.toml --early $(G1200_SLICE)/place.def --out $(CHECKS)/slice-g1200-early
+
+ci-g1200-top-early:
+	signoff run signoff/l2pc_top_g1200.toml --early $(G1200_TOP)/3_place.def --out $(CHECKS)/top-g1200-early

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+"""Bad inputs for the 1.2 GHz grade's check cases: sign-off reports and limits.
+
+As in derive.py, every edit must hit exactly the place it names.
+"""
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+
+def fail(text):
+    sys.exit(f"derive_g1200: {text}")
+
+
+def read_report(path):
+    try:
+        return json.loads(Path(path).read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        fail(f"no report to derive from: {error}")
+
+
+def write(path, text):
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text(text)
+
+
+def drop(args):
+    report = read_report(args.report)
+    clocks = report.get("checks", {}).get("clocks")
+    if not clocks:
+        fail(f"{args.report} holds no clocks check")
+    for name in args.names:
+        items = [item for item in clocks["items"] if item["name"] == name]
+        if len(items) + (name in clocks["figures"]) != 1:
+            fail(f"{name} is named {len(items) + (name in clocks['figures'])} times in the clocks check, not once")
+        if items:
+            clocks["items"].remove(items[0])
+        else:
+            del clocks["figures"][name]
+    write(args.out, json.dumps(report, indent=1))
+    print(f"derive_g1200: {', '.join(args.names)} taken out of the clocks check")
+
+
+def other_input(args):
+    report = read_report(args.report)
+    inputs = report.get("inputs", {})
+    if args.path not in inputs:
+        fail(f"{args.path} is not an input of {args.report}")
+    inputs[args.path] = "0" * 64
+    write(args.out, json.dumps(report, indent=1))
+    print(f"derive_g1200: the report now stands for another {args.path}")
+
+
+def limit(args):
+    text = Path(args.limits).read_text()
+    pattern = re.compile(rf'(figure = "{re.escape(args.figure)}"\nmax = )[0-9.]+\n')
+    matches = pattern.findall(text)
+    if len(matches) != 1:
+        fail(f"{args.limits}: the bound of {args.figure} found {len(matches)} times, not once")
+    write(args.out, pattern.sub(rf"\g<1>{args.value}\n", text))
+    print(f"derive_g1200: {args.figure} at most {args.value}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(required=True)
+
+    command = commands.add_parser("drop", help="take figures or items out of a report's clocks check")
+    command.add_argument("report")
+    command.add_argument("out")
+    command.add_argument("names", nargs="+")
+    command.set_defaults(run=drop)
+
+    command = commands.add_parser("other-input", help="give one input of a report another digest")
+    command.add_argument("report")
+    command.add_argument("out")
+    command.add_argument("path")
+    command.set_defaults(run=other_input)
+
+    command = commands.add_parser("limit", help="set the upper bound of one goal of a limits file")
+    command.add_argument("limits")
+    command.add_argument("out")
+    command.add_argument("figure")
+    command.add_argument("value")
+    command.set_defaults(run=limit)
+
+    args = parser.parse_args()
+    args.run(args)
+
+
+if __name__ == "__main__":
+    main()
