@@ -1,7 +1,8 @@
 # The project's own checks on the 1.2 GHz grade, and its CI pieces
 
 G1200_SLICE_LEF := $(G1200_SLICE)/views/l2pc_slice.lef
-G1200_SLICE_RTL_FILES = $(call design_files,designs/l2pc_slice_g1200.json)
+G1200_SLICE_RTL_FILES = $(call design_files,$(G1200_SLICE_DESIGN))
+G1200_SLICE_DESIGN := designs/l2pc_slice_g1200.json
 G1200_TOP_DESIGN := designs/l2pc_top_g1200.json
 G1200_SLICE_REPORT ?= build/signoff/l2pc_slice_g1200/report.json
 G1200_TOP_REPORT ?= build/signoff/l2pc_top_g1200/report.json
@@ -37,7 +38,7 @@ g1200-same-function:
 		same = all(a["files"] == b["files"] and a["bench"]["files"] == b["bench"]["files"] for a, b in pairs); \
 		print("grade RTL and bench:", "those of 1.1 PASS" if same else "differ from 1.1, so x-after-reset-eco does not cover them FAIL"); \
 		sys.exit(not same)' \
-		designs/l2pc_slice_eco.json designs/l2pc_slice_g1200.json $(ECO_TOP_DESIGN) $(G1200_TOP_DESIGN)
+		designs/l2pc_slice_eco.json $(G1200_SLICE_DESIGN) $(ECO_TOP_DESIGN) $(G1200_TOP_DESIGN)
 
 # The floorplan check reads the placement, as for 1.0 and 1.1: the final DEF
 # holds fill, which its utilization band does not allow for.
@@ -77,9 +78,10 @@ g1200-clocks:
 # ---------------------------------------------------------------- check cases
 
 # The grade's own checks on bad inputs: the clock figures on a missing report,
-# on one with figures taken out and on one made from another layout, and the
-# hit latency against a limits file without the goal and against the grade's
-# limit cut to 2 cycles.
+# on one with figures taken out and on one made from another layout, the hit
+# latency against a limits file without the goal and against the grade's
+# limit cut to 2 cycles, and the comparison with 1.1's RTL on a grade top
+# without its package.
 G1200_CASES := build/cases/g1200
 DERIVE_G1200 := python3 $(CASES)/derive_g1200.py
 
@@ -108,7 +110,11 @@ g1200-check-cases:
 		env L2PC_DESIGN=$(CURDIR)/$(G1200_TOP_DESIGN) $(MAKE) --no-print-directory netlist-latency \
 		LATENCY_TOP_NETLIST=$(G1200_TOP)/6_final.v LATENCY_SLICE_NETLIST=$(G1200_SLICE)/final.v \
 		LATENCY_LIMITS=$(G1200_CASES)/limits_2.toml LATENCY_DIR=$(G1200_CASES)/latency_over_limit
-	$(call tally,$(G1200_CASES),5)
+	@$(DERIVE_G1200) design-file $(G1200_TOP_DESIGN) $(G1200_CASES)/top_without_package.json build/eco/rtl/l2pc_pkg.sv
+	-@$(EXPECT_FAILURE) $(G1200_CASES) same-function-other-rtl \
+		'grade RTL and bench: differ from 1.1, so x-after-reset-eco does not cover them FAIL' -- \
+		$(MAKE) --no-print-directory g1200-same-function G1200_TOP_DESIGN=$(G1200_CASES)/top_without_package.json
+	$(call tally,$(G1200_CASES),6)
 
 # ---------------------------------------------------------------- CI
 

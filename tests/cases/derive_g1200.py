@@ -63,6 +63,15 @@ def limit(args):
     print(f"derive_g1200: {args.figure} at most {args.value}")
 
 
+def design_file(args):
+    design = json.loads(Path(args.design).read_text())
+    if design["files"].count(args.file) != 1:
+        fail(f"{args.design}: {args.file} listed {design['files'].count(args.file)} times, not once")
+    design["files"].remove(args.file)
+    write(args.out, json.dumps(design, indent=2) + "\n")
+    print(f"derive_g1200: {args.file} taken out of the design description")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(required=True)
@@ -85,6 +94,12 @@ def main():
     command.add_argument("figure")
     command.add_argument("value")
     command.set_defaults(run=limit)
+
+    command = commands.add_parser("design-file", help="take one RTL file out of a design description")
+    command.add_argument("design")
+    command.add_argument("out")
+    command.add_argument("file")
+    command.set_defaults(run=design_file)
 
     args = parser.parse_args()
     args.run(args)
