@@ -1,32 +1,25 @@
 # The project's own checks on the 1.2 GHz grade, and its CI pieces
 
-G1200_SLICE_LEF := $(G1200_SLICE)/views/l2pc_slice.lef
-G1200_SLICE_RTL_FILES = $(call design_files,$(G1200_SLICE_DESIGN))
+G1200_SLICE_LEF = $(G1200_SLICE)/views/l2pc_slice.lef
 G1200_SLICE_DESIGN := designs/l2pc_slice_g1200.json
 G1200_TOP_DESIGN := designs/l2pc_top_g1200.json
+G1200_SLICE_RTL_FILES = $(call design_files,$(G1200_SLICE_DESIGN))
 G1200_SLICE_REPORT ?= build/signoff/l2pc_slice_g1200/report.json
 G1200_TOP_REPORT ?= build/signoff/l2pc_top_g1200/report.json
 
-.PHONY: own-checks-g1200 g1200-same-function g1200-slice-checks g1200-top-checks g1200-clock-figures \
-	g1200-clocks g1200-check-cases ci-g1200-function ci-g1200-slice-early ci-g1200-top-early
+.PHONY: own-checks-g1200 g1200-same-function g1200-slice-checks g1200-top-checks \
+	g1200-slice-equivalence g1200-top-equivalence g1200-slice-scan-sim g1200-top-scan-sim \
+	g1200-flat-timing g1200-netlist-latency g1200-clock-figures g1200-clocks g1200-check-cases \
+	ci-g1200-function ci-g1200-slice-early ci-g1200-top-early
 
 own-checks-g1200:
 	$(MAKE) g1200-same-function
 	$(MAKE) x-after-reset-eco
 	$(MAKE) g1200-slice-checks g1200-top-checks
-	$(MAKE) slice-equivalence SLICE_EQUIV_RTL='$(G1200_SLICE_RTL_FILES)' SLICE_EQUIV_NETLIST=$(G1200_SLICE)/final.v \
-		EQCHECK_DIR=$(BUILD_REAL)/eqcheck_g1200
-	$(MAKE) top-equivalence TOP_EQUIV_RTL='$(G1200_TOP_RTL)' TOP_EQUIV_NETLIST=$(G1200_TOP)/6_final.v \
-		TOP_EQUIV_STAGES=$(G1200_TOP)/synth/stages EQCHECK_DIR=$(BUILD_REAL)/eqcheck_g1200
-	$(MAKE) slice-scan-sim SLICE_SCAN_NETLIST=$(G1200_SLICE)/final.v SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_g1200
-	$(MAKE) top-scan-sim SLICE_SCAN_NETLIST=$(G1200_SLICE)/final.v TOP_SCAN_NETLIST=$(G1200_TOP)/6_final.v \
-		SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_g1200
-	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(G1200_TOP)/6_final.v FLAT_TOP_SPEF=$(G1200_TOP)/6_final_CORNER.spef \
-		FLAT_SLICE_NETLIST=$(G1200_SLICE)/final.v FLAT_SLICE_SPEF=$(G1200_SLICE)/final_CORNER.spef \
-		FLAT_SDC=$(G1200_TOP_SDC) FLAT_DIR=build/flat_g1200
-	L2PC_DESIGN=$(CURDIR)/$(G1200_TOP_DESIGN) $(MAKE) netlist-latency LATENCY_TOP_NETLIST=$(G1200_TOP)/6_final.v \
-		LATENCY_SLICE_NETLIST=$(G1200_SLICE)/final.v LATENCY_LIMITS=signoff/l2pc_top_g1200.limits.toml \
-		LATENCY_DIR=build/netlist_sim_g1200
+	$(MAKE) g1200-slice-equivalence g1200-top-equivalence
+	$(MAKE) g1200-slice-scan-sim g1200-top-scan-sim
+	$(MAKE) g1200-flat-timing
+	$(MAKE) g1200-netlist-latency
 	$(MAKE) g1200-clock-figures
 	$(MAKE) g1200-check-cases
 
@@ -40,6 +33,7 @@ g1200-same-function:
 		sys.exit(not same)' \
 		designs/l2pc_slice_eco.json $(G1200_SLICE_DESIGN) $(ECO_TOP_DESIGN) $(G1200_TOP_DESIGN)
 
+# layouts
 # The floorplan check reads the placement, as for 1.0 and 1.1: the final DEF
 # holds fill, which its utilization band does not allow for.
 g1200-slice-checks:
@@ -55,6 +49,33 @@ g1200-top-checks:
 		openroad -exit -no_init -no_splash scripts/check_top_floorplan.tcl
 	L2PC_LEFS='$(TECH_LEF) $(CELL_LEFS) $(G1200_SLICE_LEF)' L2PC_DEF=$(G1200_TOP)/6_final.def \
 		openroad -exit -no_init -no_splash scripts/check_top_floorplan.tcl
+
+# equivalence and scan shift
+g1200-slice-equivalence:
+	$(MAKE) slice-equivalence SLICE_EQUIV_RTL='$(G1200_SLICE_RTL_FILES)' SLICE_EQUIV_NETLIST=$(G1200_SLICE)/final.v \
+		EQCHECK_DIR=$(BUILD_REAL)/eqcheck_g1200
+
+g1200-top-equivalence:
+	$(MAKE) top-equivalence TOP_EQUIV_RTL='$(G1200_TOP_RTL)' TOP_EQUIV_NETLIST=$(G1200_TOP)/6_final.v \
+		TOP_EQUIV_STAGES=$(G1200_TOP)/synth/stages EQCHECK_DIR=$(BUILD_REAL)/eqcheck_g1200
+
+g1200-slice-scan-sim:
+	$(MAKE) slice-scan-sim SLICE_SCAN_NETLIST=$(G1200_SLICE)/final.v SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_g1200
+
+g1200-top-scan-sim:
+	$(MAKE) top-scan-sim SLICE_SCAN_NETLIST=$(G1200_SLICE)/final.v TOP_SCAN_NETLIST=$(G1200_TOP)/6_final.v \
+		SCAN_SIM_DIR=$(BUILD_REAL)/scan_shift_g1200
+
+# flat timing and hit latency
+g1200-flat-timing:
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(G1200_TOP)/6_final.v FLAT_TOP_SPEF=$(G1200_TOP)/6_final_CORNER.spef \
+		FLAT_SLICE_NETLIST=$(G1200_SLICE)/final.v FLAT_SLICE_SPEF=$(G1200_SLICE)/final_CORNER.spef \
+		FLAT_SDC=$(G1200_TOP_SDC) FLAT_DIR=build/flat_g1200
+
+g1200-netlist-latency:
+	L2PC_DESIGN=$(CURDIR)/$(G1200_TOP_DESIGN) $(MAKE) netlist-latency LATENCY_TOP_NETLIST=$(G1200_TOP)/6_final.v \
+		LATENCY_SLICE_NETLIST=$(G1200_SLICE)/final.v LATENCY_LIMITS=signoff/l2pc_top_g1200.limits.toml \
+		LATENCY_DIR=build/netlist_sim_g1200
 
 # clock figures
 # Port-register arrival and clock-pin slew are sign-off's own figures, so
@@ -96,9 +117,9 @@ g1200-check-cases:
 	-@$(EXPECT_FAILURE) $(G1200_CASES) clock-figures-absent \
 		'2 absent from the report (clock_arrival_core_clk_func_SS_ns, slew/shift/TT) FAIL' -- \
 		python3 scripts/clock_figures.py signoff/l2pc_slice_g1200.toml $(G1200_CASES)/dropped/report.json
-	@$(DERIVE_G1200) other-input $(G1200_SLICE_REPORT) $(G1200_CASES)/other_layout/report.json $(G1200_SLICE)/final.def
+	@$(DERIVE_G1200) other-layout signoff/l2pc_slice_g1200.toml $(G1200_SLICE_REPORT) $(G1200_CASES)/other_layout/report.json
 	-@$(EXPECT_FAILURE) $(G1200_CASES) clock-figures-other-layout \
-		'was made from another $(G1200_SLICE)/final.def FAIL' -- \
+		'report.json was made from another ' 'l2pc_slice/final.def FAIL' -- \
 		python3 scripts/clock_figures.py signoff/l2pc_slice_g1200.toml $(G1200_CASES)/other_layout/report.json
 	-@$(EXPECT_FAILURE) $(G1200_CASES) latency-no-limit \
 		'no hit latency limit in signoff/l2pc_slice_g1200.limits.toml FAIL' -- \

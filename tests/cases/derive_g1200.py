@@ -7,6 +7,7 @@ import argparse
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 
@@ -43,14 +44,16 @@ def drop(args):
     print(f"derive_g1200: {', '.join(args.names)} taken out of the clocks check")
 
 
-def other_input(args):
+def other_layout(args):
+    with open(args.config, "rb") as file:
+        path = tomllib.load(file)["files"]["def"]
     report = read_report(args.report)
     inputs = report.get("inputs", {})
-    if args.path not in inputs:
-        fail(f"{args.path} is not an input of {args.report}")
-    inputs[args.path] = "0" * 64
+    if path not in inputs:
+        fail(f"{path} is not an input of {args.report}")
+    inputs[path] = "0" * 64
     write(args.out, json.dumps(report, indent=1))
-    print(f"derive_g1200: the report now stands for another {args.path}")
+    print(f"derive_g1200: the report now stands for another {path}")
 
 
 def limit(args):
@@ -82,11 +85,11 @@ def main():
     command.add_argument("names", nargs="+")
     command.set_defaults(run=drop)
 
-    command = commands.add_parser("other-input", help="give one input of a report another digest")
+    command = commands.add_parser("other-layout", help="give the DEF of a report's configuration another digest")
+    command.add_argument("config")
     command.add_argument("report")
     command.add_argument("out")
-    command.add_argument("path")
-    command.set_defaults(run=other_input)
+    command.set_defaults(run=other_layout)
 
     command = commands.add_parser("limit", help="set the upper bound of one goal of a limits file")
     command.add_argument("limits")
