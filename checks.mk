@@ -18,8 +18,15 @@ SIGNOFF_ARGS ?=
 # CI runs the 1.2 GHz grade. 1.0's and 1.1's flows and checks leave it,
 # because their scripts no longer change; make signoff-1.0 and
 # make signoff-1.1 rebuild them at each release.
-ci: ci-g1200-function ci-g1200-slice ci-g1200-top
+ci: ci-g1200-function ci-g1200-cases ci-g1200-slice ci-g1200-top
 	@echo "ci: every check passed"
+
+# the four-state run after reset on the grade's RTL (1.1's), and the
+# project's checks on their small bad inputs
+ci-g1200-cases:
+	$(MAKE) g1200-same-function
+	$(MAKE) x-after-reset-eco
+	$(MAKE) check-cases
 
 # function: lock, design description, testbench, coverage and mutants on the
 # RTL, and the project's checks on their bad inputs
@@ -166,7 +173,7 @@ ci-eco-slice:
 
 # ---------------------------------------------------------------- 1.2 GHz grade
 
-.PHONY: g1200-build signoff-slice-g1200 signoff-top-g1200 ci-g1200-slice ci-g1200-top records-g1200
+.PHONY: ci-g1200-cases g1200-build signoff-slice-g1200 signoff-top-g1200 ci-g1200-slice ci-g1200-top records-g1200
 
 # both levels to GDS, the slice first, whose views the top reads
 g1200-build:
@@ -186,18 +193,21 @@ ci-g1200-slice:
 	python3 scripts/check_stage_result.py l2pc_slice_g1200 $(G1200_SLICE)/reports/final.slack.rpt \
 		--drc $(G1200_SLICE)/reports/route.drc.rpt
 	$(MAKE) g1200-slice-checks g1200-slice-equivalence g1200-slice-scan-sim
-	signoff run signoff/l2pc_slice_g1200.toml --early $(G1200_SLICE)/place.def --out $(CHECKS)/slice-g1200-early
+	$(MAKE) ci-g1200-slice-early
 
 ci-g1200-top:
 	$(MAKE) g1200-top-final
 	python3 scripts/check_stage_result.py l2pc_top_g1200 $(G1200_TOP)/reports/6_final.slack.rpt \
 		--drc $(G1200_TOP)/reports/6_final_drc.rpt
 	$(MAKE) g1200-top-checks g1200-top-pins g1200-top-equivalence g1200-top-scan-sim
-	signoff run signoff/l2pc_top_g1200.toml --early $(G1200_TOP)/3_place.def --out $(CHECKS)/top-g1200-early
+	$(MAKE) ci-g1200-top-early
 
 # records of the grade: pictures, cell census, worst paths, loop and tag
-# address paths, hold cells against 1.1's
-records-g1200: g1200-paths g1200-hold-cells
+# address paths, hold cells (make g1200-hold-cells sets them beside 1.1's
+# where 1.1's layouts are built too)
+records-g1200: g1200-paths
+	python3 scripts/hold_cells.py --columns '1.2 GHz grade' \
+		--level l2pc_slice $(G1200_SLICE)/final.def --level l2pc_top $(G1200_TOP)/6_final.def
 	$(MAKE) records RECORDS=$(G1200)/records RECORD_SUFFIX=_g1200 RECORD_SLICE_DEF=$(G1200_SLICE)/final.def \
 		RECORD_SLICE_NETLIST=$(G1200_SLICE)/final.v RECORD_TOP_DEF=$(G1200_TOP)/6_final.def \
 		RECORD_TOP_NETLIST=$(G1200_TOP)/6_final.v \
