@@ -1728,8 +1728,9 @@ The grade has its own constraints in ``constraints/g1200/``, its own flow
 targets in ``g1200.mk``, which build into ``build/g1200/``, and its own
 sign-off configurations ``l2pc_slice_g1200`` and ``l2pc_top_g1200``. Their
 locked limits differ from 1.1's only in the period and the SRAM power given
-below. The figures of this section are estimates, 1.1's records worked
-through at the new period. The grade's own runs replace them.
+below. The figures of this section up to As built are estimates, 1.1's
+records worked through at the new period. As built gives the grade's own
+runs.
 
 Clocks
 ~~~~~~
@@ -1978,7 +1979,7 @@ Hold does not depend on the period, and neither do the clock slew and the
 spread of the port registers around their mean arrival (24.3 ps in 1.1,
 against 5% of the period, now 41.65 ps). More SLVT makes short paths
 shorter, though, so the grade's hold delay cells are counted by ``make
-cell-census`` and compared with 1.1's 897 in a slice and 4,238 at the top.
+g1200-hold-cells`` and compared with 1.1's 897 in a slice and 4,238 at the top.
 
 The outline stays that of 1.0, which was sized for 62% starting
 utilization from 1.0's synthesized areas (see RTL freeze). The grade's
@@ -2011,16 +2012,17 @@ What stays, and how it is checked
    * - top outline, the 703.296 x 468.990 um box with its notch
      - the ``die_area_um2`` goal of the grade's top limits; the top's
        floorplan check (``scripts/check_top_floorplan.tcl``, which ``make
-       top-checks`` runs) on the grade's placement and final DEF; the pin
+       g1200-top-checks`` runs) on the grade's placement and final DEF; the pin
        comparison in the next row
    * - top pins, their layers and positions, and their order on every edge
-     - a check of the grade that compares the top's pins, their order and
-       the outline in the grade's final DEF with 1.1's, and fails on any
-       difference (still being written)
+     - ``make g1200-top-pins`` (``scripts/check_top_pins.py``) compares the
+       outline, every signal pin's layer, position and size, the order of
+       pins along each edge and, on the final DEF, the supply straps with
+       1.1's (``signoff/l2pc_top_eco.pins``), and fails on any difference
    * - slice outline, 105.84 x 192.24 um
      - the ``die_area_um2`` goal of the grade's slice limits; the slice's
        floorplan check (``scripts/check_floorplan.tcl``, which ``make
-       slice-checks`` runs) on the grade's placement
+       g1200-slice-checks`` runs) on the grade's placement
    * - slice pins and macro places
      - the slice's floorplan check. A slice pin or macro may move only
        where a report shows the need, and the top's pins never move
@@ -2032,14 +2034,14 @@ What stays, and how it is checked
        configurations, which keep 1.0's layers and read 1.0's bump array
    * - 36 scan chains, four in each slice
      - the scan shift simulation through every chain of the grade's final
-       netlists (``make slice-scan-sim`` and ``make top-scan-sim``)
+       netlists (``make g1200-slice-scan-sim`` and ``make g1200-top-scan-sim``)
    * - function at every port in every cycle
      - equivalence of each of the grade's final netlists with 1.1's RTL
        (sign-off ``rtl``, and our own formal check, ``make
-       slice-equivalence`` and ``make top-equivalence``); the locked
+       g1200-slice-equivalence`` and ``make g1200-top-equivalence``); the locked
        testbench on the grade's RTL (sign-off ``bench`` of both
        configurations)
    * - hit latency of 9 cycles, 4.0 and 1.0 requests a cycle, a miss every
        25 cycles at ten entries
      - the testbench's figures, which the grade's top limits bind; the hit
-       latency on the grade's final netlists (``make netlist-latency``)
+       latency on the grade's final netlists (``make g1200-netlist-latency``)

@@ -344,3 +344,63 @@ and fix.
      - 0
      - n/a
      - ``l2pc_signoff_record_11``, SIGNOFF PASS (l2pc_top_eco); figures and records byte-equal to the run at 494f44a
+   * - slice
+     - 1.2 GHz grade, first run: 1.0's slice flow on 1.1's RTL at 833 ps (its die grew to 194.40 um tall)
+     - routed
+     - -21.5
+     - -883.4
+     - +6.9
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_g1200_trial``
+   * - slice
+     - 1.2 GHz grade, 1.0's die kept; clock gate cloning and useful skew tried at the clock tree, no gain
+     - routed
+     - -33.1
+     - -2850.9
+     - +6.1
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_g1200_trial``
+   * - slice
+     - 1.2 GHz grade, fill interface re-split to 55%
+     - routed
+     - -0.2
+     - -0.2
+     - +8.0
+     - 531 at repair
+     - 0
+     - n/a
+     - ``l2pc_g1200_trial``; 598 s of detailed routing, SLVT 28.3% (over the cap)
+   * - slice
+     - 1.2 GHz grade, scan_en's at-speed setup out of the layout constraints, SLVT given back on the placement
+     - routed
+     - 0 (+22.9)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,380
+     - ``l2pc_g1200_trial``; SLVT 21.9%
+   * - top
+     - 1.2 GHz grade on the final grade slice's views
+     - routed
+     - 0 (+15.8)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - n/a
+     - ``l2pc_g1200_trial``; flat timing +90.6 ps across the slices at SS
+   * - slice
+     - 1.2 GHz grade, whole sign-off run of ``l2pc_slice_g1200`` with ``--record``
+     - sign-off
+     - +33.4
+     - 0
+     - +7.9
+     - n/a
+     - 0
+     - 5,380
+     - ``l2pc_signoff_record_g1200``, SIGNOFF PASS (l2pc_slice_g1200)
