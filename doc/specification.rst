@@ -2045,3 +2045,49 @@ What stays, and how it is checked
        25 cycles at ten entries
      - the testbench's figures, which the grade's top limits bind; the hit
        latency on the grade's final netlists (``make g1200-netlist-latency``)
+
+As built
+~~~~~~~~
+
+The grade closed at 833 ps without an RTL change, so its RTL is 1.1's and
+no patch follows ``eco/rtl.patch``. ``runs/l2pc_g1200_trial.rst`` records
+how, and ``runs/l2pc_signoff_record_g1200.rst`` the whole sign-off runs.
+Three changes against 1.0's flow were needed, each from a report of the
+grade:
+
+* The fill interface (``mem_fill_*``) takes 55% of the period outside the
+  slice instead of 60%. The first routed slices missed by up to 33 ps from
+  the fill port to the miss table's word clock gates, which the tree clocks
+  about 107 ps ahead of their flops, while flat timing read +89.6 ps through
+  that interface. Flat timing of the final layouts still reads +90.6 ps
+  across the slice boundary at SS.
+* The layout constraints no longer time ``scan_en``'s setup at speed. It is
+  held low in functional operation and shifts at 10 ns, where sign-off's
+  shift mode times it, and at 833 ps its paths to the clock gates took over
+  the repair and crowded the miss table until detailed routing needed ten
+  minutes.
+* The slice's placement gives the setup slack above a 20 ps reserve back as
+  LVT cells, because the repair at 833 ps took the routed slice to 28.3%
+  SLVT, over the cap.
+
+The slice's outline is 1.0's, no longer derived from the synthesized area,
+which is about 2% larger at 833 ps and made the first slice 2.16 um taller.
+Copying clock gates and spending skew on data paths in the clock tree were
+tried and gained nothing (the tree's reserve for routing takes up its skew
+limit).
+
+================================= =================== ===================
+figure                            slice               top
+================================= =================== ===================
+setup at SS, sign-off             +33.4 ps            +6.4 ps
+hold, sign-off                    +7.9 ps (FF)        +8.4 ps (FF)
+flat timing at SS, functional     +90.6 ps across     +8.5 ps, both
+                                  the slices          levels flat
+SLVT share                        21.9%               7.9%
+placed utilization (placement)    63.8%               54% (design area)
+placed cells                      31,898              66,351
+hold cells (1.1)                  1,081 (897)         3,887 (4,238)
+clock slew at TT, sign-off        41.8 ps             32.1 ps
+power, sign-off                   100.7 mW            822.5 mW
+static drop, VDD, sign-off        0.27%               1.67%
+================================= =================== ===================

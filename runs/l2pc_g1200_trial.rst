@@ -1,5 +1,5 @@
 1.2 GHz grade: trial and closure of placed and routed timing
-===========================================================
+============================================================
 
 The grade is release 1.1's RTL (``rtl/`` with ``eco/rtl.patch``) laid out
 anew at 833 ps. Every run below used ``make g1200-slice-views`` and
@@ -80,19 +80,19 @@ Two more changes came from the routed results:
   (``repair_timing -recover_power``), which took the placement to 8.2% and
   the routed slice to 21.9%.
 
-============================  ==========  ==========  ===========  ===========
+============================  ==========  ==========  =============  ===========
 Slice, flow at SS             first run   outline     fill re-split  final
                                           kept        (60% → 55%)
-============================  ==========  ==========  ===========  ===========
-die (um)                      105.84 x    105.84 x    105.84 x     105.84 x
-                              194.40      192.24      192.24       192.24
-setup, clock tree (ps)        -24.9       -19.4       0 (+20.6)    0
-setup, routed (ps)            -21.5       -33.1       -0.2 (scan)  0 (+22.9)
-hold, routed FF (ps)          +6.9        +6.1        +8.0         +8.2
-detailed route                31 s        31 s        598 s        40 s
-router violations             0           0           0            0
-SLVT, final                   --          --          28.3%        21.9%
-============================  ==========  ==========  ===========  ===========
+============================  ==========  ==========  =============  ===========
+die (um)                      105.84 x    105.84 x    105.84 x       105.84 x
+                              194.40      192.24      192.24         192.24
+setup, clock tree (ps)        -24.9       -19.4       0              0 (+23.9)
+setup, routed (ps)            -21.5       -33.1       -0.2 (scan)    0 (+22.9)
+hold, routed FF (ps)          +6.9        +6.1        +8.0           +8.2
+detailed route                31 s        31 s        598 s          40 s
+router violations             0           0           0              0
+SLVT, final                   --          --          28.3%          21.9%
+============================  ==========  ==========  =============  ===========
 
 With the final scripts, sign-off's functional constraints leave no endpoint
 below 0 ps at SS, on the placement or the routed slice. Endpoints below the

@@ -133,3 +133,31 @@ l2pc_top_eco,setup_slack_ns,0.048988
 l2pc_top_eco,synth_cells,42573
 l2pc_top_eco,timed_endpoints,76336
 l2pc_top_eco,wire_length_um,1.59661e+06
+l2pc_top_g1200,bench_fill_round_trip_cycles,250
+l2pc_top_g1200,bench_hit_latency_cycles,9
+l2pc_top_g1200,bench_invalidate_requests_per_cycle,1
+l2pc_top_g1200,bench_miss_entries,10
+l2pc_top_g1200,bench_miss_interval_cycles,25
+l2pc_top_g1200,bench_port_requests_per_cycle,4
+l2pc_top_g1200,bench_replacement_reset_handshakes,366
+l2pc_top_g1200,bench_saturation_line_writes,207
+l2pc_top_g1200,bench_slice_requests_per_cycle,1
+l2pc_top_g1200,bench_workload_cycles,7833
+l2pc_top_g1200,bench_workload_line_reads,1465
+l2pc_top_g1200,bench_workload_line_writes,226
+l2pc_top_g1200,bench_workload_requests,12000
+l2pc_top_g1200,bench_writeback_lookups,27
+l2pc_top_g1200,cell_area_um2,10837
+l2pc_top_g1200,core_area_um2,324793
+l2pc_top_g1200,die_area_um2,329839
+l2pc_top_g1200,excepted_endpoints,394
+l2pc_top_g1200,exceptions,16
+l2pc_top_g1200,hold_slack_ns,0.008386
+l2pc_top_g1200,max_delays_ns,0.833
+l2pc_top_g1200,miss_entries_round_trip,250
+l2pc_top_g1200,period_ns,0.833
+l2pc_top_g1200,power_mw,822.491
+l2pc_top_g1200,setup_slack_ns,0.006394
+l2pc_top_g1200,synth_cells,42325
+l2pc_top_g1200,timed_endpoints,76336
+l2pc_top_g1200,wire_length_um,1.62272e+06
