@@ -9,7 +9,7 @@ G1200_TOP_REPORT ?= build/signoff/l2pc_top_g1200/report.json
 
 .PHONY: own-checks-g1200 g1200-same-function g1200-slice-checks g1200-top-checks \
 	g1200-slice-equivalence g1200-top-equivalence g1200-slice-scan-sim g1200-top-scan-sim \
-	g1200-flat-timing g1200-netlist-latency g1200-clock-figures g1200-clocks g1200-check-cases \
+	g1200-flat-timing g1200-netlist-latency g1200-clock-figures g1200-clocks g1200-check-cases g1200-clock-slew \
 	ci-g1200-function ci-g1200-slice-early ci-g1200-top-early
 
 own-checks-g1200:
@@ -21,6 +21,7 @@ own-checks-g1200:
 	$(MAKE) g1200-flat-timing
 	$(MAKE) g1200-netlist-latency
 	$(MAKE) g1200-clock-figures
+	$(MAKE) g1200-clock-slew
 	$(MAKE) g1200-check-cases
 
 # The four-state run after reset is 1.1's (x-after-reset-eco), so this stops
@@ -101,8 +102,9 @@ g1200-clocks:
 # The grade's own checks on bad inputs: the clock figures on a missing report,
 # on one with figures taken out and on one made from another layout, the hit
 # latency against a limits file without the goal and against the grade's
-# limit cut to 2 cycles, and the comparison with 1.1's RTL on a grade top
-# without its package.
+# limit cut to 2 cycles, the comparison with 1.1's RTL on a grade top
+# without its package, and the clock slew without its SPEF and against a
+# limit of 10 ps.
 G1200_CASES := build/cases/g1200
 DERIVE_G1200 := python3 $(CASES)/derive_g1200.py
 
@@ -135,7 +137,19 @@ g1200-check-cases:
 	-@$(EXPECT_FAILURE) $(G1200_CASES) same-function-other-rtl \
 		'grade RTL and bench: differ from 1.1, so x-after-reset-eco does not cover them FAIL' -- \
 		$(MAKE) --no-print-directory g1200-same-function G1200_TOP_DESIGN=$(G1200_CASES)/top_without_package.json
-	$(call tally,$(G1200_CASES),6)
+	-@$(EXPECT_FAILURE) $(G1200_CASES) clock-slew-no-spef \
+		'clock_slew l2pc_slice slow func: missing $(G1200_CASES)/none.spef FAIL' -- \
+		env L2PC_LEVEL=l2pc_slice L2PC_TOP=l2pc_slice L2PC_CORNER=slow L2PC_MODE=func L2PC_SLEW_LIMIT= \
+		L2PC_LEFS='$(SLICE_LEFS)' L2PC_LIBS='$(SLICE_LIBS)' L2PC_SDC='$(G1200_SDC_func)' \
+		L2PC_NETLIST=$(G1200_SLICE)/final.v L2PC_SPEF=$(G1200_CASES)/none.spef \
+		$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/clock_slew.tcl
+	-@$(EXPECT_FAILURE) $(G1200_CASES) clock-slew-over-limit \
+		'clock_slew l2pc_slice typical func: worst' 'at most 10 ps FAIL' -- \
+		env L2PC_LEVEL=l2pc_slice L2PC_TOP=l2pc_slice L2PC_CORNER=typical L2PC_MODE=func L2PC_SLEW_LIMIT=10 \
+		L2PC_LEFS='$(SLICE_LEFS)' L2PC_LIBS='$(SLICE_LIBS_TT)' L2PC_SDC='$(G1200_SDC_func)' \
+		L2PC_NETLIST=$(G1200_SLICE)/final.v L2PC_SPEF=$(G1200_SLICE)/final_slow.spef \
+		$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/clock_slew.tcl
+	$(call tally,$(G1200_CASES),8)
 
 # ---------------------------------------------------------------- CI
 
@@ -150,3 +164,39 @@ ci-g1200-slice-early:
 
 ci-g1200-top-early:
 	signoff run signoff/l2pc_top_g1200.toml --early $(G1200_TOP)/3_place.def --out $(CHECKS)/top-g1200-early
+
+# ---------------------------------------------------------------- clock slew
+
+# Slew at every pin of each level's clock network, at each corner and mode,
+# from the final netlist and SPEF. The figures are printed alone: the
+# constraints set no slew limit on clock paths, and the 60 ps that sign-off's
+# clocks check holds at the typical corner binds the registers' clock pins,
+# which that check measures.
+G1200_SLEW_DIR := $(G1200)/clock_slew
+g1200-clock-slew:
+	@mkdir -p $(G1200_SLEW_DIR)
+	@status=0; \
+	for corner in slow typical fast; do \
+		case $$corner in slow) libs='$(SLICE_LIBS)'; view=ss; spef=slow; limit=;; \
+			typical) libs='$(SLICE_LIBS_TT)'; view=tt; spef=slow; limit=;; \
+			*) libs='$(SLICE_LIBS_FF)'; view=ff; spef=fast; limit=;; esac; \
+		for mode in func shift; do \
+			case $$mode in func) sdc='$(G1200_SDC_func)';; *) sdc='$(G1200_SDC_shift)';; esac; \
+			L2PC_LEVEL=l2pc_slice L2PC_TOP=l2pc_slice L2PC_CORNER=$$corner L2PC_MODE=$$mode L2PC_SLEW_LIMIT=$$limit \
+			L2PC_LEFS='$(SLICE_LEFS)' L2PC_LIBS="$$libs" L2PC_SDC="$$sdc" \
+			L2PC_NETLIST=$(G1200_SLICE)/final.v L2PC_SPEF=$(G1200_SLICE)/final_$$spef.spef \
+				$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/clock_slew.tcl \
+				> $(G1200_SLEW_DIR)/slice_$${corner}_$$mode.log 2>&1 || status=1; \
+			grep '^clock_slew ' $(G1200_SLEW_DIR)/slice_$${corner}_$$mode.log \
+				|| { echo "clock_slew l2pc_slice $$corner $$mode: no result FAIL"; status=1; }; \
+			L2PC_LEVEL=l2pc_top L2PC_TOP=l2pc_top L2PC_CORNER=$$corner L2PC_MODE=$$mode L2PC_SLEW_LIMIT=$$limit \
+			L2PC_LEFS='$(TECH_LEF) $(CELL_LEFS) $(G1200_SLICE_LEF)' \
+			L2PC_LIBS="$$libs $(G1200_SLICE)/views/l2pc_slice_$$view.lib" L2PC_SDC=$(G1200_TOP_SDC) \
+			L2PC_NETLIST=$(G1200_TOP)/6_final.v L2PC_SPEF=$(G1200_TOP)/6_final_$$spef.spef \
+				$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/clock_slew.tcl \
+				> $(G1200_SLEW_DIR)/top_$${corner}_$$mode.log 2>&1 || status=1; \
+			grep '^clock_slew ' $(G1200_SLEW_DIR)/top_$${corner}_$$mode.log \
+				|| { echo "clock_slew l2pc_top $$corner $$mode: no result FAIL"; status=1; }; \
+		done; \
+	done; \
+	exit $$status
