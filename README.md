@@ -13,6 +13,80 @@ eight times.
 
 ![Top level, release 1.1: placement with the slices named, and signal routing](runs/l2pc_top_eco_layout.png)
 
+Release 1.1 is the signed-off release. A 1.2 GHz grade of it (release 1.2)
+is under way and described next.
+
+## Release 1.2: the 1.2 GHz grade (work under way)
+
+The grade closes release 1.1's function at 833 ps (1.2 GHz, the DFI clock
+of DDR5-4800 at 1:2) as a drop-in for the same chip floorplan: the same
+RTL and locked testbench, the same top outline, pins and pin order, the same
+slice outline, 136 SRAMs and eight register files, laid out anew from
+synthesis (the specification, section The 1.2 GHz grade; the integration
+notes, section The 1.2 GHz grade, for the DRAM contract in ns). Its
+constraints are in `constraints/g1200/`, its slice scripts in
+`flow/g1200_slice/` (the top runs 1.0's), its make targets in `g1200.mk`
+and `g1200_checks.mk`, its builds in `build/g1200/`, and its sign-off
+configurations are `signoff/l2pc_slice_g1200.toml` and
+`signoff/l2pc_top_g1200.toml` with the locked limits of those names.
+
+No RTL change was needed. The layout levers that closed it, from the
+reports of the trial (`runs/l2pc_g1200_trial.rst`): the fill interface of
+the slice re-split to 55% of the period outside the slice, inside its
+measured flat margin of +89.6 ps; `scan_en`'s setup at speed taken out of
+the layout constraints (it belongs to no mode); SLVT given back as LVT on
+the slice's placement where slack allows; and the slice's die held at 1.0's
+instead of derived from the area. Copying clock gates and spending skew in
+the clock tree gained nothing.
+
+The figures below come from commit `2f4c111` (layouts of the flow at
+`f243b34`), built stage by stage, not by one `make signoff` on a clean
+clone. Both whole sign-off runs ended SIGNOFF PASS
+(`runs/l2pc_signoff_record_g1200.rst`), and `signoff/pending` is empty:
+
+| Target | Limit | Measured, grade | Source |
+|---|---|---|---|
+| core_clk setup at SS, slice | 833 ps, slack >= 0 | +33.4 ps | slice sign-off, SIGNOFF PASS (28 checks) |
+| core_clk setup at SS, top | slack >= 0 | +6.4 ps (lookup input to its port register) | top sign-off, SIGNOFF PASS (29 checks) |
+| hold at FF | slack >= 0 | slice +7.9 ps, top +8.4 ps | sign-off |
+| flat timing across both levels | slack >= 0 | +8.5 ps at SS, +90.6 ps across the slice boundary; passes at SS, TT and FF in both modes | `make g1200-flat-timing` |
+| port registers' spread | within 41.65 ps of the mean | 13.4 ps (slice), 22.0 ps (top) at SS | sign-off `clocks` |
+| clock-pin slew | at most 60 ps | 41.8 ps (slice), 32.1 ps (top) | sign-off `clocks` |
+| static IR drop | slice 0.5%, top 2.0% | 0.265%, 1.667% (at 822.5 mW) | sign-off `ir` |
+| SLVT share | at most 28% each level | slice 21.9%, top 7.9% | `make g1200-slice-checks g1200-top-checks` |
+| outline, pins, pin order | 1.1's | equal | `make g1200-top-pins`, sign-off `goals` |
+| hit latency, rates, miss interval | 9 (at most 11), 4.0, 1.0, 25 x 10 = 250 | 9, 4.0, 1.0, 250 (RTL); 9 (final netlists) | sign-off `bench`; `make g1200-netlist-latency` |
+| equivalence with 1.1's RTL, scan | every flop, 36 chains | both levels equivalent; 77,792 flops shift | `make g1200-*-equivalence`, `make g1200-*-scan-sim` |
+| hold cells (1.1's) | report | slice 1,081 (897), top 3,887 (4,238) | `make g1200-hold-cells` |
+| placed cells, all levels | about 300,000 | 321,535 (8 x 31,898 + 66,351) | `runs/cell_census_g1200.rst` |
+
+![Top level, 1.2 GHz grade: placement and signal routing](runs/l2pc_top_g1200_layout.png)
+
+1.0 and 1.1 still rebuild from the same checkout: `make signoff-build
+eco-build` on a clean clone of `1b952be`, which holds the grade's Makefile
+changes, gave 1.0's and 1.1's final DEFs, netlists and views byte-equal to
+1.1's run of record, and their GDS equal but for the dates in the headers.
+
+Open for the grade:
+
+- The grade is not released: `make signoff` has not run in one go on a
+  clean clone, there is no run of record, and there are no hand-off views
+  of the grade (`make handoff` still writes 1.1's).
+- The top's setup margin at SS is +6.4 ps, on the lookup inputs' paths to
+  their port registers, the plan's predicted tightest path at the top.
+- The clock slew at every pin of the top's clock tree reaches 73.2 ps at
+  the typical corner on trunk buffer inputs (82.4 ps at SS); no limit binds
+  those pins, sign-off's 60 ps binds the registers' clock pins (32.1 ps),
+  and 1.1's top reads 79.6 ps on the same measure.
+- The slice's floorplan check still reads its flow settings from 1.0's
+  scripts (`flow/l2pc_slice`), because the grade's floorplan no longer
+  sizes the core from the area; its layout items read the grade's DEF.
+- The four-state run after reset and the netlist latency simulation run
+  their bench at 909 ps; both are zero-delay simulations, in which only the
+  reset length in cycles depends on it.
+- The same mutants survive as in 1.1 (none visible at a port), and the
+  weaknesses listed for 1.1 below that are not about the ECO carry over.
+
 ## Release 1.1
 
 Release 1.1 makes a flush step's write that DRAM answers with an error dirty
@@ -160,8 +234,10 @@ and OpenROAD. Which tool runs each step, with versions, is in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design description, testbench, coverage and mutants on 1.0's RTL and on the patched RTL, the four-state reset check, the project's checks on their bad inputs (`make check-cases`), both levels' full-size 1.0 flows through detailed routing with zero negative slack and no router violation, floorplan and scan checks, equivalence of each level's final netlist with its RTL, scan shift through all 36 chains, the early sign-off run of each level, and the slice ECO through detailed routing with its own checks: zero negative slack, no router violation, the frozen exceptions against the change list, equivalence of the ECO netlist with the patched RTL and scan shift through its chains |
-| `make signoff` | release 1.1: rebuilds 1.0's levels, applies the ECO (`make eco-build`), runs the whole sign-off of `signoff/l2pc_slice_eco.toml` and then `signoff/l2pc_top_eco.toml`, the project's own scripts on the ECO layouts (`make own-checks-eco`: four-state reset run on the patched RTL, floorplan, SLVT and memory-shape checks, equivalence, scan shift through all chains with the new flops, flat timing at three corners in both modes, netlist hit latency, the frozen list, the check cases) and the records (`make records-eco`); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make ci` | the landing checks, on the 1.2 GHz grade: lock, design description, testbench, coverage and mutants on the grade's RTL (1.1's) with the locked testbench, the four-state reset check and the project's checks on their small bad inputs (`make check-cases`), then the grade's slice and top through detailed routing with zero negative slack at 833 ps and no router violation, their floorplan, SLVT and memory-shape checks, the top's pins against 1.1's, equivalence of each level's final netlist with its RTL, scan shift through all 36 chains, and the early sign-off run of each level. 1.0's and 1.1's flows are not in CI: their scripts do not change, and `make signoff-1.0` and `make signoff-1.1` rebuild them |
+| `make signoff` | the 1.2 GHz grade: builds the grade's slice and top to GDS and views (`make g1200-build`), runs the whole sign-off of `signoff/l2pc_slice_g1200.toml` and then `signoff/l2pc_top_g1200.toml`, the project's own scripts on the grade (`make own-checks-g1200`: four-state reset run, floorplan, SLVT and memory-shape checks, equivalence, scan shift through all 36 chains, flat timing at three corners in both modes, netlist hit latency, sign-off's clock figures by corner and mode, clock slew at every pin of the trees, the grade's check cases) and the records (`make records-g1200`); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff-1.1` | release 1.1: rebuilds 1.0's levels, applies the ECO (`make eco-build`), runs the whole sign-off of `signoff/l2pc_slice_eco.toml` and `signoff/l2pc_top_eco.toml`, the own scripts on the ECO layouts (`make own-checks-eco`) and the records (`make records-eco`) |
+| `make g1200-slice-views`, `make g1200-top-final` | the grade's slice to its final layout, GDS and views, and the grade's top on them; `make g1200-slice-causes` and `make g1200-top-causes CAUSE_STAGE=... CAUSE_BOUND=...` count a stage's setup endpoints below a bound by cause and list every spine hop; `make g1200-paths` gives the loop's and the tag SRAM address's worst paths; `make g1200-top-pins` and `make g1200-hold-cells` hold the top to 1.1's outline, pins and order, and count hold cells beside 1.1's |
 | `make signoff-1.0` | release 1.0's sign-off from the same checkout, with its own scripts and records |
 | `make handoff` | release 1.1's hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, an SDC for each mode and corner, pin lists) from the ECO layouts, in `build/handoff/` with a `MANIFEST`, each SDC checked at its corner and the top's Liberty against full timing (the integration notes, section Hand-off views); `make handoff-1.0` writes 1.0's to `build/handoff_1.0/` |
 | `make eco-plan`, `make eco-slice`, `make eco-top` | the ECO's netlist plan, the slice ECO to its final layout, GDS and views, and the top's GDS with the new slice (`make eco-paths`: worst paths of the loop and the tag address path before and after) |
@@ -187,8 +263,8 @@ exactly at a fixed thread count (`THREADS`, 4 by default).
 | `models/` | simulation models of the three memory shapes |
 | `tb/` | the self-checking testbench, reference model, DRAM model and register driver |
 | `designs/` | the design descriptions for sign-off, written by `scripts/make_designs.py` |
-| `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, placement, clock tree, routing, final and view stages of each level, and the slice ECO's netlist, placement, routing, repair and final stages |
+| `constraints/` | SDC by level and mode; `constraints/g1200/` those of the 1.2 GHz grade |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, final and view stages of each level, the slice ECO's netlist, placement, routing, repair and final stages, and the grade's slice stages (`flow/g1200_slice`) |
 | `tools/` | the tool layer: synthesis script, make includes, equivalence jobs, tool notes and log excerpts |
 | `scripts/` | the project's own checks, the hand-off scripts, the scripts behind `make records`, and the ECO's netlist step (`eco_netlist.py`), screen (`eco_verify.py`) and frozen list (`eco_frozen.py`) |
 | `tests/` | the four-state reset check, the scan shift testbench, and the check cases: a bad input for every own check |
