@@ -248,8 +248,11 @@ and OpenROAD. Which tool runs each step, with versions, is in
 | `make records` | from the final layouts and sign-off runs as they stand: layout pictures, a cell census by class and the worst paths of each mode, in `build/records/` (`make records-eco` for 1.1's, in `build/records_eco/`) |
 
 The test command that CI runs is `make ci`. On a fresh clone of commit
-`d848017` with an empty build folder and no HOME it passed in 53 min 18 s,
-alone on the machine (1.0's checks alone took 26 min 52 s at `03e84fb`).
+`2f4c111` with an empty build folder and no HOME it passed in 32 min 1 s
+(the grade's function checks 19 min, then its slice and top flows with
+their checks), and the layouts it built were byte-equal to those of the
+figures above. With 1.0's and 1.1's flows in it, it took 53 min 18 s at
+`d848017`.
 `build/` holds everything made; link it to a cache folder if you like, since
 every stage reruns when the content of its inputs changes. The flows repeat
 exactly at a fixed thread count (`THREADS`, 4 by default).
