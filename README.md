@@ -77,13 +77,16 @@ Open for the grade:
 - The clock slew at every pin of the top's clock tree reaches 73.2 ps at
   the typical corner on trunk buffer inputs (82.4 ps at SS); no limit binds
   those pins, sign-off's 60 ps binds the registers' clock pins (32.1 ps),
-  and 1.1's top reads 79.6 ps on the same measure.
+  and 1.1's top reads 79.6 ps on the same measure (`make g1200-clock-slew`,
+  added at `fb26d4b` and run on the same layouts).
 - The slice's floorplan check still reads its flow settings from 1.0's
   scripts (`flow/l2pc_slice`), because the grade's floorplan no longer
   sizes the core from the area; its layout items read the grade's DEF.
 - The four-state run after reset and the netlist latency simulation run
   their bench at 909 ps; both are zero-delay simulations, in which only the
   reset length in cycles depends on it.
+- The interface document still gives the 40 ns minimum reset as 44 cycles
+  of 1.1's clock; the specification's grade section gives 48 at 833 ps.
 - The same mutants survive as in 1.1 (none visible at a port), and the
   weaknesses listed for 1.1 below that are not about the ECO carry over.
 
