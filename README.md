@@ -254,7 +254,8 @@ The test command that CI runs is `make ci`. On a fresh clone of commit
 `2f4c111` with an empty build folder and no HOME it passed in 32 min 1 s
 (the grade's function checks 19 min, then its slice and top flows with
 their checks), and the layouts it built were byte-equal to those of the
-figures above. With 1.0's and 1.1's flows in it, it took 53 min 18 s at
+figures above. It passed again on `27c8298` in 33 min 26 s; the later
+commits change only the README. With 1.0's and 1.1's flows in it, it took 53 min 18 s at
 `d848017`.
 `build/` holds everything made; link it to a cache folder if you like, since
 every stage reruns when the content of its inputs changes. The flows repeat
