@@ -6,3 +6,6 @@ top_synthesize = TOP_RTL='$(1)' TOP_SDC='$(2)' SLICE_LIB_SS='$(3)' PLATFORM_DIR=
 
 # repair of the routed top on extracted wires, a step of the layout tool's own
 TOP_ROUTE_REPAIR := tools/top_route_repair.tcl
+
+# the 1.2 GHz grade's, which aims above zero setup slack
+G1200_TOP_ROUTE_REPAIR := tools/g1200_top_route_repair.tcl
