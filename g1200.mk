@@ -18,7 +18,7 @@ G1200_TOP_RTL = $(call design_files,designs/l2pc_top_g1200.json)
 G1200_SLICE_VARS = SLICE=$(G1200_SLICE) SLICE_FLOW=flow/g1200_slice SLICE_RTL='$(G1200_SLICE_RTL)' \
 	SLICE_SYNTH_SDC='$(G1200_SLICE_SDC)' SLICE_LAYOUT_SDC='$(G1200_SLICE_SDC)'
 # the top's, on the grade's slice views and GDS
-G1200_TOP_VARS = TOP=$(G1200_TOP) TOP_SDC=$(G1200_TOP_SDC) TOP_RTL='$(G1200_TOP_RTL)' \
+G1200_TOP_VARS = TOP=$(G1200_TOP) TOP_SDC=$(G1200_TOP_SDC) TOP_CTS=flow/g1200_top/cts.tcl TOP_ROUTE_REPAIR=$(G1200_TOP_ROUTE_REPAIR) TOP_RTL='$(G1200_TOP_RTL)' \
 	SLICE_VIEWS=$(G1200_SLICE)/views SLICE_GDS=$(G1200_SLICE)/final.gds
 
 .PHONY: g1200-rtl g1200-slice-synth g1200-slice-place g1200-slice-final g1200-slice-views g1200-slice \

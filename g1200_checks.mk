@@ -103,8 +103,8 @@ g1200-clocks:
 # on one with figures taken out and on one made from another layout, the hit
 # latency against a limits file without the goal and against the grade's
 # limit cut to 2 cycles, the comparison with 1.1's RTL on a grade top
-# without its package, and the clock slew without its SPEF and against a
-# limit of 10 ps.
+# without its package, and the clock slew without its SPEF, against a
+# limit of 10 ps and with no limit in the constraints.
 G1200_CASES := build/cases/g1200
 DERIVE_G1200 := python3 $(CASES)/derive_g1200.py
 
@@ -139,17 +139,27 @@ g1200-check-cases:
 		$(MAKE) --no-print-directory g1200-same-function G1200_TOP_DESIGN=$(G1200_CASES)/top_without_package.json
 	-@$(EXPECT_FAILURE) $(G1200_CASES) clock-slew-no-spef \
 		'clock_slew l2pc_slice slow func: missing $(G1200_CASES)/none.spef FAIL' -- \
-		env L2PC_LEVEL=l2pc_slice L2PC_TOP=l2pc_slice L2PC_CORNER=slow L2PC_MODE=func L2PC_SLEW_LIMIT= \
+		env L2PC_LEVEL=l2pc_slice L2PC_TOP=l2pc_slice L2PC_CORNER=slow L2PC_MODE=func \
 		L2PC_LEFS='$(SLICE_LEFS)' L2PC_LIBS='$(SLICE_LIBS)' L2PC_SDC='$(G1200_SDC_func)' \
 		L2PC_NETLIST=$(G1200_SLICE)/final.v L2PC_SPEF=$(G1200_CASES)/none.spef \
 		$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/clock_slew.tcl
+	@sed 's/^set_max_transition -clock_path 60 /set_max_transition -clock_path 10 /' $(G1200_SDC)/l2pc_slice_io.sdc \
+		> $(G1200_CASES)/io_limit_10.sdc
 	-@$(EXPECT_FAILURE) $(G1200_CASES) clock-slew-over-limit \
 		'clock_slew l2pc_slice typical func: worst' 'at most 10 ps FAIL' -- \
-		env L2PC_LEVEL=l2pc_slice L2PC_TOP=l2pc_slice L2PC_CORNER=typical L2PC_MODE=func L2PC_SLEW_LIMIT=10 \
-		L2PC_LEFS='$(SLICE_LEFS)' L2PC_LIBS='$(SLICE_LIBS_TT)' L2PC_SDC='$(G1200_SDC_func)' \
+		env L2PC_LEVEL=l2pc_slice L2PC_TOP=l2pc_slice L2PC_CORNER=typical L2PC_MODE=func \
+		L2PC_LEFS='$(SLICE_LEFS)' L2PC_LIBS='$(SLICE_LIBS_TT)' \
+		L2PC_SDC='$(G1200_SDC)/l2pc_slice_clock.sdc constraints/l2pc_slice_func.sdc $(G1200_CASES)/io_limit_10.sdc' \
 		L2PC_NETLIST=$(G1200_SLICE)/final.v L2PC_SPEF=$(G1200_SLICE)/final_slow.spef \
 		$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/clock_slew.tcl
-	$(call tally,$(G1200_CASES),8)
+	-@$(EXPECT_FAILURE) $(G1200_CASES) clock-slew-no-limit \
+		'clock_slew l2pc_slice slow func: 0 clock-path slew limits in' 'one asked FAIL' -- \
+		env L2PC_LEVEL=l2pc_slice L2PC_TOP=l2pc_slice L2PC_CORNER=slow L2PC_MODE=func \
+		L2PC_LEFS='$(SLICE_LEFS)' L2PC_LIBS='$(SLICE_LIBS)' \
+		L2PC_SDC='$(G1200_SDC)/l2pc_slice_clock.sdc constraints/l2pc_slice_func.sdc constraints/l2pc_slice_io.sdc' \
+		L2PC_NETLIST=$(G1200_SLICE)/final.v L2PC_SPEF=$(G1200_SLICE)/final_slow.spef \
+		$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/clock_slew.tcl
+	$(call tally,$(G1200_CASES),9)
 
 # ---------------------------------------------------------------- CI
 
@@ -168,34 +178,34 @@ ci-g1200-top-early:
 # ---------------------------------------------------------------- clock slew
 
 # Slew at every pin of each level's clock network, at each corner and mode,
-# from the final netlist and SPEF. The figures are printed alone: the
-# constraints set no slew limit on clock paths, and the 60 ps that sign-off's
-# clocks check holds at the typical corner binds the registers' clock pins,
-# which that check measures.
+# from the final netlist and SPEF, against the clock-path slew limit that the
+# grade's constraints set (the specification, section "The 1.2 GHz grade").
+# Sign-off's clocks check reads the registers' clock pins at the typical
+# corner alone; this reads every pin of both trees at every corner.
 G1200_SLEW_DIR := $(G1200)/clock_slew
 g1200-clock-slew:
 	@mkdir -p $(G1200_SLEW_DIR)
 	@status=0; \
 	for corner in slow typical fast; do \
-		case $$corner in slow) libs='$(SLICE_LIBS)'; view=ss; spef=slow; limit=;; \
-			typical) libs='$(SLICE_LIBS_TT)'; view=tt; spef=slow; limit=;; \
-			*) libs='$(SLICE_LIBS_FF)'; view=ff; spef=fast; limit=;; esac; \
+		case $$corner in slow) libs='$(SLICE_LIBS)'; view=ss; spef=slow;; \
+			typical) libs='$(SLICE_LIBS_TT)'; view=tt; spef=slow;; \
+			*) libs='$(SLICE_LIBS_FF)'; view=ff; spef=fast;; esac; \
 		for mode in func shift; do \
 			case $$mode in func) sdc='$(G1200_SDC_func)';; *) sdc='$(G1200_SDC_shift)';; esac; \
-			L2PC_LEVEL=l2pc_slice L2PC_TOP=l2pc_slice L2PC_CORNER=$$corner L2PC_MODE=$$mode L2PC_SLEW_LIMIT=$$limit \
+			L2PC_LEVEL=l2pc_slice L2PC_TOP=l2pc_slice L2PC_CORNER=$$corner L2PC_MODE=$$mode \
 			L2PC_LEFS='$(SLICE_LEFS)' L2PC_LIBS="$$libs" L2PC_SDC="$$sdc" \
 			L2PC_NETLIST=$(G1200_SLICE)/final.v L2PC_SPEF=$(G1200_SLICE)/final_$$spef.spef \
 				$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/clock_slew.tcl \
 				> $(G1200_SLEW_DIR)/slice_$${corner}_$$mode.log 2>&1 || status=1; \
-			grep '^clock_slew ' $(G1200_SLEW_DIR)/slice_$${corner}_$$mode.log \
+			grep -E '^(clock_slew |  over: )' $(G1200_SLEW_DIR)/slice_$${corner}_$$mode.log \
 				|| { echo "clock_slew l2pc_slice $$corner $$mode: no result FAIL"; status=1; }; \
-			L2PC_LEVEL=l2pc_top L2PC_TOP=l2pc_top L2PC_CORNER=$$corner L2PC_MODE=$$mode L2PC_SLEW_LIMIT=$$limit \
+			L2PC_LEVEL=l2pc_top L2PC_TOP=l2pc_top L2PC_CORNER=$$corner L2PC_MODE=$$mode \
 			L2PC_LEFS='$(TECH_LEF) $(CELL_LEFS) $(G1200_SLICE_LEF)' \
 			L2PC_LIBS="$$libs $(G1200_SLICE)/views/l2pc_slice_$$view.lib" L2PC_SDC=$(G1200_TOP_SDC) \
 			L2PC_NETLIST=$(G1200_TOP)/6_final.v L2PC_SPEF=$(G1200_TOP)/6_final_$$spef.spef \
 				$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/clock_slew.tcl \
 				> $(G1200_SLEW_DIR)/top_$${corner}_$$mode.log 2>&1 || status=1; \
-			grep '^clock_slew ' $(G1200_SLEW_DIR)/top_$${corner}_$$mode.log \
+			grep -E '^(clock_slew |  over: )' $(G1200_SLEW_DIR)/top_$${corner}_$$mode.log \
 				|| { echo "clock_slew l2pc_top $$corner $$mode: no result FAIL"; status=1; }; \
 		done; \
 	done; \

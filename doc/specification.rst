@@ -1975,7 +1975,7 @@ the cap leaves room for about 2,000 more SLVT cells in a slice and about
 15,000 at the top. ``scripts/check_slvt_share.tcl`` measures the share on
 each final layout of the grade.
 
-Hold does not depend on the period, and neither do the clock slew and the
+Hold does not depend on the period, and neither does the
 spread of the port registers around their mean arrival (24.3 ps in 1.1,
 against 5% of the period, now 41.65 ps). More SLVT makes short paths
 shorter, though, so the grade's hold delay cells are counted by ``make
@@ -1985,6 +1985,40 @@ The outline stays that of 1.0, which was sized for 62% starting
 utilization from 1.0's synthesized areas (see RTL freeze). The grade's
 cells will take somewhat more area, and the slice's floorplan check reports
 the placed utilization against its band of 56% to 70%.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+Sign-off holds the registers' clock pins to 60 ps at TT, and says nothing
+about the tree's own cells or the memories' clock pins. A production SDC at
+1.2 GHz limits every pin of the clock network, so the grade's constraints
+set ``set_max_transition -clock_path 60 [all_clocks]`` at both levels and in
+both modes, and the limit holds at every corner, which in practice means SS.
+Three things set the figure.
+
+* The flops. The kit's scan flop (``SDFHx1``, LVT, SS) takes 77.5 ps from
+  clock to output at 40 ps of clock slew and 83.5 ps at 80 ps, with a
+  2.9 fF load. That is 0.15 ps for each ps of slew. Timing counts it, but it
+  is delay that no path gets back, and sign-off already draws the line for
+  these pins at 60 ps.
+* The SRAMs. Their views give a clock-to-output of 218 ps for any clock
+  slew from 9 to 227 ps, so timing cannot show what a slow edge costs inside
+  the memory. We hold the memories' clock pins to the registers' figure,
+  well inside the range of the views.
+* The tree's skew. The tree's buffers (``BUFx12f``, SLVT, SS) take 0.08 ps
+  longer for each ps of input slew, about 3.3 ps a stage between 40 and
+  80 ps. The tree builder balances on its own estimate of the slew, and on
+  the first routed top the trunk came out at 82 ps where it had aimed at
+  45 ps. A stage that ends at 60 ps can therefore be off by about 5 ps from
+  what was balanced, and two such stages on one side by 10 ps, under half of
+  the tree's 25 ps skew bound.
+
+So every clock pin gets the registers' 60 ps, at every corner. ``make
+g1200-clock-slew`` reads the slew at every pin that a clock reaches (tree
+buffers, clock gates, muxes and the clock pins of registers and memories)
+from each level's final netlist and SPEF, at SS, TT and FF in both modes,
+takes the limit from the constraints and fails on any pin over it. 1.0's and
+1.1's constraints keep no such limit, and their trees stay as they were.
 
 Throughput and DRAM latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -33,3 +33,9 @@ if {![info exists port_hold_margin]} {
 set_input_delay {*}$outside -min [expr {-$port_hold_margin}] $inputs
 set_output_delay {*}$outside -max [expr {0.6 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# clock network
+# Every pin that a clock reaches, tree cells and clock gates included, is held
+# to the grade's clock-path slew limit (the specification, section "The 1.2 GHz
+# grade"). The shift mode reads this file too.
+set_max_transition -clock_path 60 [all_clocks]

@@ -26,6 +26,11 @@ create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 150 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
+# Every pin that a clock reaches, tree cells and clock gates included, is held
+# to the grade's clock-path slew limit in both modes (the specification,
+# section "The 1.2 GHz grade").
+set_max_transition -clock_path 60 [all_clocks]
+
 # test controls
 # scan_en and test_mode are static in each mode: low in func, high in shift.
 if {$mode eq "func"} {

@@ -12,9 +12,15 @@ estimate_parasitics -placement
 # The tree builder balances the memories' clock pins with the registers, each
 # behind a buffer of its own, so they stay on the tree. Kept off it, they
 # would hang on far leaves, about 200 ps late.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+#
+# The grade holds every clock pin to 60 ps at SS. A bank-0 memory's clock pin
+# lies at the top of its west edge, 46 um of channel below the nearest row, so
+# its leaf buffer may be one of the two largest, and the builder aims 5 ps
+# lower than 1.0's.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL \
-    -no_inverters -max_skew 25 -max_slew 45 -apply_ndr none
+    -no_inverters -max_skew 25 -max_slew 40 -apply_ndr none
 
 estimate_parasitics -placement
 detailed_placement

@@ -5,6 +5,7 @@
 
 TOP := build/top_flow
 TOP_FLOW := flow/l2pc_top
+TOP_CTS = $(TOP_FLOW)/cts.tcl
 TOP_SDC := constraints/l2pc_top.sdc
 TOP_RTL := $(or $(call design_files,designs/l2pc_top.json),rtl/l2pc_pkg.sv $(filter-out rtl/l2pc_pkg.sv,$(wildcard rtl/*.sv)))
 
@@ -81,10 +82,10 @@ $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call layout,$(TOP_FLOW)/place.tcl,$(TOP)/3_place.log)
 
 $(TOP)/cts.stamp: $(TOP)/3_place.odb FORCE
-	@scripts/stamp.sh $@ '$(TOOL_VERSIONS)' $(TOP)/place.stamp $(SLICE_LIB_FF) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/cts.tcl flow/common/scan.tcl
+	@scripts/stamp.sh $@ '$(TOOL_VERSIONS)' $(TOP)/place.stamp $(SLICE_LIB_FF) $(TOP_FLOW)/corners.tcl $(TOP_CTS) flow/common/scan.tcl
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
-	$(call layout,$(TOP_FLOW)/cts.tcl,$(TOP)/4_cts.log)
+	$(call layout,$(TOP_CTS),$(TOP)/4_cts.log)
 
 $(TOP)/grt.stamp: $(TOP)/4_cts.odb FORCE
 	@scripts/stamp.sh $@ '$(TOOL_VERSIONS)' $(TOP)/cts.stamp $(TOP_FLOW)/grt.tcl
