@@ -9,13 +9,14 @@ G1200 := build/g1200
 G1200_SLICE := $(G1200)/l2pc_slice
 G1200_TOP := $(G1200)/top_flow
 G1200_SDC := constraints/g1200
+G1200_SLICE_FLOW := flow/g1200_slice
 G1200_SLICE_SDC := $(G1200_SDC)/l2pc_slice_clock.sdc $(G1200_SDC)/l2pc_slice_flow.sdc $(G1200_SDC)/l2pc_slice_io.sdc
 G1200_TOP_SDC := $(G1200_SDC)/l2pc_top.sdc
 G1200_SLICE_RTL = $(addprefix $(ECO)/,$(SLICE_RTL))
 G1200_TOP_RTL = $(call design_files,designs/l2pc_top_g1200.json)
 
 # the slice's make variables for the grade
-G1200_SLICE_VARS = SLICE=$(G1200_SLICE) SLICE_FLOW=flow/g1200_slice SLICE_RTL='$(G1200_SLICE_RTL)' \
+G1200_SLICE_VARS = SLICE=$(G1200_SLICE) SLICE_FLOW=$(G1200_SLICE_FLOW) SLICE_RTL='$(G1200_SLICE_RTL)' \
 	SLICE_SYNTH_SDC='$(G1200_SLICE_SDC)' SLICE_LAYOUT_SDC='$(G1200_SLICE_SDC)'
 # the top's, on the grade's slice views and GDS
 G1200_TOP_VARS = TOP=$(G1200_TOP) TOP_SDC=$(G1200_TOP_SDC) TOP_RTL='$(G1200_TOP_RTL)' \

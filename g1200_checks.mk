@@ -36,11 +36,13 @@ g1200-same-function:
 
 # layouts
 # The floorplan check reads the placement, as for 1.0 and 1.1: the final DEF
-# holds fill, which its utilization band does not allow for.
+# holds fill, which its utilization band does not allow for. It reads the
+# grade's flow settings, which keep 1.0's die.
 g1200-slice-checks:
 	scripts/check_no_256x64.sh $(G1200_SLICE)/synth.v $(G1200_SLICE)/final.def $(G1200_SLICE)/final.gds
 	scripts/check_slvt_share.tcl $(G1200_SLICE)/final.def
-	L2PC_LEFS='$(SLICE_LEFS)' L2PC_DEF=$(G1200_SLICE)/place.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	L2PC_LEFS='$(SLICE_LEFS)' L2PC_DEF=$(G1200_SLICE)/place.def L2PC_FLOW=$(G1200_SLICE_FLOW) \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 g1200-top-checks:
 	scripts/check_no_256x64.sh $(G1200_TOP)/synth/l2pc_top.v $(G1200_TOP)/3_place.def $(G1200_TOP)/6_final.def \
@@ -103,8 +105,9 @@ g1200-clocks:
 # on one with figures taken out and on one made from another layout, the hit
 # latency against a limits file without the goal and against the grade's
 # limit cut to 2 cycles, the comparison with 1.1's RTL on a grade top
-# without its package, and the clock slew without its SPEF and against a
-# limit of 10 ps.
+# without its package, the clock slew without its SPEF and against a limit
+# of 10 ps, and the slice's floorplan on flow settings whose die is taller
+# than the layout's.
 G1200_CASES := build/cases/g1200
 DERIVE_G1200 := python3 $(CASES)/derive_g1200.py
 
@@ -149,7 +152,13 @@ g1200-check-cases:
 		L2PC_LEFS='$(SLICE_LEFS)' L2PC_LIBS='$(SLICE_LIBS_TT)' L2PC_SDC='$(G1200_SDC_func)' \
 		L2PC_NETLIST=$(G1200_SLICE)/final.v L2PC_SPEF=$(G1200_SLICE)/final_slow.spef \
 		$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/clock_slew.tcl
-	$(call tally,$(G1200_CASES),8)
+	@$(DERIVE_G1200) flow-setting $(G1200_SLICE_FLOW) $(G1200_CASES)/flow_taller floorplan.tcl die_height_kept 194.40
+	-@$(EXPECT_FAILURE) $(G1200_CASES) floorplan-other-die \
+		"check_floorplan: FAIL the layout's die, 105.840 x 192.240 um, is the flow's (105.84 x 194.40)" \
+		'check_floorplan: 2 failed' -- \
+		env L2PC_LEFS='$(SLICE_LEFS)' L2PC_DEF=$(G1200_SLICE)/place.def L2PC_FLOW=$(G1200_CASES)/flow_taller \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	$(call tally,$(G1200_CASES),9)
 
 # ---------------------------------------------------------------- CI
 

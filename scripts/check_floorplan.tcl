@@ -20,14 +20,33 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 set die [$block getDieArea]
 
-# flow settings
+# flow settings, 1.0's unless L2PC_FLOW names other slice scripts
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow l2pc_slice]
+if {[info exists ::env(L2PC_FLOW)]} {
+    set flow_dir [file normalize $::env(L2PC_FLOW)]
+}
 set text [read [open $flow_dir/setup.tcl]]
 expect [regexp {set signal_layers M2-M5\M} $text] "flow routes signals on M2 to M5"
 expect [regexp {set clock_layers M4-M5\M} $text] "flow routes clocks on M4 to M5"
 set text [read [open $flow_dir/floorplan.tcl]]
-expect [regexp {set target_utilization 0\.62\M} $text] "flow sizes the core for 62% utilization"
-regexp {set core_margin ([0-9.]+)} $text -> core_margin
+if {[regexp {set die_width_kept ([0-9.]+)} $text -> kept_width]} {
+    # The 1.2 GHz grade keeps 1.0's die instead of sizing the core from the
+    # area, so its setting is held to that outline and the layout to the setting.
+    set kept_height none
+    regexp {set die_height_kept ([0-9.]+)} $text -> kept_height
+    expect [expr {$kept_width == 105.84 && $kept_height == 192.24}] \
+        "flow keeps 1.0's die of 105.84 x 192.24 um ($kept_width x $kept_height)"
+    set layout_die [format "%.3f x %.3f" [um [$die dx]] [um [$die dy]]]
+    expect [expr {[string is double -strict $kept_height]
+                  && abs([um [$die dx]] - $kept_width) < 0.001 && abs([um [$die dy]] - $kept_height) < 0.001}] \
+        "the layout's die, $layout_die um, is the flow's ($kept_width x $kept_height)"
+} else {
+    expect [regexp {set target_utilization 0\.62\M} $text] "flow sizes the core for 62% utilization"
+}
+if {![regexp {set core_margin ([0-9.]+)} $text -> core_margin]} {
+    puts "check_floorplan: FAIL no core margin in $flow_dir/floorplan.tcl"
+    exit 1
+}
 expect [regexp {set pin_channel 4\.6\M} $text] "flow keeps 4.6 um pin channels"
 expect [regexp {stitch_scan_chains 4 } [read [open $flow_dir/place.tcl]]] "flow stitches four chains"
 

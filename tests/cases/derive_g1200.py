@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Bad inputs for the 1.2 GHz grade's check cases: sign-off reports and limits.
+"""Bad inputs for the 1.2 GHz grade's check cases: sign-off reports, limits and flow settings.
 
 As in derive.py, every edit must hit exactly the place it names.
 """
 import argparse
 import json
 import re
+import shutil
 import sys
 import tomllib
 from pathlib import Path
@@ -75,6 +76,19 @@ def design_file(args):
     print(f"derive_g1200: {args.file} taken out of the design description")
 
 
+def flow_setting(args):
+    source = Path(args.flow)
+    text = (source / args.file).read_text()
+    pattern = re.compile(rf"^(set {re.escape(args.name)} )\S+$", re.MULTILINE)
+    matches = pattern.findall(text)
+    if len(matches) != 1:
+        fail(f"{source / args.file}: set {args.name} found {len(matches)} times, not once")
+    shutil.rmtree(args.out, ignore_errors=True)
+    shutil.copytree(source, args.out)
+    write(Path(args.out) / args.file, pattern.sub(rf"\g<1>{args.value}", text))
+    print(f"derive_g1200: {args.name} set to {args.value} in a copy of {source}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(required=True)
@@ -103,6 +117,14 @@ def main():
     command.add_argument("out")
     command.add_argument("file")
     command.set_defaults(run=design_file)
+
+    command = commands.add_parser("flow-setting", help="copy a flow folder with one setting of one script changed")
+    command.add_argument("flow")
+    command.add_argument("out")
+    command.add_argument("file")
+    command.add_argument("name")
+    command.add_argument("value")
+    command.set_defaults(run=flow_setting)
 
     args = parser.parse_args()
     args.run(args)

@@ -79,9 +79,6 @@ Open for the grade:
   those pins, sign-off's 60 ps binds the registers' clock pins (32.1 ps),
   and 1.1's top reads 79.6 ps on the same measure (`make g1200-clock-slew`,
   added at `fb26d4b` and run on the same layouts).
-- The slice's floorplan check still reads its flow settings from 1.0's
-  scripts (`flow/l2pc_slice`), because the grade's floorplan no longer
-  sizes the core from the area; its layout items read the grade's DEF.
 - The four-state run after reset and the netlist latency simulation run
   their bench at 909 ps; both are zero-delay simulations, in which only the
   reset length in cycles depends on it.
