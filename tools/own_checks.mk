@@ -41,7 +41,8 @@ flat-timing:
 # The testbench's sustained workload on the top's final netlist with the
 # slice's final netlist in all eight places, the kit's cell models and the
 # memory models, from X and without timing. Its own port wiring holds
-# scan_en, test_mode and scan_in at 0.
+# scan_en, test_mode and scan_in at 0. LATENCY_SIM_ARGS adds plusargs and
+# files to the simulator's command line (the 1.2 GHz grade's period).
 LATENCY_DIR := build/netlist_sim
 LATENCY_TOP_NETLIST ?= $(TOP)/6_final.v
 LATENCY_SLICE_NETLIST ?= $(SLICE)/final.v
@@ -56,7 +57,7 @@ netlist-latency:
 	@tclsh scripts/netlist_bench.tcl $(LATENCY_DIR) $(LATENCY_TOP_NETLIST) $(LATENCY_SLICE_NETLIST)
 	@cd $(LATENCY_DIR) && start=$$(date +%s) && \
 		{ $(SIM) sim -f files.f --top l2pc_tb -nospecify --timescale-override 1ns/1ps --threads $(THREADS) \
-			+test=workload > sim.log 2>&1; status=$$?; }; \
+			+test=workload$(if $(LATENCY_SIM_ARGS), $(LATENCY_SIM_ARGS)) > sim.log 2>&1; status=$$?; }; \
 		grep -E '^(FIGURE hit_latency_cycles|BENCH )' sim.log || tail -5 sim.log; \
 		echo "netlist latency: exit $$status after $$(( $$(date +%s) - start )) s"; \
 		latency=$$(sed -n 's/^FIGURE hit_latency_cycles \([0-9]*\)$$/\1/p' sim.log); \
