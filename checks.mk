@@ -21,11 +21,11 @@ SIGNOFF_ARGS ?=
 ci: ci-g1200-function ci-g1200-cases ci-g1200-slice ci-g1200-top
 	@echo "ci: every check passed"
 
-# the four-state run after reset on the grade's RTL (1.1's), and the
-# project's checks on their small bad inputs
+# the four-state run after reset on the grade's RTL (1.1's) at the grade's
+# period, and the project's checks on their small bad inputs
 ci-g1200-cases:
 	$(MAKE) g1200-same-function
-	$(MAKE) x-after-reset-eco
+	$(MAKE) x-after-reset-g1200
 	$(MAKE) check-cases
 
 # function: lock, design description, testbench, coverage and mutants on the

@@ -7,14 +7,14 @@ G1200_SLICE_RTL_FILES = $(call design_files,$(G1200_SLICE_DESIGN))
 G1200_SLICE_REPORT ?= build/signoff/l2pc_slice_g1200/report.json
 G1200_TOP_REPORT ?= build/signoff/l2pc_top_g1200/report.json
 
-.PHONY: own-checks-g1200 g1200-same-function g1200-slice-checks g1200-top-checks \
+.PHONY: own-checks-g1200 g1200-same-function x-after-reset-g1200 g1200-slice-checks g1200-top-checks \
 	g1200-slice-equivalence g1200-top-equivalence g1200-slice-scan-sim g1200-top-scan-sim \
 	g1200-flat-timing g1200-netlist-latency g1200-clock-figures g1200-clocks g1200-check-cases g1200-clock-slew \
 	ci-g1200-function ci-g1200-slice-early ci-g1200-top-early
 
 own-checks-g1200:
 	$(MAKE) g1200-same-function
-	$(MAKE) x-after-reset-eco
+	$(MAKE) x-after-reset-g1200
 	$(MAKE) g1200-slice-checks g1200-top-checks
 	$(MAKE) g1200-slice-equivalence g1200-top-equivalence
 	$(MAKE) g1200-slice-scan-sim g1200-top-scan-sim
@@ -24,15 +24,39 @@ own-checks-g1200:
 	$(MAKE) g1200-clock-slew
 	$(MAKE) g1200-check-cases
 
-# The four-state run after reset is 1.1's (x-after-reset-eco), so this stops
-# the grade's checks once its RTL or bench stops being 1.1's.
+# The grade's RTL and bench are 1.1's, locked, with no patch after
+# eco/rtl.patch, so its design descriptions must name 1.1's files.
 g1200-same-function:
 	@python3 -c 'import json, sys; \
 		pairs = [[json.load(open(name)) for name in pair] for pair in (sys.argv[1:3], sys.argv[3:5])]; \
 		same = all(a["files"] == b["files"] and a["bench"]["files"] == b["bench"]["files"] for a, b in pairs); \
-		print("grade RTL and bench:", "those of 1.1 PASS" if same else "differ from 1.1, so x-after-reset-eco does not cover them FAIL"); \
+		print("grade RTL and bench:", "the files of 1.1 PASS" if same else "not the files of 1.1 FAIL"); \
 		sys.exit(not same)' \
 		designs/l2pc_slice_eco.json $(G1200_SLICE_DESIGN) $(ECO_TOP_DESIGN) $(G1200_TOP_DESIGN)
+
+# four-state run after reset
+# The grade's runs of the bench take the period of its design description,
+# with the clock monitor bound into the bench. The bench holds each core
+# reset for 40 ns and up to the next falling clock edge, so the length in
+# cycles follows the period (49 at 833 ps). The monitor's lines must show the
+# period asked and no core reset shorter than the interface's 48 cycles.
+G1200_PERIOD_NS := $(shell python3 -c 'import json, sys; print(*[clock["period_ns"] \
+	for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "core_clk"])' $(G1200_TOP_DESIGN) 2>/dev/null)
+G1200_RESET_CYCLES := 48
+G1200_SIM_PERIOD_NS = $(G1200_PERIOD_NS)
+CLOCK_MONITOR := tests/clock_reset_monitor.sv
+CHECK_RUN_CLOCK = python3 scripts/check_run_clock.py --period-ns '$(G1200_PERIOD_NS)' --reset-cycles $(G1200_RESET_CYCLES)
+X_AFTER_RESET_G1200_DIR := build/tb/x_after_reset_g1200
+
+x-after-reset-g1200: g1200-rtl
+	@mkdir -p $(X_AFTER_RESET_G1200_DIR)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		print("\n".join(d["files"] + ["models/fakeram7_256x32.sv", "models/fakeram7_64x256.sv", \
+		"models/fakeregfile_64x64.sv", "tb/l2pc_kit_models.sv"] + d["bench"]["files"] + sys.argv[2:]))' \
+		$(G1200_TOP_DESIGN) $(CLOCK_MONITOR) > $(X_AFTER_RESET_G1200_DIR)/files.f
+	SIM_FOUR_STATE='$(SIM_FOUR_STATE)' X_AFTER_RESET_DIR=$(X_AFTER_RESET_G1200_DIR) \
+		X_AFTER_RESET_PERIOD_NS=$(G1200_SIM_PERIOD_NS) tests/x_after_reset.sh $(X_AFTER_RESET_G1200_DIR)/files.f
+	$(CHECK_RUN_CLOCK) $(X_AFTER_RESET_G1200_DIR)/run.log
 
 # layouts
 # The floorplan check reads the placement, as for 1.0 and 1.1: the final DEF
@@ -75,10 +99,12 @@ g1200-flat-timing:
 		FLAT_SLICE_NETLIST=$(G1200_SLICE)/final.v FLAT_SLICE_SPEF=$(G1200_SLICE)/final_CORNER.spef \
 		FLAT_SDC=$(G1200_TOP_SDC) FLAT_DIR=build/flat_g1200
 
+G1200_LATENCY_SIM_ARGS = '+period_ns=$(G1200_SIM_PERIOD_NS) $(CURDIR)/$(CLOCK_MONITOR)'
 g1200-netlist-latency:
 	L2PC_DESIGN=$(CURDIR)/$(G1200_TOP_DESIGN) $(MAKE) netlist-latency LATENCY_TOP_NETLIST=$(G1200_TOP)/6_final.v \
 		LATENCY_SLICE_NETLIST=$(G1200_SLICE)/final.v LATENCY_LIMITS=signoff/l2pc_top_g1200.limits.toml \
-		LATENCY_DIR=build/netlist_sim_g1200
+		LATENCY_DIR=build/netlist_sim_g1200 LATENCY_SIM_ARGS=$(G1200_LATENCY_SIM_ARGS)
+	$(CHECK_RUN_CLOCK) build/netlist_sim_g1200/sim.log
 
 # clock figures
 # Port-register arrival and clock-pin slew are sign-off's own figures, so
@@ -106,8 +132,8 @@ g1200-clocks:
 # latency against a limits file without the goal and against the grade's
 # limit cut to 2 cycles, the comparison with 1.1's RTL on a grade top
 # without its package, the clock slew without its SPEF and against a limit
-# of 10 ps, and the slice's floorplan on flow settings whose die is taller
-# than the layout's.
+# of 10 ps, the slice's floorplan on flow settings whose die is taller than
+# the layout's, and the four-state run after reset at 1.1's period.
 G1200_CASES := build/cases/g1200
 DERIVE_G1200 := python3 $(CASES)/derive_g1200.py
 
@@ -135,10 +161,11 @@ g1200-check-cases:
 		'BENCH PASS' 'cycles, at most 2 (log $(G1200_CASES)/latency_over_limit/sim.log) FAIL' -- \
 		env L2PC_DESIGN=$(CURDIR)/$(G1200_TOP_DESIGN) $(MAKE) --no-print-directory netlist-latency \
 		LATENCY_TOP_NETLIST=$(G1200_TOP)/6_final.v LATENCY_SLICE_NETLIST=$(G1200_SLICE)/final.v \
-		LATENCY_LIMITS=$(G1200_CASES)/limits_2.toml LATENCY_DIR=$(G1200_CASES)/latency_over_limit
+		LATENCY_LIMITS=$(G1200_CASES)/limits_2.toml LATENCY_DIR=$(G1200_CASES)/latency_over_limit \
+		LATENCY_SIM_ARGS=$(G1200_LATENCY_SIM_ARGS)
 	@$(DERIVE_G1200) design-file $(G1200_TOP_DESIGN) $(G1200_CASES)/top_without_package.json build/eco/rtl/l2pc_pkg.sv
 	-@$(EXPECT_FAILURE) $(G1200_CASES) same-function-other-rtl \
-		'grade RTL and bench: differ from 1.1, so x-after-reset-eco does not cover them FAIL' -- \
+		'grade RTL and bench: not the files of 1.1 FAIL' -- \
 		$(MAKE) --no-print-directory g1200-same-function G1200_TOP_DESIGN=$(G1200_CASES)/top_without_package.json
 	-@$(EXPECT_FAILURE) $(G1200_CASES) clock-slew-no-spef \
 		'clock_slew l2pc_slice slow func: missing $(G1200_CASES)/none.spef FAIL' -- \
@@ -158,7 +185,12 @@ g1200-check-cases:
 		'check_floorplan: 2 failed' -- \
 		env L2PC_LEFS='$(SLICE_LEFS)' L2PC_DEF=$(G1200_SLICE)/place.def L2PC_FLOW=$(G1200_CASES)/flow_taller \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
-	$(call tally,$(G1200_CASES),9)
+	-@$(EXPECT_FAILURE) $(G1200_CASES) x-after-reset-other-period \
+		'x_after_reset: PASS' 'run clock: core_clk ran at 909 ps, not the 833 ps asked' \
+		'run clock: the shortest core reset held 45 cycles (40.905 ns), fewer than 48' -- \
+		$(MAKE) --no-print-directory x-after-reset-g1200 G1200_SIM_PERIOD_NS=0.909 \
+		X_AFTER_RESET_G1200_DIR=$(G1200_CASES)/x_after_reset_909
+	$(call tally,$(G1200_CASES),10)
 
 # ---------------------------------------------------------------- CI
 

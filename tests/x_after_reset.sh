@@ -2,7 +2,8 @@
 # Four-state run of the testbench that fails when a control output is unknown after reset.
 # Usage: tests/x_after_reset.sh [FILE_LIST]. The simulator command comes from
 # SIM_FOUR_STATE, which tb/bench.mk sets (make x-after-reset), and the log goes
-# to X_AFTER_RESET_DIR (build/tb/x_after_reset by default).
+# to X_AFTER_RESET_DIR (build/tb/x_after_reset by default). The core clock runs
+# at X_AFTER_RESET_PERIOD_NS (0.909 by default).
 set -euo pipefail
 
 if [[ -z "${SIM_FOUR_STATE:-}" ]]; then
@@ -28,7 +29,7 @@ fi
 
 log=$out/run.log
 status=0
-$SIM_FOUR_STATE -f "$list" --top l2pc_tb +test=xcheck +period_ns=0.909 > "$log" 2>&1 || status=$?
+$SIM_FOUR_STATE -f "$list" --top l2pc_tb +test=xcheck +period_ns=${X_AFTER_RESET_PERIOD_NS:-0.909} > "$log" 2>&1 || status=$?
 
 fail() {
   echo "x_after_reset: FAIL, $1 (log $log)" >&2
