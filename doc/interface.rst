@@ -537,7 +537,8 @@ run while a reset is asserted.
      - minimum length
      - what it clears
    * - ``core_rst_n``
-     - 40 ns (44 ``core_clk`` and 8 ``cfg_clk`` cycles)
+     - 40 ns, which is 8 ``cfg_clk`` cycles and 44 ``core_clk`` cycles at
+       909 ps (48 at the 833 ps of the 1.2 GHz grade)
      - every request and response in flight, every cached line (dirty ones too), the miss tables, every AXI transaction, all registers
    * - ``cfg_rst_n``
      - 40 ns

@@ -79,8 +79,6 @@ Open for the grade:
   those pins, sign-off's 60 ps binds the registers' clock pins (32.1 ps),
   and 1.1's top reads 79.6 ps on the same measure (`make g1200-clock-slew`,
   added at `fb26d4b` and run on the same layouts).
-- The interface document still gives the 40 ns minimum reset as 44 cycles
-  of 1.1's clock; the specification's grade section gives 48 at 833 ps.
 - The same mutants survive as in 1.1 (none visible at a port), and the
   weaknesses listed for 1.1 below that are not about the ECO carry over.
 
