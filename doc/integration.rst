@@ -630,7 +630,7 @@ their mean arrival, now 41.65 ps, so the chip's registers at the other end
 should again be clocked near that mean.
 
 Times counted in cycles are shorter in ns. The minimum reset of 40 ns is
-48 ``core_clk`` cycles, ``req_ready`` rises about 75 cycles (62 ns) after
+49 ``core_clk`` cycles, ``req_ready`` rises about 75 cycles (62 ns) after
 the core reset is released, and a flush of a cache with no dirty line takes
 65 cycles (54 ns) more than in 1.0.
 

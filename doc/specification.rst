@@ -602,8 +602,8 @@ the logic behind it is in reset: ``req_ready``, ``rsp_valid``, the AXI
 valids, ``axi_rready`` and ``axi_bready`` are 0 during a core reset, and
 ``reg_ack`` is 0 during a register-port reset.
 
-Each reset must be held for at least 40 ns, which is 44 ``core_clk`` and 8
-``cfg_clk`` cycles. The core logic needs only a few cycles, five to put
+Each reset must be held for at least 40 ns, which is 45 ``core_clk`` cycles
+(44 come to 39.996 ns) and 8 ``cfg_clk`` cycles. The core logic needs only a few cycles, five to put
 the slices in reset, so the length is set by the bridge. Suppose the core
 side has just raised its acknowledge for a read when the core reset
 arrives. The reset must last until the ``cfg_clk`` side has seen that
@@ -1751,7 +1751,8 @@ The period of 1.2 GHz is 833.3 ps, and we round it down to 833 ps, as 1.0
 rounded 909.1 ps down to 909 ps. Every register-to-register path on
 ``core_clk`` loses 76 ps. The bounds on the bridge's crossings and on the
 reset pins are one ``core_clk`` period, so they become 833 ps. The minimum
-reset of 40 ns is now 48 ``core_clk`` cycles. Its derivation in Resets
+reset of 40 ns now takes 49 ``core_clk`` cycles, since 48 come to
+39.98 ns. Its derivation in Resets
 still comes to about 30 ns, because the ``cfg_clk`` side of the bridge sets
 it.
 
