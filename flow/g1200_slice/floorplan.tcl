@@ -67,8 +67,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # entry SRAMs: two rows of eight along the south edge, bank 0 at the edge
 #
-# The rows are stacked with the least gap of the grid (1.2 um), which the tap
-# halo clears of cells, so the bank-1 pins escape into the same channels.
+# The rows are stacked one step of the grid further apart than the least gap
+# (3.36 um, not 1.2 um), so bank 1 still escapes into the same channels and
+# four rows of cells run between the banks. A bank-0 memory's clock pin lies
+# at the top of its west edge, and its leaf buffer stands in those rows. With
+# the least gap the nearest row lay 46 um away, above bank 1, and that wire
+# took the pin to the grade's clock-path slew limit at SS.
 # Macro origins sit on a 2.16 um grid in y, a multiple of both the row height
 # and the M4 pitch, so the macros' M4 pins stay on track. All macros are R0,
 # which keeps their pins on the west edge facing the pin channel.
@@ -111,7 +115,7 @@ set index 0
 foreach inst $entries {
     lassign [entry_slot $inst $index] bank column
     set x [snap_down [expr {$core_x0 + ($column + 1) * $column_pitch - $entry_width}] $site_width]
-    set y [snap_up [expr {$bank_y0 + $bank * $entry_height}] $macro_grid]
+    set y [snap_up [expr {$bank_y0 + $bank * ($entry_height + $macro_grid)}] $macro_grid]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     lappend channels [list [expr {$x - $pin_channel}] $y $x [expr {$y + $entry_height}]]
     incr index
