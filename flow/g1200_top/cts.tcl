@@ -40,7 +40,11 @@ report_clock_skew -digits 1
 # setup and hold at both corners
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair keeps 40 ps of setup slack in hand. Without it, the fast
+# corner's short paths from the lookup ports to the skid registers got delay
+# cells on the ports' shared nets, up to 86 ps at SS on the XOR paths into
+# the head and skid registers, the top's worst.
+repair_timing -hold -hold_margin $hold_margin -setup_margin 40
 set_cell_choice
 detailed_placement
 check_placement -verbose

@@ -6,6 +6,7 @@
 TOP := build/top_flow
 TOP_FLOW := flow/l2pc_top
 TOP_CTS = $(TOP_FLOW)/cts.tcl
+TOP_GRT = $(TOP_FLOW)/grt.tcl
 TOP_SDC := constraints/l2pc_top.sdc
 TOP_RTL := $(or $(call design_files,designs/l2pc_top.json),rtl/l2pc_pkg.sv $(filter-out rtl/l2pc_pkg.sv,$(wildcard rtl/*.sv)))
 
@@ -88,10 +89,10 @@ $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call layout,$(TOP_CTS),$(TOP)/4_cts.log)
 
 $(TOP)/grt.stamp: $(TOP)/4_cts.odb FORCE
-	@scripts/stamp.sh $@ '$(TOOL_VERSIONS)' $(TOP)/cts.stamp $(TOP_FLOW)/grt.tcl
+	@scripts/stamp.sh $@ '$(TOOL_VERSIONS)' $(TOP)/cts.stamp $(TOP_GRT)
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
-	$(call layout,$(TOP_FLOW)/grt.tcl,$(TOP)/5_1_grt.log)
+	$(call layout,$(TOP_GRT),$(TOP)/5_1_grt.log)
 
 $(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
 	@scripts/stamp.sh $@ '$(TOOL_VERSIONS)' $(TOP)/grt.stamp $(TOP_FLOW)/route.tcl $(TOP_ROUTE_REPAIR)
