@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Set the top's timing view beside full timing of its final netlist, port by port."""
+"""Set a level's timing view beside full timing of its final netlist, port by port."""
 import argparse
 import re
 import sys

@@ -1,4 +1,4 @@
-# Port timing of the top at one corner, from the final netlist or from its timing view
+# Port timing of a level at one corner, from the final netlist or from its timing view
 
 set view $::env(L2PC_VIEW)
 set corner $::env(L2PC_CORNER)
@@ -24,11 +24,23 @@ if {$view eq "full"} {
 # Both views take the same clocks, case analysis, derates, loads and port
 # delays of zero, so that their figures can be set side by side. The chip
 # derates the view's cell as it derates its own cells.
-create_clock -name core_clk -period 909 [get_ports core_clk]
-create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
+set shift [expr {[info exists ::env(L2PC_MODE)] && $::env(L2PC_MODE) eq "shift"}]
+set core_period 909
+if {[info exists ::env(L2PC_CORE_PERIOD)]} {
+  set core_period $::env(L2PC_CORE_PERIOD)
+}
+set cfg_period 5000
+if {$shift} {
+  set core_period 10000
+  set cfg_period 10000
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+if {[llength [get_ports -quiet cfg_clk]]} {
+  create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+}
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis $shift [get_ports scan_en]
+set_case_analysis $shift [get_ports test_mode]
 set_load 5 [all_outputs]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -10,6 +10,7 @@ from pathlib import Path
 KINDS = [
     (r"\.gds$", "GDS"),
     (r"\.lef$", "LEF abstract"),
+    (r"_shift_(ss|ff|tt)\.lib$", "Liberty shift {0}"),
     (r"_(ss|ff|tt)\.lib$", "Liberty {0}"),
     (r"\.v$", "netlist"),
     (r"_(slow|fast)\.spef$", "SPEF {0}"),
