@@ -3,7 +3,8 @@
 HANDOFF := build/handoff
 HANDOFF_LOGS := build/handoff_logs
 
-.PHONY: handoff handoff-1.0 handoff-views top-views top-views-check handoff-sdc handoff-sdc-corners handoff-pins
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-views top-views top-views-check handoff-sdc handoff-sdc-corners \
+	handoff-pins
 
 # Final layouts that the views come from, named in full. The ECO of release
 # 1.1 names its own folders and netlists, and its slice views in SLICE_VIEWS.
@@ -18,11 +19,29 @@ TOP_FINAL := $(TOP_HANDOFF_LAYOUT)/6_final
 # the top reads the slice's views and GDS only if they exist when its make starts.
 # The manifest comes last, so that it is written only once every check passed.
 #
-# make handoff gives release 1.1's views, from the ECO's layouts; make
-# handoff-1.0 gives release 1.0's, in a folder of their own.
+# make handoff gives the 1.2 GHz grade's views, in a folder of their own;
+# make handoff-1.1 gives release 1.1's, from the ECO's layouts, in
+# build/handoff as before, and make handoff-1.0 gives release 1.0's.
 ECO_HANDOFF_VARS = SLICE_HANDOFF_LAYOUT=$(ECO_SLICE) TOP_HANDOFF_LAYOUT=$(ECO_TOP) SLICE_VIEWS=$(ECO_SLICE)/views
 
+# The grade's layouts have no rule in these makes, so they are read as they
+# stand and never rebuilt here. Its pins are checked against its own
+# floorplans, and its top views are checked at 833 ps.
+G1200_HANDOFF_VARS = HANDOFF=build/handoff_g1200 HANDOFF_LOGS=build/handoff_g1200_logs \
+	SLICE_HANDOFF_LAYOUT=$(G1200_SLICE) TOP_HANDOFF_LAYOUT=$(G1200_TOP) SLICE_VIEWS=$(G1200_SLICE)/views \
+	TOP_SDC=$(G1200_TOP_SDC) SDC_ORIGINAL_l2pc_slice_func='$(G1200_SDC_func)' \
+	SDC_ORIGINAL_l2pc_slice_shift='$(G1200_SDC_shift)' VIEW_CHECK_PERIOD=833 \
+	SLICE_PINS_FLOORPLAN=$(G1200_SLICE)/floorplan.def TOP_PINS_FLOORPLAN=$(G1200_TOP)/1_floorplan.def \
+	HANDOFF_TARGET_NAMES='$(G1200_HANDOFF_TARGETS)'
+G1200_HANDOFF_TARGETS := slice-gds:g1200-slice-views slice-views:g1200-slice-views slice-final:g1200-slice-views \
+	top-final:g1200-top-final top-views:handoff handoff-sdc:handoff handoff-pins:handoff
+
 handoff:
+	$(MAKE) g1200-build
+	$(MAKE) handoff-sdc-corners $(G1200_HANDOFF_VARS)
+	$(MAKE) handoff-views $(G1200_HANDOFF_VARS)
+
+handoff-1.1:
 	$(MAKE) slice-final slice-gds slice-views
 	$(MAKE) top-final
 	$(MAKE) eco-build
@@ -65,6 +84,10 @@ TOP_VIEW_CHECK_PORTS := \
 TOP_VIEW_CHECK := $(HANDOFF_LOGS)/top_views_check.txt
 
 top-views-check: $(TOP_VIEW_CHECK)
+
+ifdef VIEW_CHECK_PERIOD
+$(TOP_VIEW_CHECK): export L2PC_CORE_PERIOD = $(VIEW_CHECK_PERIOD)
+endif
 
 $(TOP_VIEW_CHECK): $(TOP_VIEW_FILES) $(TOP_FINAL).def scripts/check_top_views.tcl scripts/check_top_views.py
 	@mkdir -p $(@D)
@@ -159,6 +182,8 @@ handoff-sdc-corners: $(HANDOFF_SDC_FILES)
 # ---------------------------------------------------------------- pin order
 
 HANDOFF_PIN_LOGS := $(HANDOFF_LOGS)/l2pc_slice_pins.log $(HANDOFF_LOGS)/l2pc_top_pins.log
+SLICE_PINS_FLOORPLAN ?= $(SLICE)/floorplan.def
+TOP_PINS_FLOORPLAN ?= $(TOP)/1_floorplan.def
 
 handoff-pins: $(HANDOFF_PIN_LOGS)
 
@@ -166,13 +191,13 @@ handoff-pins: $(HANDOFF_PIN_LOGS)
 $(HANDOFF_LOGS)/l2pc_slice_pins.log: $(SLICE_FINAL).odb scripts/pin_order.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py l2pc_slice $(SLICE_FINAL).def $(HANDOFF)/l2pc_slice/pins \
-		--reference $(SLICE)/floorplan.def > $@ 2>&1 || { cat $@; exit 1; }
+		--reference $(SLICE_PINS_FLOORPLAN) > $@ 2>&1 || { cat $@; exit 1; }
 	cat $@
 
 $(HANDOFF_LOGS)/l2pc_top_pins.log: $(TOP_FINAL).def scripts/pin_order.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py l2pc_top $(TOP_FINAL).def $(HANDOFF)/l2pc_top/pins \
-		--reference $(TOP)/1_floorplan.def > $@ 2>&1 || { cat $@; exit 1; }
+		--reference $(TOP_PINS_FLOORPLAN) > $@ 2>&1 || { cat $@; exit 1; }
 	cat $@
 
 # ---------------------------------------------------------------- views and manifest
@@ -196,7 +221,10 @@ HANDOFF_COPIES := \
 	top-final:l2pc_top/l2pc_top_slow.spef:$(TOP_FINAL)_slow.spef \
 	top-final:l2pc_top/l2pc_top_fast.spef:$(TOP_FINAL)_fast.spef
 
-copy_target = $(word 1,$(subst :, ,$(1)))
+# The manifest names the targets of the flow that built each file, which
+# HANDOFF_TARGET_NAMES maps (TARGET:NAME) where another flow builds them.
+manifest_target = $(or $(patsubst $(1):%,%,$(filter $(1):%,$(HANDOFF_TARGET_NAMES))),$(1))
+copy_target = $(call manifest_target,$(word 1,$(subst :, ,$(1))))
 copy_file = $(HANDOFF)/$(word 2,$(subst :, ,$(1)))
 copy_source = $(word 3,$(subst :, ,$(1)))
 
@@ -214,5 +242,5 @@ $(HANDOFF)/MANIFEST: FORCE $(foreach entry,$(HANDOFF_COPIES),$(call copy_file,$(
 		$(HANDOFF_SDC_FILES) $(HANDOFF_PIN_LOGS) $(TOP_VIEW_CHECK) scripts/write_manifest.py
 	python3 scripts/write_manifest.py $(HANDOFF) \
 		$(foreach entry,$(HANDOFF_COPIES),$(call copy_target,$(entry)):$(word 2,$(subst :, ,$(entry)))) \
-		$(patsubst $(HANDOFF)/%,handoff-sdc:%,$(HANDOFF_SDC_FILES)) \
-		$$(cd $(HANDOFF) && ls l2pc_*/pins/*.csv | sed 's/^/handoff-pins:/')
+		$(patsubst $(HANDOFF)/%,$(call manifest_target,handoff-sdc):%,$(HANDOFF_SDC_FILES)) \
+		$$(cd $(HANDOFF) && ls l2pc_*/pins/*.csv | sed 's/^/$(call manifest_target,handoff-pins):/')
