@@ -4,7 +4,7 @@ HANDOFF := build/handoff
 HANDOFF_LOGS := build/handoff_logs
 
 .PHONY: handoff handoff-1.1 handoff-1.0 handoff-views top-views top-views-check handoff-sdc handoff-sdc-corners \
-	handoff-pins
+	handoff-pins shift-views shift-views-check
 
 # Final layouts that the views come from, named in full. The ECO of release
 # 1.1 names its own folders and netlists, and its slice views in SLICE_VIEWS.
@@ -32,9 +32,9 @@ G1200_HANDOFF_VARS = HANDOFF=build/handoff_g1200 HANDOFF_LOGS=build/handoff_g120
 	TOP_SDC=$(G1200_TOP_SDC) SDC_ORIGINAL_l2pc_slice_func='$(G1200_SDC_func)' \
 	SDC_ORIGINAL_l2pc_slice_shift='$(G1200_SDC_shift)' VIEW_CHECK_PERIOD=833 \
 	SLICE_PINS_FLOORPLAN=$(G1200_SLICE)/floorplan.def TOP_PINS_FLOORPLAN=$(G1200_TOP)/1_floorplan.def \
-	HANDOFF_TARGET_NAMES='$(G1200_HANDOFF_TARGETS)'
+	HANDOFF_SHIFT_VIEWS=yes HANDOFF_TARGET_NAMES='$(G1200_HANDOFF_TARGETS)'
 G1200_HANDOFF_TARGETS := slice-gds:g1200-slice-views slice-views:g1200-slice-views slice-final:g1200-slice-views \
-	top-final:g1200-top-final top-views:handoff handoff-sdc:handoff handoff-pins:handoff
+	top-final:g1200-top-final top-views:handoff handoff-sdc:handoff handoff-pins:handoff shift-views:handoff
 
 handoff:
 	$(MAKE) g1200-build
@@ -200,6 +200,87 @@ $(HANDOFF_LOGS)/l2pc_top_pins.log: $(TOP_FINAL).def scripts/pin_order.py
 		--reference $(TOP_PINS_FLOORPLAN) > $@ 2>&1 || { cat $@; exit 1; }
 	cat $@
 
+# ---------------------------------------------------------------- scan shift views
+
+# Timing views of each level in scan shift, with scan_en and test_mode high
+# and the mode's own constraints, written like the functional views: one
+# corner a session and without the port drive. The top's read the slice's
+# shift views, because a functional view has test_mode low and times the
+# reset pin into the synchronizer only. Only the grade hands them off.
+SHIFT_CORNERS := SS FF TT
+SLICE_SHIFT_VIEWS := $(foreach corner,ss ff tt,$(SLICE_HANDOFF_LAYOUT)/views/l2pc_slice_shift_$(corner).lib)
+TOP_SHIFT_VIEWS := $(foreach corner,ss ff tt,$(TOP_VIEWS)/l2pc_top_shift_$(corner).lib)
+# a corner's files in the recipes' loops, which set corner and lower
+SLICE_SHIFT_LIB = $(SLICE_HANDOFF_LAYOUT)/views/l2pc_slice_shift_$${lower}.lib
+SLICE_SHIFT_FULL_LIBS = $(call cell_libs,$${corner}) $(call macro_libs,$(SLICE_MACROS))
+TOP_SHIFT_FULL_LIBS = $(call cell_libs,$${corner}) $(SLICE_SHIFT_LIB)
+
+shift-views: $(SLICE_SHIFT_VIEWS) $(TOP_SHIFT_VIEWS)
+
+# ASAP7 has one set of extraction rules, so the slow SPEF serves TT too.
+$(SLICE_SHIFT_VIEWS) &: $(SLICE_FINAL).odb $(SDC_ORIGINAL_l2pc_slice_shift) scripts/shift_view.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	for corner in $(SHIFT_CORNERS); do \
+		lower=$$(echo $$corner | tr A-Z a-z); spef=$$([ $$corner = FF ] && echo fast || echo slow); \
+		L2PC_CORNER=$$corner L2PC_LEFS='$(SLICE_LEFS)' \
+		L2PC_LIBS="$(SLICE_SHIFT_FULL_LIBS)" \
+		L2PC_DB=$(SLICE_FINAL).odb L2PC_SDC='$(SDC_ORIGINAL_l2pc_slice_shift)' L2PC_SPEF=$(SLICE_FINAL)_$$spef.spef \
+		L2PC_PLATFORM=$(PLATFORM) L2PC_CELL=l2pc_slice L2PC_VIEW_FILE=$(SLICE_SHIFT_LIB) \
+			$(call layout,scripts/shift_view.tcl,$(HANDOFF_LOGS)/shift_view_slice_$${lower}.log); \
+	done
+
+$(TOP_SHIFT_VIEWS) &: $(TOP_FINAL).def $(TOP_SDC) $(SLICE_LEF) $(SLICE_SHIFT_VIEWS) scripts/shift_view.tcl
+	@mkdir -p $(HANDOFF_LOGS) $(TOP_VIEWS)
+	for corner in $(SHIFT_CORNERS); do \
+		lower=$$(echo $$corner | tr A-Z a-z); spef=$$([ $$corner = FF ] && echo fast || echo slow); \
+		L2PC_CORNER=$$corner L2PC_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF)' \
+		L2PC_LIBS="$(TOP_SHIFT_FULL_LIBS)" \
+		L2PC_DB=$(TOP_FINAL).odb L2PC_SDC='$(TOP_SDC)' L2PC_SPEF=$(TOP_FINAL)_$$spef.spef \
+		L2PC_PLATFORM=$(PLATFORM) L2PC_CELL=l2pc_top L2PC_VIEW_FILE=$(TOP_VIEWS)/l2pc_top_shift_$${lower}.lib \
+			$(call layout,scripts/shift_view.tcl,$(HANDOFF_LOGS)/shift_view_top_$${lower}.log); \
+	done
+
+# Shift views against full timing of each final netlist in shift, at the
+# scan ports and a few functional ports of each level, at SS and FF. The two
+# levels are compared apart, since both have scan_in[0]. The slice's reset
+# is where its shift view differs from the functional one, through the
+# test_mode bypass. The top's resets are left out, because their arcs come
+# from the reset bound (set_max_delay), which the full timing here does not set.
+SLICE_SHIFT_CHECK_PORTS := core_rst_n core_clk \
+	scan_in[0] core_clk scan_in[3] core_clk scan_out[0] core_clk scan_out[3] core_clk \
+	req_valid core_clk mem_fill_id[0] core_clk rsp_valid core_clk mem_rd_line[32] core_clk
+TOP_SHIFT_CHECK_PORTS := \
+	scan_in[0] core_clk scan_in[31] core_clk scan_in[34] core_clk scan_in[35] cfg_clk \
+	scan_out[0] core_clk scan_out[31] core_clk scan_out[34] core_clk scan_out[35] cfg_clk \
+	req_valid[0] core_clk rsp_valid[2] core_clk axi_arvalid core_clk reg_req cfg_clk reg_ack cfg_clk
+SHIFT_VIEW_CHECK := $(HANDOFF_LOGS)/shift_views_check.txt
+
+shift-views-check: $(SHIFT_VIEW_CHECK)
+
+# $(call shift_timing,LEVEL,VIEW,LIBS,LEFS,NETLIST,DESIGN,SPEF,PORTS): one corner's figures
+shift_timing = L2PC_MODE=shift L2PC_VIEW=$(2) L2PC_CORNER=$$corner L2PC_LIBS="$(3)" L2PC_LEFS='$(4)' \
+	L2PC_NETLIST=$(5) L2PC_DESIGN=$(6) L2PC_SPEF=$(7) L2PC_PORTS='$(8)' \
+	$(call layout,scripts/check_top_views.tcl,$(HANDOFF_LOGS)/shift_views_$(2)_$(1)_$${lower}.log)
+SLICE_SHIFT_WRAPPER := $(HANDOFF_LOGS)/l2pc_slice_view_check.v
+TOP_SHIFT_WRAPPER := $(HANDOFF_LOGS)/l2pc_top_view_check.v
+shift_logs = $(foreach corner,ss ff,$(foreach view,full view,$(HANDOFF_LOGS)/shift_views_$(view)_$(1)_$(corner).log))
+
+$(SHIFT_VIEW_CHECK): $(SLICE_SHIFT_VIEWS) $(TOP_SHIFT_VIEWS) scripts/check_top_views.tcl scripts/check_top_views.py
+	@mkdir -p $(@D)
+	python3 scripts/check_top_views.py wrapper $(SLICE_HANDOFF_NETLIST) l2pc_slice $(SLICE_SHIFT_WRAPPER)
+	python3 scripts/check_top_views.py wrapper $(TOP_HANDOFF_NETLIST) l2pc_top $(TOP_SHIFT_WRAPPER)
+	for corner in SS FF; do \
+		lower=$$(echo $$corner | tr A-Z a-z); spef=$$([ $$corner = FF ] && echo fast || echo slow); \
+		$(call shift_timing,slice,full,$(SLICE_SHIFT_FULL_LIBS),$(SLICE_LEFS),$(SLICE_HANDOFF_NETLIST),l2pc_slice,$(SLICE_FINAL)_$$spef.spef,$(SLICE_SHIFT_CHECK_PORTS)); \
+		$(call shift_timing,slice,view,$(SLICE_SHIFT_LIB),,$(SLICE_SHIFT_WRAPPER),l2pc_slice_view_check,,$(SLICE_SHIFT_CHECK_PORTS)); \
+		$(call shift_timing,top,full,$(TOP_SHIFT_FULL_LIBS),$(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF),$(TOP_HANDOFF_NETLIST),l2pc_top,$(TOP_FINAL)_$$spef.spef,$(TOP_SHIFT_CHECK_PORTS)); \
+		$(call shift_timing,top,view,$(TOP_VIEWS)/l2pc_top_shift_$${lower}.lib,,$(TOP_SHIFT_WRAPPER),l2pc_top_view_check,,$(TOP_SHIFT_CHECK_PORTS)); \
+	done
+	@status=0; \
+	python3 scripts/check_top_views.py compare $(call shift_logs,slice) > $@ 2>&1 || status=1; \
+	python3 scripts/check_top_views.py compare $(call shift_logs,top) >> $@ 2>&1 || status=1; \
+	cat $@; exit $$status
+
 # ---------------------------------------------------------------- views and manifest
 
 # make target, hand-off file and the flow's file it is copied from
@@ -220,6 +301,12 @@ HANDOFF_COPIES := \
 	top-final:l2pc_top/l2pc_top.v:$(TOP_HANDOFF_NETLIST) \
 	top-final:l2pc_top/l2pc_top_slow.spef:$(TOP_FINAL)_slow.spef \
 	top-final:l2pc_top/l2pc_top_fast.spef:$(TOP_FINAL)_fast.spef
+ifdef HANDOFF_SHIFT_VIEWS
+HANDOFF_COPIES += \
+	$(foreach corner,ss ff tt,shift-views:l2pc_slice/l2pc_slice_shift_$(corner).lib:$(SLICE_HANDOFF_LAYOUT)/views/l2pc_slice_shift_$(corner).lib) \
+	$(foreach corner,ss ff tt,shift-views:l2pc_top/l2pc_top_shift_$(corner).lib:$(TOP_VIEWS)/l2pc_top_shift_$(corner).lib)
+HANDOFF_CHECKS := $(SHIFT_VIEW_CHECK)
+endif
 
 # The manifest names the targets of the flow that built each file, which
 # HANDOFF_TARGET_NAMES maps (TARGET:NAME) where another flow builds them.
@@ -239,7 +326,7 @@ $(foreach entry,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(entry))))
 handoff-views: $(HANDOFF)/MANIFEST
 
 $(HANDOFF)/MANIFEST: FORCE $(foreach entry,$(HANDOFF_COPIES),$(call copy_file,$(entry))) \
-		$(HANDOFF_SDC_FILES) $(HANDOFF_PIN_LOGS) $(TOP_VIEW_CHECK) scripts/write_manifest.py
+		$(HANDOFF_SDC_FILES) $(HANDOFF_PIN_LOGS) $(TOP_VIEW_CHECK) $(HANDOFF_CHECKS) scripts/write_manifest.py
 	python3 scripts/write_manifest.py $(HANDOFF) \
 		$(foreach entry,$(HANDOFF_COPIES),$(call copy_target,$(entry)):$(word 2,$(subst :, ,$(entry)))) \
 		$(patsubst $(HANDOFF)/%,$(call manifest_target,handoff-sdc):%,$(HANDOFF_SDC_FILES)) \
