@@ -253,12 +253,17 @@ active every cycle).
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to their final layouts and gathers
-every view in ``build/handoff/``, one folder a level (``l2pc_slice/`` and
-``l2pc_top/``, whose files are named after the level). Nothing of it is
-committed. ``build/handoff/MANIFEST`` names each file with the make target
-that built it, its sha256 checksum and the commit it was built from, and
-says whether the work tree held uncommitted changes.
+Each release has a hand-off target of its own. ``make handoff`` gives
+the views of the 1.2 GHz grade in ``build/handoff_g1200/``, ``make
+handoff-1.1`` those of release 1.1 in ``build/handoff/`` and ``make
+handoff-1.0`` those of release 1.0 in ``build/handoff_1.0/`` (the section
+The 1.2 GHz grade says what its hand-off adds). Each target builds both
+levels to their final layouts and gathers every view in its folder, one
+folder a level (``l2pc_slice/`` and ``l2pc_top/``, whose files are named
+after the level). Nothing of it is committed. The ``MANIFEST`` of each
+folder names each file with the make target that built it, its sha256
+checksum and the commit it was built from, and says whether the work tree
+held uncommitted changes.
 
 .. list-table::
    :header-rows: 1
@@ -721,6 +726,123 @@ from those layouts:
 
 The views of one release must not be mixed with another's. The top's tree
 is balanced against the insertion delay in its own slice's timing view, so
-the grade's slice views go only with the grade's top. The hand-off has the
-files and names of Hand-off views above. ``make handoff`` builds 1.1's
-views, and the grade's hand-off target is not written yet.
+the grade's slice views go only with the grade's top.
+
+Hand-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` gathers the grade's views in ``build/handoff_g1200/``, with
+the files and names of Hand-off views above, a shift-mode Liberty of each
+level besides them and a ``MANIFEST``. It first runs ``make g1200-build``,
+which finds the grade's layouts up to date, and then reads them as they
+stand. The logs of its checks go to ``build/handoff_g1200_logs/``. Release
+1.1's views are built by ``make handoff-1.1``, into ``build/handoff/`` as
+before and with the same commands that ``make handoff`` ran for 1.1.
+
+=============================== ============================= =================================
+item                            release 1.1                   grade
+=============================== ============================= =================================
+GDS, netlist, SPEF              1.1's layouts                 the grade's layouts
+Liberty, SS, FF and TT          functional mode, 1.1's        functional mode, the grade's
+                                insertion delay and arcs      insertion delay and arcs
+Liberty in scan shift           none                          ``LEVEL_shift_CORNER.lib``
+SDC, functional mode            ``core_clk`` at 909 ps        ``core_clk`` at 833 ps, the top's
+                                                              reset and crossing bounds 833 ps
+SDC, scan shift                 both clocks at 10 ns          unchanged
+reference registers of the SDC  1.1's                         the grade's, see below
+outline, pins and pin order     1.0's                         1.1's
+=============================== ============================= =================================
+
+The grade's pin lists are written from its final DEFs, and each DEF is
+checked against the grade's own floorplan. ``make g1200-top-pins`` holds
+the grade's top to 1.1's outline, pins and order (see Pin lists).
+
+The grade's slice keeps the port budgets as shares of its period, so its
+functional SDCs give 499.8 ps outside each slice port (60% of 833 ps) and
+458.15 ps at the fill interface (``mem_fill_*``, 55%). The top keeps 455 ps,
+364 ps and 2.25 ns outside its ports.
+
+``make handoff`` passed on the grade's final layouts as they stood in the
+project's build folder, whose netlists, SPEF and GDS the ``MANIFEST`` names
+by their sha256 sums, and gave 39 views in 29 min. Every
+hand-off SDC gave the original constraints' worst slacks to the 0.01 ps
+printed, both when it was written and in ``handoff-sdc-corners``:
+
+=============  ======  =========  ========  ===========================================================
+level, mode    corner  setup, ps  hold, ps  ``core_clk`` reference register
+=============  ======  =========  ========  ===========================================================
+slice, func    SS      33.04      26.25     ``u_writeback.slot_line[3][4]$_DFFE_PP_``
+slice, func    FF      158.49     8.13      ``u_miss.line[6][3]$_DFFE_PP_``
+slice, func    TT      114.56     14.81     ``u_miss.g_entry[3].g_target[0].data[17]$_DFF_P_``
+slice, shift   SS      3273.44    26.25     ``u_miss.line[3][20]$_DFFE_PP_``
+slice, shift   FF      3576.31    8.50      ``u_miss.line[2][0]$_DFFE_PP_``
+slice, shift   TT      3469.23    14.92     ``u_miss.line[2][31]$_DFFE_PP_``
+top, func      SS      6.74       23.51     ``u_dram_port.g_chain[3].u_node.g_local[0].value[77]$_DFF_P_``
+top, func      FF      151.80     8.99      ``u_merge.g_slice[4].u_spine.g_stage[0].held[40]$_DFF_P_``
+top, func      TT      100.17     13.82     ``u_dram_port.g_chain[3].u_node.g_local[1].value[262]$_DFF_P_``
+top, shift     SS      278.41     24.88     ``u_werr.data[353]$_DFF_P_``
+top, shift     FF      540.83     9.20      ``u_werr.data[318]$_DFF_P_``
+top, shift     TT      452.10     13.82     ``u_regs.error_line[29]$_DFFE_PP_``
+=============  ======  =========  ========  ===========================================================
+
+Unlike 1.0's, the grade's ``cfg_clk`` reference register changes with the
+corner: ``u_reg_bridge.u_ack_sync.stage1$_SDFF_PP0_`` at SS,
+``u_reg_bridge.held_addr[1]$_DFFE_PP_`` at FF and
+``u_reg_bridge.reg_rdata[2]$_DFFE_PP_`` at TT, in both modes. Each file's
+header gives its mean arrivals.
+
+The functional timing views are the grade's own, and their arcs differ
+from 1.1's although the pins do not move. At the smallest input slew of
+its table, the top's view gives the clock tree path of ``core_clk`` as
+337.7 ps (min) to 410.1 ps (max) at SS and 221.6 to 271.7 ps at FF, where
+1.1's gives 315.9 to 408.6 ps and 211.7 to 262.6 ps, and the slice's view
+gives 216.2 ps (max) at SS against 207.4 ps. ``top-views-check`` times the
+top's view against full timing of its final netlist with ``core_clk`` at
+833 ps, and its 100 figures at SS and FF agreed within 0.9 ps. The LEF
+abstracts and the pin lists of both levels came out byte-equal to those of
+1.1's hand-off (built at commit 33add1d).
+
+Scan shift views
+^^^^^^^^^^^^^^^^
+
+The grade also hands off a Liberty of each level in scan shift,
+``LEVEL_shift_ss.lib``, ``LEVEL_shift_ff.lib`` and ``LEVEL_shift_tt.lib``,
+for the chip's shift analysis. They are written like the functional views,
+one corner a session and without the port drivers, from the mode's own
+constraints: both clocks at 10 ns and ``scan_en`` and ``test_mode`` held
+high (the slice's ``l2pc_slice_shift.sdc`` with the grade's port budgets,
+and the top's SDC in mode ``shift``). The script stops if either input is
+not a constant 1. The top's shift views are written on the slice's.
+
+A functional view is written with ``test_mode`` low, so it times
+``core_rst_n`` into the reset synchronizer alone. In shift, ``test_mode``
+takes the reset pin past the synchronizer to the flops, and that is where
+the shift views differ. A one-off comparison of the SS files arc by arc
+shows it. The slice's shift view gives ``core_rst_n`` a setup arc 549.2 ps larger than its
+functional view (490.9 ps against -58.3 ps at the smallest slew) and has no
+arc at ``scan_en``, which is a constant in shift. Its other arcs agree
+within 0.01 ps. The top's shift view adds a setup arc at each of the 36
+``scan_in`` pins, which the functional constraints leave untimed for
+setup, and the setup arcs of its reset pins grow by 456.7 ps
+(``core_rst_n``) and 189.8 ps (``cfg_rst_n``). Its other arcs agree within
+0.1 ps, apart from the minimum period of ``core_clk``, which does not bind
+at 10 ns. The note on derates in Timing views applies to the shift views
+too.
+
+``make handoff`` times both levels' shift views against full timing of
+their final netlists in shift (``shift-views-check``, the method of
+``top-views-check``) at SS and FF, at the scan ports, a few functional
+ports and the slice's ``core_rst_n``, and fails on a difference over 5 ps.
+In the run above the slice's 36 figures and the top's 52 agreed within
+1.2 ps. With the slice's functional views handed in as its shift views,
+the check failed at ``core_rst_n``, whose setup slack was off by +542.9 ps
+at SS and +310.1 ps at FF.
+
+The top's reset pins are not compared. The top's constraints bound each
+path from a reset pin by one ``core_clk`` period (``set_max_delay``, with
+no hold check), and the view turns that bound into a setup arc, which full
+timing without the bound can't reproduce. At SS the view gives
+``core_rst_n`` a setup slack of 9,907.0 ps at 10 ns, and full timing
+without the bound gives 10,362.6 ps. The hand-off SDCs of mode ``shift``
+carry the bound, and the chip should time the reset pins in shift by them
+rather than by these arcs. The view has no hold arc at either reset pin.
