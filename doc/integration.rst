@@ -734,8 +734,8 @@ Hand-off of the grade
 ``make handoff`` gathers the grade's views in ``build/handoff_g1200/``, with
 the files and names of Hand-off views above, a shift-mode Liberty of each
 level besides them and a ``MANIFEST``. It first runs ``make g1200-build``,
-which finds the grade's layouts up to date, and then reads them as they
-stand. The logs of its checks go to ``build/handoff_g1200_logs/``. Release
+which rebuilds a layout of the grade only where its inputs changed, and
+then reads the layouts as they stand. The logs of its checks go to ``build/handoff_g1200_logs/``. Release
 1.1's views are built by ``make handoff-1.1``, into ``build/handoff/`` as
 before and with the same commands that ``make handoff`` ran for 1.1.
 
