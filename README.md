@@ -70,8 +70,13 @@ changes, gave 1.0's and 1.1's final DEFs, netlists and views byte-equal to
 Open for the grade:
 
 - The grade is not released: `make signoff` has not run in one go on a
-  clean clone, there is no run of record, and there are no hand-off views
-  of the grade (`make handoff` still writes 1.1's).
+  clean clone, and there is no run of record. `make handoff` writes the
+  grade's hand-off views (passed at `f82394e` on the grade's layouts: 39
+  views, every SDC checked at its corner, the top's view and the new scan
+  shift views of both levels within 1.2 ps of full timing), but the shift
+  views are checked at a few ports of each level only, and the top's reset
+  pins not at all, since their arcs follow the reset bound
+  (`set_max_delay`) that the check's full timing does not set.
 - The top's setup margin at SS is +6.4 ps, on the lookup inputs' paths to
   their port registers, the plan's predicted tightest path at the top.
 - The clock slew at every pin of the top's clock tree reaches 73.2 ps at
@@ -116,9 +121,12 @@ and top, applied the ECO, and ended SIGNOFF PASS for `l2pc_slice_eco` with
 29 checks and for `l2pc_top_eco` with 30, and the project's own scripts
 passed on the ECO layouts. Its layouts, figures and records are byte-equal
 to those of an earlier, split run at `494f44a` (the disk filled during the
-top's sign-off), which the record also describes. `make handoff` builds
-1.1's views from the ECO layouts (passed at commit `b20de4c` on the run of
-record's build in 22 min: 33 views, every SDC checked at its corner), and CI passed on `ec924c9` in 53 min 18 s.
+top's sign-off), which the record also describes. `make handoff-1.1` builds
+1.1's views from the ECO layouts (passed as `make handoff` at commit
+`b20de4c` on the run of record's build in 22 min: 33 views, every SDC
+checked at its corner; passed again as `make handoff-1.1` at `269b7dd` in
+26 min on a copy of the project's build, its 33 views byte-equal to those
+of the hand-off made at `33add1d`), and CI passed on `ec924c9` in 53 min 18 s.
 
 The commits after `ec924c9` add fourteen parts to the bench run
 `write_errors` (directed cases for review findings F2, F5, F11, F12, F13 and
@@ -150,7 +158,7 @@ Closed for 1.1:
   chains with the 54 new flops of each slice (77,792 flops). The top is
   1.0's with the new slice views and GDS.
 - The hand-off SDCs are written for each mode and corner and
-  `make handoff-sdc-corners` passes as part of `make handoff`; the
+  `make handoff-sdc-corners` passes as part of `make handoff-1.1`; the
   equivalence, scan shift and hand-off targets name their netlists.
 
 Open, and known weaknesses:
@@ -242,7 +250,7 @@ and OpenROAD. Which tool runs each step, with versions, is in
 | `make signoff-1.1` | release 1.1: rebuilds 1.0's levels, applies the ECO (`make eco-build`), runs the whole sign-off of `signoff/l2pc_slice_eco.toml` and `signoff/l2pc_top_eco.toml`, the own scripts on the ECO layouts (`make own-checks-eco`) and the records (`make records-eco`) |
 | `make g1200-slice-views`, `make g1200-top-final` | the grade's slice to its final layout, GDS and views, and the grade's top on them; `make g1200-slice-causes` and `make g1200-top-causes CAUSE_STAGE=... CAUSE_BOUND=...` count a stage's setup endpoints below a bound by cause and list every spine hop; `make g1200-paths` gives the loop's and the tag SRAM address's worst paths; `make g1200-top-pins` and `make g1200-hold-cells` hold the top to 1.1's outline, pins and order, and count hold cells beside 1.1's |
 | `make signoff-1.0` | release 1.0's sign-off from the same checkout, with its own scripts and records |
-| `make handoff` | release 1.1's hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, an SDC for each mode and corner, pin lists) from the ECO layouts, in `build/handoff/` with a `MANIFEST`, each SDC checked at its corner and the top's Liberty against full timing (the integration notes, section Hand-off views); `make handoff-1.0` writes 1.0's to `build/handoff_1.0/` |
+| `make handoff` | the 1.2 GHz grade's hand-off views (GDS, LEF, Liberty at SS, FF and TT in functional mode and in scan shift, netlist, SPEF, an SDC for each mode and corner, pin lists) from the grade's layouts, in `build/handoff_g1200/` with a `MANIFEST`, each SDC checked at its corner against the grade's constraints and the top's and the shift Liberty against full timing (the integration notes, section Hand-off of the grade); `make handoff-1.1` writes release 1.1's to `build/handoff/` from the ECO layouts, as `make handoff` did, and `make handoff-1.0` writes 1.0's to `build/handoff_1.0/` |
 | `make eco-plan`, `make eco-slice`, `make eco-top` | the ECO's netlist plan, the slice ECO to its final layout, GDS and views, and the top's GDS with the new slice (`make eco-paths`: worst paths of the loop and the tag address path before and after) |
 | `make eco-rtl eco-tb` | the patched RTL and testbench in `build/eco/`; `make bench-runs BENCH_DESIGN=designs/l2pc_top_eco.json` runs each bench run, and `BENCH_RUNS=flush_write_error` one of the eight write-error cases |
 | `make check-cases-build` | the checks that need a whole build (scan shift, netlist hit latency, flat timing) on bad inputs derived from it |
