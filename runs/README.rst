@@ -404,3 +404,63 @@ and fix.
      - 0
      - 5,380
      - ``l2pc_signoff_record_g1200``, SIGNOFF PASS (l2pc_slice_g1200)
+   * - slice
+     - 1.2 GHz grade, clock-path slew limit of 60 ps: largest buffers allowed, sinks aimed at 40 ps (bank-0 SRAM clock pins 59.8 ps at SS, 63.5 ps on sign-off's extraction)
+     - routed
+     - 0 (+18.3)
+     - 0
+     - +8.0
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_g1200_closure``
+   * - slice
+     - 1.2 GHz grade, bank 1 one grid step higher, four rows between the banks (worst clock pin 51.7 ps at SS)
+     - routed
+     - 0 (+14.7)
+     - 0
+     - +7.5
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_g1200_closure``
+   * - top
+     - 1.2 GHz grade on that slice, tree cut every 120 um, routed repair aimed at 15 ps (clock pin 67.2 ps at SS)
+     - routed
+     - 0 (+15.9)
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_g1200_closure``; sign-off ``--only slack`` +2.2 ps, four delay cells on the worst lookup path
+   * - top
+     - hold repair at the tree and global route keeps 40 ps of setup in hand
+     - routed
+     - 0 (+27.9)
+     - 0
+     - +10.0
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_g1200_closure``; sign-off ``--only slack`` +19.9 ps, hold +9.8 ps
+   * - top
+     - tree drivers grown while the estimate is over 35 ps (clock pin 59.9 ps at SS)
+     - routed
+     - 0 (+23.6)
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_g1200_closure``; wider and split trunk nets read worse
+   * - top
+     - tree cut every 100 um, drivers grown (clock pin 53.7 ps at SS), kept
+     - routed
+     - 0 (+15.8)
+     - 0
+     - +10.0
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_g1200_closure``
