@@ -15,7 +15,7 @@ G1200_TOP_REPORT ?= build/signoff/l2pc_top_g1200/report.json
 own-checks-g1200:
 	$(MAKE) g1200-same-function
 	$(MAKE) x-after-reset-g1200
-	$(MAKE) g1200-slice-checks g1200-top-checks
+	$(MAKE) g1200-slice-checks g1200-top-checks g1200-top-pins
 	$(MAKE) g1200-slice-equivalence g1200-top-equivalence
 	$(MAKE) g1200-slice-scan-sim g1200-top-scan-sim
 	$(MAKE) g1200-flat-timing

@@ -2086,15 +2086,17 @@ As built
 
 The grade closed at 833 ps without an RTL change, so its RTL is 1.1's and
 no patch follows ``eco/rtl.patch``. ``runs/l2pc_g1200_trial.rst`` records
-how, and ``runs/l2pc_signoff_record_g1200.rst`` the whole sign-off runs.
-Three changes against 1.0's flow were needed, each from a report of the
-grade:
+how, ``runs/l2pc_signoff_record_g1200.rst`` the first whole sign-off runs,
+``runs/l2pc_g1200_closure.rst`` the work on clock-path slew and the top's
+margin that followed, and ``runs/l2pc_signoff_record_12.rst`` the run of
+record at commit 55a0d58. These changes against 1.0's flow were needed,
+each from a report of the grade:
 
 * The fill interface (``mem_fill_*``) takes 55% of the period outside the
   slice instead of 60%. The first routed slices missed by up to 33 ps from
   the fill port to the miss table's word clock gates, which the tree clocks
   about 107 ps ahead of their flops, while flat timing read +89.6 ps through
-  that interface. Flat timing of the final layouts still reads +90.6 ps
+  that interface. Flat timing of the released layouts reads +59.6 ps
   across the slice boundary at SS.
 * The layout constraints no longer time ``scan_en``'s setup at speed. It is
   held low in functional operation and shifts at 10 ns, where sign-off's
@@ -2104,6 +2106,19 @@ grade:
 * The slice's placement gives the setup slack above a 20 ps reserve back as
   LVT cells, because the repair at 833 ps took the routed slice to 28.3%
   SLVT, over the cap.
+* The slice's entry SRAM banks stand one macro grid step (2.16 um) further
+  apart, so four rows run between them. A bank-0 SRAM's clock pin lies at
+  the top of its west edge, and with the least gap its leaf buffer stood
+  46 um away, above bank 1, which took the pin to 62.1 ps at SS against the
+  60 ps of Clock-path slew.
+* The top has a clock tree stage of the grade's own. It cuts the trunk
+  every 100 um, and then grows every tree driver whose net the stage
+  estimates over 35 ps, up to ``BUFx24``. The tree builder aims only at the
+  registers' pins, and part 1's trunk read 82.4 ps at SS.
+* The top's hold repairs at the tree and global-route stages keep 40 ps of
+  setup slack in hand. Without that they padded the lookup ports' shared
+  input nets for the short paths into the skid registers, and put up to
+  86 ps of delay cells on the top's worst setup paths.
 
 The slice's outline is 1.0's, no longer derived from the synthesized area,
 which is about 2% larger at 833 ps and made the first slice 2.16 um taller.
@@ -2111,18 +2126,18 @@ Copying clock gates and spending skew on data paths in the clock tree were
 tried and gained nothing (the tree's reserve for routing takes up its skew
 limit).
 
-================================= =================== ===================
-figure                            slice               top
-================================= =================== ===================
-setup at SS, sign-off             +33.4 ps            +6.4 ps
-hold, sign-off                    +7.9 ps (FF)        +8.4 ps (FF)
-flat timing at SS, functional     +90.6 ps across     +8.5 ps, both
-                                  the slices          levels flat
-SLVT share                        21.9%               7.9%
-placed utilization (placement)    63.8%               54% (design area)
-placed cells                      31,898              66,351
-hold cells (1.1)                  1,081 (897)         3,887 (4,238)
-clock slew at TT, sign-off        41.8 ps             32.1 ps
-power, sign-off                   100.7 mW            822.5 mW
-static drop, VDD, sign-off        0.27%               1.67%
-================================= =================== ===================
+=================================== =================== ===================
+figure (run of record)              slice               top
+=================================== =================== ===================
+setup at SS, sign-off               +19.4 ps            +10.9 ps
+hold, sign-off                      +7.3 ps (FF)        +9.9 ps (FF)
+flat timing at SS, functional       +59.6 ps across     +12.1 ps, both
+                                    the slices          levels flat
+clock-path slew at SS, every pin    51.7 ps             53.7 ps
+clock-pin slew at TT, sign-off      31.2 ps             28.4 ps
+SLVT share                          21.9%               7.8%
+placed cells                        32,025              67,359
+hold cells (1.1)                    1,131 (897)         7,298 (4,238)
+power, sign-off                     100.8 mW            824.2 mW
+static drop, VDD, sign-off          0.27%               1.67%
+=================================== =================== ===================
