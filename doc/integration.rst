@@ -634,6 +634,15 @@ do not move. The block's port registers stay within 5% of the period of
 their mean arrival, now 41.65 ps, so the chip's registers at the other end
 should again be clocked near that mean.
 
+The grade's constraints also hold every pin of the clock network to 60 ps
+of slew at every corner (``set_max_transition -clock_path 60``), tree
+buffers, clock gates and the memories' clock pins included, and both
+levels' trees are built to it. The hand-off SDCs carry that line. Inside the
+block the limit is met from the drive that the constraints give the clock
+ports. The chip's tree should bring ``core_clk`` and ``cfg_clk`` to the
+block's pins within the same 60 ps at SS, so that the block's first stage
+sees no slower edge than its own tree passes on.
+
 Times counted in cycles are shorter in ns. The minimum reset of 40 ns is
 49 ``core_clk`` cycles, ``req_ready`` rises about 75 cycles (62 ns) after
 the core reset is released, and a flush of a cache with no dirty line takes
@@ -762,45 +771,47 @@ functional SDCs give 499.8 ps outside each slice port (60% of 833 ps) and
 458.15 ps at the fill interface (``mem_fill_*``, 55%). The top keeps 455 ps,
 364 ps and 2.25 ns outside its ports.
 
-``make handoff`` passed on the grade's final layouts as they stood in the
-project's build folder, whose netlists, SPEF and GDS the ``MANIFEST`` names
-by their sha256 sums, and gave 39 views in 29 min. Every
-hand-off SDC gave the original constraints' worst slacks to the 0.01 ps
-printed, both when it was written and in ``handoff-sdc-corners``:
+``make handoff`` ran on the build of release 1.2's run of record (commit
+55a0d58, ``runs/l2pc_signoff_record_12.rst``) and gave 39 views in 29 min
+28 s. Its ``MANIFEST`` calls the tree dirty because that run had rewritten
+``runs/signoff.csv``. Every hand-off SDC gave the original constraints'
+worst slacks to the 0.01 ps printed, both when it was written and in
+``handoff-sdc-corners``. These slacks come from OpenROAD, which the files
+are written in, and differ by a few ps from sign-off's:
 
-=============  ======  =========  ========  ===========================================================
+=============  ======  =========  ========  ==============================================================
 level, mode    corner  setup, ps  hold, ps  ``core_clk`` reference register
-=============  ======  =========  ========  ===========================================================
-slice, func    SS      33.04      26.25     ``u_writeback.slot_line[3][4]$_DFFE_PP_``
-slice, func    FF      158.49     8.13      ``u_miss.line[6][3]$_DFFE_PP_``
-slice, func    TT      114.56     14.81     ``u_miss.g_entry[3].g_target[0].data[17]$_DFF_P_``
-slice, shift   SS      3273.44    26.25     ``u_miss.line[3][20]$_DFFE_PP_``
-slice, shift   FF      3576.31    8.50      ``u_miss.line[2][0]$_DFFE_PP_``
-slice, shift   TT      3469.23    14.92     ``u_miss.line[2][31]$_DFFE_PP_``
-top, func      SS      6.74       23.51     ``u_dram_port.g_chain[3].u_node.g_local[0].value[77]$_DFF_P_``
-top, func      FF      151.80     8.99      ``u_merge.g_slice[4].u_spine.g_stage[0].held[40]$_DFF_P_``
-top, func      TT      100.17     13.82     ``u_dram_port.g_chain[3].u_node.g_local[1].value[262]$_DFF_P_``
-top, shift     SS      278.41     24.88     ``u_werr.data[353]$_DFF_P_``
-top, shift     FF      540.83     9.20      ``u_werr.data[318]$_DFF_P_``
-top, shift     TT      452.10     13.82     ``u_regs.error_line[29]$_DFFE_PP_``
-=============  ======  =========  ========  ===========================================================
+=============  ======  =========  ========  ==============================================================
+slice, func    SS      14.69      23.02     ``u_miss.g_entry[4].g_target[3].data[18]$_DFF_P_``
+slice, func    FF      151.01     7.47      ``u_miss.g_entry[5].g_word[4].data[2]$_DFF_P_``
+slice, func    TT      106.82     13.44     ``u_miss.g_entry[3].g_word[2].data[27]$_DFF_P_``
+slice, shift   SS      3261.23    25.17     ``u_miss.line[2][22]$_DFFE_PP_``
+slice, shift   FF      3566.04    9.13      ``u_rsp.rsp_ppn[7]$_DFFE_PP_``
+slice, shift   TT      3460.46    14.66     ``u_miss.line[4][13]$_DFFE_PP_``
+top, func      SS      12.13      25.74     ``u_werr.data[328]$_DFF_P_``
+top, func      FF      153.92     10.03     ``u_dram_port.g_chain[2].u_node.g_local[0].value[10]$_DFF_P_``
+top, func      TT      106.99     14.99     ``g_policy_spine[2].u_state.data[42]$_DFF_P_``
+top, shift     SS      384.24     26.24     ``u_reg_bridge.u_request_sync.stage1$_SDFF_PP0_``
+top, shift     FF      565.35     10.03     ``u_policy.g_tenant[14].accesses_late[3]$_DFF_P_``
+top, shift     TT      502.36     14.99     ``u_policy.g_tenant[14].accesses_late[3]$_DFF_P_``
+=============  ======  =========  ========  ==============================================================
 
-Unlike 1.0's, the grade's ``cfg_clk`` reference register changes with the
-corner: ``u_reg_bridge.u_ack_sync.stage1$_SDFF_PP0_`` at SS,
-``u_reg_bridge.held_addr[1]$_DFFE_PP_`` at FF and
-``u_reg_bridge.reg_rdata[2]$_DFFE_PP_`` at TT, in both modes. Each file's
-header gives its mean arrivals.
+The ``cfg_clk`` reference register is ``u_reg_bridge.reg_rdata[23]$_DFFE_PP_``
+at every corner and in both modes. On the grade's earlier layouts it changed
+with the corner, so the chip should read each file's header, which gives
+its reference pins and mean arrivals.
 
 The functional timing views are the grade's own, and their arcs differ
 from 1.1's although the pins do not move. At the smallest input slew of
 its table, the top's view gives the clock tree path of ``core_clk`` as
-337.7 ps (min) to 410.1 ps (max) at SS and 221.6 to 271.7 ps at FF, where
+384.1 ps (min) to 467.2 ps (max) at SS and 256.4 to 320.7 ps at FF, where
 1.1's gives 315.9 to 408.6 ps and 211.7 to 262.6 ps, and the slice's view
-gives 216.2 ps (max) at SS against 207.4 ps. ``top-views-check`` times the
-top's view against full timing of its final netlist with ``core_clk`` at
-833 ps, and its 100 figures at SS and FF agreed within 0.9 ps. The LEF
+gives 224.4 ps (max) at SS against 207.4 ps. The grade's top cuts its
+trunk every 100 um, which adds stages. ``top-views-check`` times
+the top's view against full timing of its final netlist with ``core_clk``
+at 833 ps, and its 100 figures at SS and FF agreed within 1.2 ps. The LEF
 abstracts and the pin lists of both levels came out byte-equal to those of
-1.1's hand-off (built at commit 33add1d).
+1.1's hand-off in its run of record.
 
 Scan shift views
 ^^^^^^^^^^^^^^^^
@@ -817,7 +828,8 @@ not a constant 1. The top's shift views are written on the slice's.
 A functional view is written with ``test_mode`` low, so it times
 ``core_rst_n`` into the reset synchronizer alone. In shift, ``test_mode``
 takes the reset pin past the synchronizer to the flops, and that is where
-the shift views differ. A one-off comparison of the SS files arc by arc
+the shift views differ. A one-off comparison of the SS files arc by arc,
+made on the grade's earlier layouts (before the trees of release 1.2),
 shows it. The slice's shift view gives ``core_rst_n`` a setup arc 549.2 ps larger than its
 functional view (490.9 ps against -58.3 ps at the smallest slew) and has no
 arc at ``scan_en``, which is a constant in shift. Its other arcs agree
@@ -834,15 +846,15 @@ their final netlists in shift (``shift-views-check``, the method of
 ``top-views-check``) at SS and FF, at the scan ports, a few functional
 ports and the slice's ``core_rst_n``, and fails on a difference over 5 ps.
 In the run above the slice's 36 figures and the top's 52 agreed within
-1.2 ps. With the slice's functional views handed in as its shift views,
-the check failed at ``core_rst_n``, whose setup slack was off by +542.9 ps
-at SS and +310.1 ps at FF.
+1.4 ps. On the grade's earlier layouts, with the slice's functional views
+handed in as its shift views, the check failed at ``core_rst_n``, whose
+setup slack was off by +542.9 ps at SS and +310.1 ps at FF.
 
 The top's reset pins are not compared. The top's constraints bound each
 path from a reset pin by one ``core_clk`` period (``set_max_delay``, with
 no hold check), and the view turns that bound into a setup arc, which full
 timing without the bound can't reproduce. At SS the view gives
 ``core_rst_n`` a setup slack of 9,907.0 ps at 10 ns, and full timing
-without the bound gives 10,362.6 ps. The hand-off SDCs of mode ``shift``
+without the bound gives 10,362.6 ps (on the grade's earlier layouts). The hand-off SDCs of mode ``shift``
 carry the bound, and the chip should time the reset pins in shift by them
 rather than by these arcs. The view has no hold arc at either reset pin.

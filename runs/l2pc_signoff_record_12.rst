@@ -122,4 +122,20 @@ not repeated.
 Hand-off
 --------
 
-HANDOFF_SECTION
+``make handoff`` on this build (the grade's views, ``build/handoff_g1200``)
+ended with exit 0 after 29 min 28 s:
+
+.. code-block:: text
+
+   l2pc_slice_func: hand-off SDC PASS (tolerance 0.5 ps)        (and slice shift, top func, top shift)
+   l2pc_top_shift_corners: hand-off SDC PASS (tolerance 5.0 ps) (each file at its own corner, all four sets)
+   view check: 100 figures, tolerance 5.0 ps PASS               (top's functional views, at most 1.2 ps apart)
+   view check: 36 figures, tolerance 5.0 ps PASS                (slice's shift views)
+   view check: 52 figures, tolerance 5.0 ps PASS                (top's shift views, both at most 1.4 ps apart)
+   manifest: 39 views of commit 55a0d584c626 (dirty, 1 tracked files changed)
+
+The tree counts as dirty because the run of record had rewritten
+``runs/signoff.csv``. Every hand-off SDC carries the clock-path slew limit.
+The LEF abstracts and pin lists of both levels are byte-equal to those of
+1.1's hand-off. The integration notes, section Hand-off of the grade, give
+the SDCs' slacks and reference registers.
