@@ -464,3 +464,23 @@ and fix.
      - 0
      - n/a
      - ``l2pc_g1200_closure``
+   * - slice
+     - release 1.2 run of record at 55a0d58 (clean clone, make signoff), whole sign-off of ``l2pc_slice_g1200`` with ``--record``
+     - sign-off
+     - +19.4
+     - 0
+     - +7.3
+     - n/a
+     - 0
+     - 5,402
+     - ``l2pc_signoff_record_12``, SIGNOFF PASS (l2pc_slice_g1200); clock-path slew 51.7 ps at SS
+   * - top
+     - release 1.2 run of record, whole sign-off of ``l2pc_top_g1200`` with ``--record``
+     - sign-off
+     - +10.9
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_signoff_record_12``, SIGNOFF PASS (l2pc_top_g1200); clock-path slew 53.7 ps at SS, flat timing +12.1 ps
