@@ -2114,7 +2114,7 @@ each from a report of the grade:
 * The top has a clock tree stage of the grade's own. It cuts the trunk
   every 100 um, and then grows every tree driver whose net the stage
   estimates over 35 ps, up to ``BUFx24``. The tree builder aims only at the
-  registers' pins, and part 1's trunk read 82.4 ps at SS.
+  registers' pins, and the first signed-off trunk read 82.4 ps at SS.
 * The top's hold repairs at the tree and global-route stages keep 40 ps of
   setup slack in hand. Without that they padded the lookup ports' shared
   input nets for the short paths into the skid registers, and put up to

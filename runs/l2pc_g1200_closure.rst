@@ -1,7 +1,7 @@
 1.2 GHz grade: clock-path slew and the top's setup margin
 =========================================================
 
-Release 1.2 part 1 signed the grade off with trees that no limit bound
+The grade's first sign-off passed with trees that no limit bound
 outside the registers' clock pins, and with +6.4 ps of setup at the top.
 This record covers the two layout changes made before the run of record:
 a clock-path slew limit of 60 ps at both levels, with trees built to it,
@@ -15,7 +15,7 @@ slacks are the final stage's own report. Sign-off figures name their run.
 Slice
 -----
 
-Part 1's slice read 62.1 ps at SS on the clock pins of the bank-0 entry
+The first sign-off's slice read 62.1 ps at SS on the clock pins of the bank-0 entry
 SRAMs, and at most 41.8 ps at any register. A bank-0 SRAM's clock pin lies
 at the top of its west edge, and with the banks stacked at the least gap of
 the macro grid the nearest row lay above bank 1. The leaf buffer then
@@ -25,7 +25,7 @@ reached the pin over 46 um of M5 in the pin channel, and that wire with the
 =======================================================  =================
 slice, worst clock pin at SS                             slew (ps)
 =======================================================  =================
-part 1, ``BUFx12f`` leaf buffers                         62.1
+first sign-off, ``BUFx12f`` leaf buffers                 62.1
 ``BUFx16f`` and ``BUFx24`` allowed, sinks aimed at 40    59.8
 the same on sign-off's own extraction (its ``SS.spef``)  63.5
 double-width rule on the memory clock nets               59.0
@@ -44,7 +44,7 @@ between the banks; placed utilization is unchanged at the floorplan check.
 Top
 ---
 
-Part 1's top read 82.4 ps at SS on trunk buffer inputs. The tree builder
+The first sign-off's top read 82.4 ps at SS on trunk buffer inputs. The tree builder
 aims its slew at the registers' pins only, and it left trunk wires of 160
 to 273 um behind ``BUFx12f`` and ``BUFx8``, which were already at 45 to 54
 ps in the clock stage's own estimate. The grade's top now has a clock tree
@@ -75,7 +75,7 @@ output at 53.7 ps.
 The top's setup margin
 ----------------------
 
-Part 1's worst path ran from a lookup port through an XOR cone to a head
+The first sign-off's worst path ran from a lookup port through an XOR cone to a head
 register of the port input, +6.4 ps at SS in its sign-off run. The first
 layout with the new tree read +2.2 ps (sign-off ``--only slack`` on that
 layout), on the same kind of path:
@@ -94,8 +94,8 @@ layout), on the same kind of path:
 Four delay cells, 86 ps at SS, sat on that path: three on the port's
 shared net ahead of the port buffer, put there by the hold repairs of the
 tree and global-route stages for the short paths into the skid registers,
-and sign-off read +24 to +30 ps of hold on those registers at FF. Part 1's
-path had one such cell (29 ps). The port registers' clock arrives 70 to
+and sign-off read +24 to +30 ps of hold on those registers at FF. The first
+sign-off's path had one such cell (29 ps). The port registers' clock arrives 70 to
 78 ps before the register that the port budgets count from, which in both
 runs is a register of the DRAM port's chain. The placement was not changed.
 
@@ -116,10 +116,10 @@ Run of record
 
 The run of record at commit 55a0d58 (``runs/l2pc_signoff_record_12.rst``)
 built the kept layouts on a clean clone and ended SIGNOFF PASS at both
-levels. Against part 1's run:
+levels. Against the first sign-off:
 
 ==================================  ===============  ===============
-figure (sign-off unless named)      part 1           run of record
+figure (sign-off unless named)      first sign-off   run of record
 ==================================  ===============  ===============
 slice, clock-path slew at SS        62.1 ps          51.7 ps
 top, clock-path slew at SS          82.4 ps          53.7 ps
@@ -149,5 +149,5 @@ above zero, while sign-off reads +10.9 ps. The next step would be a margin
 that follows sign-off's view of these paths, such as timing the global
 routes with sign-off's reference register for the port budgets, or a hold
 margin for the lookup inputs alone. The release takes this layout, whose
-margin (+10.9 ps) is larger than part 1's (+6.4 ps) and than that of the
+margin (+10.9 ps) is larger than the first sign-off's (+6.4 ps) and than that of the
 first layout with the new tree (+2.2 ps).

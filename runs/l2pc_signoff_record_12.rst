@@ -33,7 +33,7 @@ Figures
 -------
 
 ==================================  ================  ================  ================  ================
-figure                              slice, part 1     slice, 1.2        top, part 1       top, 1.2
+figure                              slice, first      slice, 1.2        top, first        top, 1.2
 ==================================  ================  ================  ================  ================
 setup at SS, worst                  +33.4 ps          +19.4 ps          +6.4 ps           +10.9 ps
 hold at FF, worst                   +7.9 ps           +7.3 ps           +8.4 ps           +9.9 ps
@@ -47,7 +47,7 @@ placed standard cells               31,898            32,025            66,351  
 hold cells (1.1: 897 and 4,238)     1,081             1,131             3,887             7,298
 ==================================  ================  ================  ================  ================
 
-Part 1 is the grade's first whole sign-off (``runs/l2pc_signoff_record_g1200.rst``).
+The columns named first are the grade's first whole sign-off (``runs/l2pc_signoff_record_g1200.rst``).
 The clock-path slew is that of ``make g1200-clock-slew`` on the flow's
 SPEF; on sign-off's own extraction of the same layouts (its
 ``parasitics/SS.spef``) the same script reads 51.9 ps in the slice and
@@ -96,7 +96,7 @@ Own checks
    check cases: 11 of 11 checks failed on their bad inputs
 
 Flat timing across both levels keeps +12.1 ps at SS, and +59.6 ps on
-paths that cross a slice boundary (part 1: +8.5 and +90.6 ps). The hold
+paths that cross a slice boundary (first sign-off: +8.5 and +90.6 ps). The hold
 cell counts above were taken with ``make g1200-hold-cells`` on this build,
 with 1.1's layouts from the rebuild below.
 

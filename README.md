@@ -51,7 +51,7 @@ full timing.
 | Target | Limit | Measured, release 1.2 | Source |
 |---|---|---|---|
 | core_clk setup at SS, slice | 833 ps, slack >= 0 | +19.4 ps | slice sign-off, SIGNOFF PASS (28 checks) |
-| core_clk setup at SS, top | slack >= 0 | +10.9 ps (lookup input to a skid register; part 1: +6.4) | top sign-off, SIGNOFF PASS (29 checks) |
+| core_clk setup at SS, top | slack >= 0 | +10.9 ps (lookup input to a skid register; first sign-off: +6.4) | top sign-off, SIGNOFF PASS (29 checks) |
 | hold at FF | slack >= 0 | slice +7.3 ps, top +9.9 ps | sign-off |
 | flat timing across both levels | slack >= 0 | setup +12.1 ps at SS, +59.6 ps across the slice boundary; hold +7.5 ps at FF; SS, TT and FF in both modes | `make g1200-flat-timing` |
 | clock-path slew, every pin of both trees | at most 60 ps at every corner (the specification, section The 1.2 GHz grade) | slice 51.7 ps, top 53.7 ps at SS (51.9 and 54.0 ps on sign-off's extraction) | `make g1200-clock-slew` |
@@ -67,7 +67,7 @@ full timing.
 
 ![Slice, release 1.2: placement with the memories named, and signal routing](runs/l2pc_slice_g1200_layout.png)
 
-Since the grade's first sign-off (part 1, `runs/l2pc_signoff_record_g1200.rst`)
+Since the grade's first sign-off (`runs/l2pc_signoff_record_g1200.rst`)
 three layout changes were made, each from a report
 (`runs/l2pc_g1200_closure.rst`):
 
@@ -75,7 +75,7 @@ three layout changes were made, each from a report
   (`set_max_transition -clock_path 60`, derived in the specification from
   the flops' and SRAMs' views and the tree's skew bound), and `make
   g1200-clock-slew` fails any pin of either tree over it at any corner or
-  mode. Part 1's trees read 82.4 ps at the top's trunk and 62.1 ps at the
+  mode. The first sign-off's trees read 82.4 ps at the top's trunk and 62.1 ps at the
   slice's bank-0 SRAM clock pins.
 - Slice: the two entry SRAM banks stand one grid step further apart, so four
   rows run between them and each bank-0 SRAM's leaf clock buffer stands
@@ -86,7 +86,7 @@ three layout changes were made, each from a report
   estimate reads 35 ps or less; the hold repairs of the tree and
   global-route stages keep 40 ps of setup slack in hand
   (`flow/g1200_top/grt.tcl`), which took the delay cells off the lookup
-  ports' shared nets. The top's setup at SS went from +6.4 ps (part 1) and
+  ports' shared nets. The top's setup at SS went from +6.4 ps (first sign-off) and
   +2.2 ps (first layout with the new tree) to +10.9 ps.
 
 Closed for release 1.2:
