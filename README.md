@@ -207,7 +207,8 @@ and OpenROAD. Which tool runs each step, with versions, is in
 The test command that CI runs is `make ci`. On a fresh clone of commit
 `55a0d58` (release 1.2) with an empty build folder and no HOME it passed in
 38 min 20 s, and the layouts it built were byte-equal to those of the run
-of record. With 1.0's and 1.1's flows in it, it took 53 min 18 s at
+of record. It passed again on `d72f0ea` in 41 min 3 s; the commits after
+that change only records and wording. With 1.0's and 1.1's flows in it, it took 53 min 18 s at
 `d848017`.
 `build/` holds everything made; link it to a cache folder if you like, since
 every stage reruns when the content of its inputs changes. The flows repeat
