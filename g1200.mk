@@ -3,7 +3,9 @@
 # The grade runs the slice's and the top's flows of 1.0 in makes of their own,
 # with its own build folders, constraints and RTL given on the command line,
 # so that no file of 1.0 or 1.1 changes and their stamps stay as they were.
-# The RTL is 1.1's (rtl/ with eco/rtl.patch, under build/eco/).
+# The RTL and bench are 1.1's (rtl/ and tb/ with eco/rtl.patch and
+# eco/tb.patch, under build/eco/) with the grade's own patches after them,
+# copied and patched under build/g1200/.
 
 G1200 := build/g1200
 G1200_SLICE := $(G1200)/l2pc_slice
@@ -12,7 +14,9 @@ G1200_SDC := constraints/g1200
 G1200_SLICE_FLOW := flow/g1200_slice
 G1200_SLICE_SDC := $(G1200_SDC)/l2pc_slice_clock.sdc $(G1200_SDC)/l2pc_slice_flow.sdc $(G1200_SDC)/l2pc_slice_io.sdc
 G1200_TOP_SDC := $(G1200_SDC)/l2pc_top.sdc
-G1200_SLICE_RTL = $(addprefix $(ECO)/,$(SLICE_RTL))
+G1200_SLICE_RTL = $(addprefix $(G1200)/,$(SLICE_RTL))
+G1200_RTL_PATCH := eco/g1200_rtl.patch
+G1200_TB_PATCH := eco/g1200_tb.patch
 G1200_TOP_RTL = $(call design_files,designs/l2pc_top_g1200.json)
 
 # the slice's make variables for the grade
@@ -27,6 +31,27 @@ G1200_TOP_VARS = TOP=$(G1200_TOP) TOP_SDC=$(G1200_TOP_SDC) TOP_CTS=flow/g1200_to
 
 g1200-rtl:
 	$(MAKE) eco-rtl eco-tb
+	$(MAKE) $(G1200)/rtl.done $(G1200)/tb.done
+
+# copy 1.1's patched sources, then patch again; the stamps follow the content
+$(G1200)/rtl.stamp: FORCE
+	+@scripts/stamp.sh $@ '' $(wildcard rtl/*.sv) $(ECO_RTL_PATCH) $(G1200_RTL_PATCH)
+
+$(G1200)/rtl.done: $(G1200)/rtl.stamp $(ECO)/rtl.done
+	rm -rf $(G1200)/rtl && mkdir -p $(G1200) && cp -r $(ECO)/rtl $(G1200)/rtl
+	if [ -s $(G1200_RTL_PATCH) ]; then cd $(G1200) && patch --batch --forward -p1 < $(CURDIR)/$(G1200_RTL_PATCH) > rtl.patch.log; fi
+	touch $@
+
+$(G1200)/tb.stamp: FORCE
+	+@scripts/stamp.sh $@ '' $(wildcard tb/*.sv) $(ECO_TB_PATCH) $(G1200_TB_PATCH)
+
+$(G1200)/tb.done: $(G1200)/tb.stamp $(ECO)/tb.done
+	rm -rf $(G1200)/tb && mkdir -p $(G1200) && cp -r $(ECO)/tb $(G1200)/tb
+	if [ -s $(G1200_TB_PATCH) ]; then cd $(G1200) && patch --batch --forward -p1 < $(CURDIR)/$(G1200_TB_PATCH) > tb.patch.log; fi
+	touch $@
+
+# the design descriptions and bench runs read the grade's copies too
+designs bench-runs: $(G1200)/rtl.done $(G1200)/tb.done
 
 g1200-slice-synth g1200-slice-place g1200-slice-final: g1200-%: g1200-rtl
 	$(MAKE) $(G1200_SLICE_VARS) $*

@@ -24,15 +24,11 @@ own-checks-g1200:
 	$(MAKE) g1200-clock-slew
 	$(MAKE) g1200-check-cases
 
-# The grade's RTL and bench are 1.1's, locked, with no patch after
-# eco/rtl.patch, so its design descriptions must name 1.1's files.
-g1200-same-function:
-	@python3 -c 'import json, sys; \
-		pairs = [[json.load(open(name)) for name in pair] for pair in (sys.argv[1:3], sys.argv[3:5])]; \
-		same = all(a["files"] == b["files"] and a["bench"]["files"] == b["bench"]["files"] for a, b in pairs); \
-		print("grade RTL and bench:", "the files of 1.1 PASS" if same else "not the files of 1.1 FAIL"); \
-		sys.exit(not same)' \
-		designs/l2pc_slice_eco.json $(G1200_SLICE_DESIGN) $(ECO_TOP_DESIGN) $(G1200_TOP_DESIGN)
+# The grade's RTL and bench are 1.1's, locked, changed only by the grade's
+# own patches after eco/rtl.patch and eco/tb.patch.
+g1200-same-function: g1200-rtl
+	python3 scripts/check_grade_files.py --pair designs/l2pc_slice_eco.json $(G1200_SLICE_DESIGN) \
+		--pair $(ECO_TOP_DESIGN) $(G1200_TOP_DESIGN) --patch $(G1200_RTL_PATCH) --patch $(G1200_TB_PATCH)
 
 # four-state run after reset
 # The grade's runs of the bench take the period of its design description,
@@ -164,9 +160,9 @@ g1200-check-cases:
 		LATENCY_TOP_NETLIST=$(G1200_TOP)/6_final.v LATENCY_SLICE_NETLIST=$(G1200_SLICE)/final.v \
 		LATENCY_LIMITS=$(G1200_CASES)/limits_2.toml LATENCY_DIR=$(G1200_CASES)/latency_over_limit \
 		LATENCY_SIM_ARGS=$(G1200_LATENCY_SIM_ARGS)
-	@$(DERIVE_G1200) design-file $(G1200_TOP_DESIGN) $(G1200_CASES)/top_without_package.json build/eco/rtl/l2pc_pkg.sv
+	@$(DERIVE_G1200) design-file $(G1200_TOP_DESIGN) $(G1200_CASES)/top_without_package.json build/g1200/rtl/l2pc_pkg.sv
 	-@$(EXPECT_FAILURE) $(G1200_CASES) same-function-other-rtl \
-		'grade RTL and bench: not the files of 1.1 FAIL' -- \
+		"missing ['build/g1200/rtl/l2pc_pkg.sv']" "grade RTL and bench: not 1.1's files with the grade's patches FAIL" -- \
 		$(MAKE) --no-print-directory g1200-same-function G1200_TOP_DESIGN=$(G1200_CASES)/top_without_package.json
 	-@$(EXPECT_FAILURE) $(G1200_CASES) clock-slew-no-spef \
 		'clock_slew l2pc_slice slow func: missing $(G1200_CASES)/none.spef FAIL' -- \

@@ -1,35 +1,35 @@
 {
   "top": "l2pc_top",
   "files": [
-    "build/eco/rtl/l2pc_pkg.sv",
-    "build/eco/rtl/l2pc_clock_gate.sv",
-    "build/eco/rtl/l2pc_top_arbiter.sv",
-    "build/eco/rtl/l2pc_top_delay.sv",
-    "build/eco/rtl/l2pc_top_pipe.sv",
-    "build/eco/rtl/l2pc_top_wb_node.sv",
-    "build/eco/rtl/l2pc_dram_port.sv",
-    "build/eco/rtl/l2pc_merge.sv",
-    "build/eco/rtl/l2pc_policy.sv",
-    "build/eco/rtl/l2pc_port_in.sv",
-    "build/eco/rtl/l2pc_sync.sv",
-    "build/eco/rtl/l2pc_reg_bridge.sv",
-    "build/eco/rtl/l2pc_regs.sv",
-    "build/eco/rtl/l2pc_reset_sync.sv",
-    "build/eco/rtl/l2pc_router.sv",
-    "build/eco/rtl/l2pc_sram_256x32.sv",
-    "build/eco/rtl/l2pc_data_array.sv",
-    "build/eco/rtl/l2pc_miss_table.sv",
-    "build/eco/rtl/l2pc_rf_64x64.sv",
-    "build/eco/rtl/l2pc_rrip.sv",
-    "build/eco/rtl/l2pc_slice_fifo.sv",
-    "build/eco/rtl/l2pc_slice_retry.sv",
-    "build/eco/rtl/l2pc_slice_pipe.sv",
-    "build/eco/rtl/l2pc_slice_rsp.sv",
-    "build/eco/rtl/l2pc_sram_64x256.sv",
-    "build/eco/rtl/l2pc_tag_array.sv",
-    "build/eco/rtl/l2pc_writeback.sv",
-    "build/eco/rtl/l2pc_slice.sv",
-    "build/eco/rtl/l2pc_top.sv"
+    "build/g1200/rtl/l2pc_pkg.sv",
+    "build/g1200/rtl/l2pc_clock_gate.sv",
+    "build/g1200/rtl/l2pc_top_arbiter.sv",
+    "build/g1200/rtl/l2pc_top_delay.sv",
+    "build/g1200/rtl/l2pc_top_pipe.sv",
+    "build/g1200/rtl/l2pc_top_wb_node.sv",
+    "build/g1200/rtl/l2pc_dram_port.sv",
+    "build/g1200/rtl/l2pc_merge.sv",
+    "build/g1200/rtl/l2pc_policy.sv",
+    "build/g1200/rtl/l2pc_port_in.sv",
+    "build/g1200/rtl/l2pc_sync.sv",
+    "build/g1200/rtl/l2pc_reg_bridge.sv",
+    "build/g1200/rtl/l2pc_regs.sv",
+    "build/g1200/rtl/l2pc_reset_sync.sv",
+    "build/g1200/rtl/l2pc_router.sv",
+    "build/g1200/rtl/l2pc_sram_256x32.sv",
+    "build/g1200/rtl/l2pc_data_array.sv",
+    "build/g1200/rtl/l2pc_miss_table.sv",
+    "build/g1200/rtl/l2pc_rf_64x64.sv",
+    "build/g1200/rtl/l2pc_rrip.sv",
+    "build/g1200/rtl/l2pc_slice_fifo.sv",
+    "build/g1200/rtl/l2pc_slice_retry.sv",
+    "build/g1200/rtl/l2pc_slice_pipe.sv",
+    "build/g1200/rtl/l2pc_slice_rsp.sv",
+    "build/g1200/rtl/l2pc_sram_64x256.sv",
+    "build/g1200/rtl/l2pc_tag_array.sv",
+    "build/g1200/rtl/l2pc_writeback.sv",
+    "build/g1200/rtl/l2pc_slice.sv",
+    "build/g1200/rtl/l2pc_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -59,10 +59,10 @@
   "bench": {
     "top": "l2pc_tb",
     "files": [
-      "build/eco/tb/l2pc_ref_model.sv",
-      "build/eco/tb/l2pc_dram_model.sv",
-      "build/eco/tb/l2pc_reg_driver.sv",
-      "build/eco/tb/l2pc_tb.sv"
+      "build/g1200/tb/l2pc_ref_model.sv",
+      "build/g1200/tb/l2pc_dram_model.sv",
+      "build/g1200/tb/l2pc_reg_driver.sv",
+      "build/g1200/tb/l2pc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -84,7 +84,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco/tb/l2pc_ref_model.sv",
+  "model": "build/g1200/tb/l2pc_ref_model.sv",
   "macros": [
     "l2pc_slice",
     "fakeram7_256x32",

@@ -6,7 +6,8 @@ designs/l2pc_top.json and designs/l2pc_slice.json name rtl/ and tb/.
 designs/l2pc_top_eco.json and designs/l2pc_slice_eco.json name the patched
 copies under build/eco/, which make writes from eco/ before it runs this
 script, and add the runs of release 1.1. designs/l2pc_top_g1200.json and
-designs/l2pc_slice_g1200.json describe the same RTL and bench with the
+designs/l2pc_slice_g1200.json name the grade's copies under build/g1200/,
+which add the patches eco/g1200_rtl.patch and eco/g1200_tb.patch, with the
 grade's clock (833 ps) and constraints. All six are output of this script
 and are not edited by hand, because JSON holds no comment. Run it from the
 repository's root (make designs) after a file is added to rtl/ or tb/, a
@@ -19,6 +20,7 @@ import sys
 from pathlib import Path
 
 ECO = "build/eco"
+GRADE = "build/g1200"
 MEMORIES = ["fakeram7_256x32", "fakeram7_64x256", "fakeregfile_64x64"]
 
 BENCH_FILES = [
@@ -204,11 +206,12 @@ def describe(rtl, tb, runs, suffix, core_clock=CORE_CLOCK, top_sdc=TOP_SDC, slic
 def main():
     describe("rtl", "tb", RUNS, "")
 
-    for folder, probe in ((f"{ECO}/rtl", "l2pc_pkg.sv"), (f"{ECO}/tb", "l2pc_tb.sv")):
+    for folder, probe in ((f"{ECO}/rtl", "l2pc_pkg.sv"), (f"{ECO}/tb", "l2pc_tb.sv"),
+                          (f"{GRADE}/rtl", "l2pc_pkg.sv"), (f"{GRADE}/tb", "l2pc_tb.sv")):
         if not Path(folder, probe).is_file():
-            sys.exit(f"make_designs: {folder} is missing; make eco-rtl eco-tb writes it")
+            sys.exit(f"make_designs: {folder} is missing; make g1200-rtl writes it")
     describe(f"{ECO}/rtl", f"{ECO}/tb", RUNS + ECO_RUNS, "_eco")
-    describe(f"{ECO}/rtl", f"{ECO}/tb", RUNS + ECO_RUNS, "_g1200", GRADE_CORE_CLOCK, GRADE_TOP_SDC, GRADE_SLICE_SDC)
+    describe(f"{GRADE}/rtl", f"{GRADE}/tb", RUNS + ECO_RUNS, "_g1200", GRADE_CORE_CLOCK, GRADE_TOP_SDC, GRADE_SLICE_SDC)
 
 
 if __name__ == "__main__":
