@@ -200,13 +200,19 @@ all, in random 32-byte accesses with no locality between lines.
 
 The block's throughput rests on two latency assumptions. A read must be
 answered soon enough that a line's fetch takes 250 cycles from the miss to
-the release of its miss entry. Writes must be answered at the same or a
-shorter latency, because a miss to a line whose write is still pending
-waits for its B. The testbench's DRAM model answers a read 234 cycles
-after its AR handshake, chosen so that with the block's own pipeline a
-fill's round trip comes to 250 cycles. It answers a write 200 cycles after
-both its AW and its W have been taken, and some runs stretch that to 300,
-400 or 700 cycles.
+the release of its miss entry. Writes must be answered within 200 cycles
+of taking both their AW and their W, because a slice holds each of its ten
+pending-write slots from the eviction until the write's response, and a
+write first crosses the slice's writeback buffer and the top's writeback
+chain. The testbench's
+DRAM model answers a read 234 cycles after its AR handshake, chosen so that
+with the block's own pipeline a fill's round trip comes to 250 cycles. It
+answers a write 200 cycles after both its AW and its W have been taken, and
+some runs stretch that to 300, 400 or 700 cycles. A read answered N cycles
+after its AR handshake has ``axi_rvalid`` at 1 from the Nth ``core_clk``
+edge after that handshake, so R transfers at the next edge at the earliest.
+A write's N counts from the later of its AW and W handshakes to
+``axi_bvalid``.
 
 Scan and test
 -------------

@@ -260,8 +260,8 @@ Under a pure miss load each slice sustains one miss every 25 cycles, so the
 block reads up to 0.32 lines a cycle and, with dirty victims, writes as
 many, 22.5 GB/s in all. The block's throughput figures assume that a read
 is answered so that a line's fetch takes 250 cycles from the miss to the
-release of its miss entry, and that writes are answered at the same or a
-shorter latency.
+release of its miss entry, and that writes are answered within 200 cycles
+of taking both AW and W.
 
 ``core_rst_n`` is also the reset of the AXI link and of the DRAM
 controller's side of it. A core reset drops every outstanding transaction
@@ -281,7 +281,9 @@ while ``reg_ack`` is 1. A new access starts only after ``reg_ack`` has
 fallen. An access takes a few cycles of each clock, because the request
 and the acknowledge each cross a two-flop synchronizer. Reads of unused
 addresses return 0, and writes to them or to read-only registers do
-nothing. Every access is acknowledged.
+nothing. An address that is not a multiple of 4 is unused. Bits that the
+table does not name read 0, and writing them has no effect. Every access
+is acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +302,7 @@ nothing. Every access is acknowledged.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``FLUSH``: while 1, no request is accepted and every dirty line is written back
+     - bit 0 ``FLUSH``: while 1, no request is accepted and every dirty line is written back; a write of 1 while ``FLUSH`` is 1 changes nothing
    * - ``0x0008``
      - ``STATUS``
      - RO
@@ -350,8 +352,12 @@ nothing. Every access is acknowledged.
 Tenant policy
 -------------
 
-Every slice reports each request's outcome (hit or miss), tenant and
-whether its set is a leader set. In every slice, sets with
+Every slice reports each request's outcome (hit or miss) once, from its
+first tag lookup, with its tenant and whether its set is a leader set. A
+request that waits in the slice and is first looked up after its line is
+installed counts as a hit. For example, eight lookups of one line sent one
+cycle apart while it is fetched give seven misses, and sent twenty cycles
+apart five. In every slice, sets with
 ``set[5:3] == set[2:0]`` lead for insertion policy 0 and sets with
 ``set[5:3] == ~set[2:0]`` for policy 1. A miss by tenant ``t`` in a
 policy-0 leader set raises its selector by one, a miss in a policy-1 leader
@@ -398,12 +404,12 @@ fails:
   ``core_clk`` cycles after the write of ``CTRL.FLUSH`` = 1 is performed,
   where 1.0 took 8. With dirty lines, each pass over a slice's sets adds
   about one cycle for each set that holds no dirty line.
-- Each slice writes the lines that are dirty when its flush begins in order
-  of set and then way, as in 1.0. A line that a request accepted before the
-  flush makes dirty during it, in a set that the slice's current pass has
-  already reached, is written in the next pass, after the rest of the
-  current one. The order between writes of different lines stays free (see
-  Order and outcome where requests meet).
+- Each slice's flush steps issue the lines that are dirty when its flush
+  begins on AW in order of set and then way, as in 1.0. A line that a
+  request accepted before the flush makes dirty during it, in a set that
+  the slice's current pass has already reached, is written in the next
+  pass, after the rest of the current one. DRAM may complete writes of
+  different lines in any order (see Order and outcome where requests meet).
 - A slice writes a line at most once in each pass. A line that no request
   changes during the flush is written exactly once. A line that such a
   request changes after its flush write is written once more in the next
@@ -528,7 +534,8 @@ Resets
 
 Both resets are active low and asynchronous at the pin. Inside, each is
 asserted and released on an edge of its own clock, and both clocks must
-run while a reset is asserted.
+run while a reset is asserted. ``cfg_clk`` may stop between register
+accesses, outside a reset.
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +549,7 @@ run while a reset is asserted.
      - every request and response in flight, every cached line (dirty ones too), the miss tables, every AXI transaction, all registers
    * - ``cfg_rst_n``
      - 40 ns
-     - the register port's side of the bridge; ``reg_ack`` falls
+     - the register port's side of the bridge; ``reg_ack`` falls at the third ``cfg_clk`` edge after the pin falls
 
 During a core reset the request ports are not ready and no response,
 AXI request or ``axi_rready``/``axi_bready`` is asserted. After it ends

@@ -235,7 +235,9 @@ Re-reference loop
 
 Each line has a 2-bit re-reference value. In one cycle (edge 3 to edge 4)
 the loop takes the tag row and the values of the set, compares the tags,
-chooses a victim (the first way at 3, after aging the set if none is),
+chooses a victim (the first invalid way, or, when every way is valid, the
+first way at 3, after aging the set if none is; a set with an invalid way
+is not aged),
 computes the tenant's insertion or promotion value, ages the set and
 produces the new values and dirty bits. A request to the same set in the
 next two cycles takes the values from the loop's flops or from the write
@@ -471,7 +473,9 @@ one-hot tenant row and only then counted, and the selected policy and rule
 go back through a register beside each slice, because the unit is up to
 450 um from half of the slices. Events and settings therefore take effect
 a few cycles late, which nothing at the ports can see. Policy 1's one line
-in 32 at 2 is taken from a five-bit count of the slice's policy-1 fills.
+in 32 at 2 is taken from a five-bit count of the slice's policy-1 fills,
+which a core reset clears, and the fill that finds it at 0 inserts at 2.
+The first policy-1 fill of a slice after a reset therefore inserts at 2.
 
 The unit also counts each tenant's accesses and misses. The compare with
 ``WINDOW`` is registered, and two cycles after the accesses reach
@@ -616,8 +620,9 @@ core reset's assertion at the bridge (three ``core_clk`` edges, under
 more ``cfg_clk`` cycle of phase (5 ns) and two ``core_clk`` cycles for the
 request to fall (2 ns), about 30 ns, and we round up to 40 ns.
 
-The register-port reset needs less. Its request level falls two
-``cfg_clk`` edges after the pin, and the core side drops its acknowledge
+The register-port reset needs less. Its synchronizer's output falls at the
+second ``cfg_clk`` edge after the pin, and the request level and
+``reg_ack`` fall at the third. The core side drops its acknowledge
 within about four ``core_clk`` cycles of that, while the ``cfg_clk`` side
 stays in reset for four more edges after the pin rises. The first access
 after it therefore never takes a stale acknowledge. We give it the same
