@@ -46,6 +46,8 @@ SLICE_MACROS := fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64
 SLICE_RTL := $(call design_files,designs/l2pc_slice.json)
 SLICE_SYNTH_SDC := constraints/l2pc_slice_clock.sdc constraints/l2pc_slice_flow.sdc constraints/l2pc_slice_io.sdc
 SLICE_LAYOUT_SDC := constraints/l2pc_slice_clock.sdc constraints/l2pc_slice_flow.sdc constraints/l2pc_slice_io.sdc
+# the shift constraints that the clock tree stage repairs hold in
+SLICE_SHIFT_SDC := constraints/l2pc_slice_shift.sdc
 SLICE_LIBS := $(call cell_libs,SS) $(call macro_libs,$(SLICE_MACROS))
 SLICE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS))
 SLICE_COMMON := flow/common/setup.tcl flow/common/report.tcl flow/common/scan.tcl $(SLICE_FLOW)/setup.tcl
@@ -113,7 +115,7 @@ $(SLICE)/place.png: $(SLICE)/place.odb flow/common/picture.tcl
 
 $(SLICE)/cts.stamp: $(SLICE)/place.odb FORCE
 	+@scripts/stamp.sh $@ '$(SLICE_STAMP_TEXT)' $< $(SLICE_COMMON) \
-		$(SLICE_LAYOUT_SDC) constraints/l2pc_slice_shift.sdc $(SLICE_BUILT) $(SLICE_FLOW)/cts.tcl
+		$(SLICE_LAYOUT_SDC) $(SLICE_SHIFT_SDC) $(SLICE_BUILT) $(SLICE_FLOW)/cts.tcl
 
 $(SLICE)/cts.odb: $(SLICE)/cts.stamp
 	$(SLICE_CORNERS) $(call layout,$(SLICE_FLOW)/cts.tcl,$(SLICE)/cts.log)

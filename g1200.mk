@@ -21,7 +21,7 @@ G1200_TOP_RTL = $(call design_files,designs/l2pc_top_g1200.json)
 
 # the slice's make variables for the grade
 G1200_SLICE_VARS = SLICE=$(G1200_SLICE) SLICE_FLOW=$(G1200_SLICE_FLOW) SLICE_RTL='$(G1200_SLICE_RTL)' \
-	SLICE_SYNTH_SDC='$(G1200_SLICE_SDC)' SLICE_LAYOUT_SDC='$(G1200_SLICE_SDC)'
+	SLICE_SYNTH_SDC='$(G1200_SLICE_SDC)' SLICE_LAYOUT_SDC='$(G1200_SLICE_SDC)' SLICE_SHIFT_SDC=$(G1200_SDC)/l2pc_slice_shift.sdc
 # the top's, on the grade's slice views and GDS
 G1200_TOP_VARS = TOP=$(G1200_TOP) TOP_SDC=$(G1200_TOP_SDC) TOP_CTS=flow/g1200_top/cts.tcl TOP_GRT=flow/g1200_top/grt.tcl TOP_ROUTE_REPAIR=$(G1200_TOP_ROUTE_REPAIR) TOP_RTL='$(G1200_TOP_RTL)' \
 	SLICE_VIEWS=$(G1200_SLICE)/views SLICE_GDS=$(G1200_SLICE)/final.gds
@@ -101,7 +101,7 @@ g1200-top-causes:
 # grade's routed slice, at SS and FF in both modes (the ECO's path script)
 G1200_PATHS_DIR := $(G1200)/records/paths
 G1200_SDC_func = $(G1200_SDC)/l2pc_slice_clock.sdc constraints/l2pc_slice_func.sdc $(G1200_SDC)/l2pc_slice_io.sdc
-G1200_SDC_shift = constraints/l2pc_slice_shift.sdc $(G1200_SDC)/l2pc_slice_io.sdc
+G1200_SDC_shift = $(G1200_SDC)/l2pc_slice_shift.sdc $(G1200_SDC)/l2pc_slice_io.sdc
 .PHONY: g1200-paths
 g1200-paths:
 	@mkdir -p $(G1200_PATHS_DIR)

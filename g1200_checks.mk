@@ -197,7 +197,13 @@ g1200-check-cases:
 		'run clock: the shortest core reset held 45 cycles (40.905 ns), fewer than 49' -- \
 		$(MAKE) --no-print-directory x-after-reset-g1200 G1200_SIM_PERIOD_NS=0.909 \
 		X_AFTER_RESET_G1200_DIR=$(G1200_CASES)/x_after_reset_909
-	$(call tally,$(G1200_CASES),11)
+	-@$(EXPECT_FAILURE) $(G1200_CASES) shift-view-scan-en-held \
+		'shift view: scan_en is held at 1 by the constraints, so it would not be timed' -- \
+		env L2PC_CORNER=SS L2PC_LEFS='$(SLICE_LEFS)' L2PC_LIBS='$(SLICE_LIBS)' L2PC_DB=$(G1200_SLICE)/final.odb \
+		L2PC_SDC='constraints/l2pc_slice_shift.sdc $(G1200_SDC)/l2pc_slice_io.sdc' L2PC_SPEF=$(G1200_SLICE)/final_slow.spef \
+		L2PC_PLATFORM=$(PLATFORM) L2PC_CELL=l2pc_slice L2PC_VIEW_FILE=$(G1200_CASES)/shift_view_held/l2pc_slice_shift_ss.lib \
+		$(PNR) -exit -no_init -no_splash -threads $(THREADS) scripts/shift_view.tcl
+	$(call tally,$(G1200_CASES),12)
 
 # ---------------------------------------------------------------- CI
 

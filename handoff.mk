@@ -202,8 +202,8 @@ $(HANDOFF_LOGS)/l2pc_top_pins.log: $(TOP_FINAL).def scripts/pin_order.py
 
 # ---------------------------------------------------------------- scan shift views
 
-# Timing views of each level in scan shift, with scan_en and test_mode high
-# and the mode's own constraints, written like the functional views: one
+# Timing views of each level in scan shift, with test_mode high, scan_en
+# timed as a tester input and the mode's own constraints, written like the functional views: one
 # corner a session and without the port drive. The top's read the slice's
 # shift views, because a functional view has test_mode low and times the
 # reset pin into the synchronizer only. Only the grade hands them off.
@@ -246,10 +246,10 @@ $(TOP_SHIFT_VIEWS) &: $(TOP_FINAL).def $(TOP_SDC) $(SLICE_LEF) $(SLICE_SHIFT_VIE
 # is where its shift view differs from the functional one, through the
 # test_mode bypass. The top's resets are left out, because their arcs come
 # from the reset bound (set_max_delay), which the full timing here does not set.
-SLICE_SHIFT_CHECK_PORTS := core_rst_n core_clk \
+SLICE_SHIFT_CHECK_PORTS := core_rst_n core_clk scan_en core_clk \
 	scan_in[0] core_clk scan_in[3] core_clk scan_out[0] core_clk scan_out[3] core_clk \
 	req_valid core_clk mem_fill_id[0] core_clk rsp_valid core_clk mem_rd_line[32] core_clk
-TOP_SHIFT_CHECK_PORTS := \
+TOP_SHIFT_CHECK_PORTS := scan_en core_clk scan_en cfg_clk \
 	scan_in[0] core_clk scan_in[31] core_clk scan_in[34] core_clk scan_in[35] cfg_clk \
 	scan_out[0] core_clk scan_out[31] core_clk scan_out[34] core_clk scan_out[35] cfg_clk \
 	req_valid[0] core_clk rsp_valid[2] core_clk axi_arvalid core_clk reg_req cfg_clk reg_ack cfg_clk

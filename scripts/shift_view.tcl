@@ -37,13 +37,17 @@ rename ::l2pc_set_driving_cell ::set_driving_cell
 rename ::sta::set_driving_cell ""
 rename ::sta::l2pc_set_driving_cell ::sta::set_driving_cell
 
-# Both test inputs must be constants high, or the view is not shift's.
-foreach port {scan_en test_mode} {
-  set value [sta::pin_case_logic_value [sta::get_port_pin_error port [get_ports $port]]]
-  if {$value ne "1"} {
-    puts "shift view: $port is $value, not held high by the constraints"
-    exit 1
-  }
+# test_mode must be held high, or the view is not shift's, and scan_en must
+# be free, or the view has no arc at it.
+set value [sta::pin_case_logic_value [sta::get_port_pin_error port [get_ports test_mode]]]
+if {$value ne "1"} {
+  puts "shift view: test_mode is $value, not held high by the constraints"
+  exit 1
+}
+set value [sta::pin_case_logic_value [sta::get_port_pin_error port [get_ports scan_en]]]
+if {$value in {0 1}} {
+  puts "shift view: scan_en is held at $value by the constraints, so it would not be timed"
+  exit 1
 }
 
 read_spef $::env(L2PC_SPEF)

@@ -27,7 +27,7 @@ sdc = ["constraints/g1200/l2pc_slice_clock.sdc", "constraints/l2pc_slice_func.sd
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/l2pc_slice_shift.sdc", "constraints/g1200/l2pc_slice_io.sdc"]
+sdc = ["constraints/g1200/l2pc_slice_shift.sdc", "constraints/g1200/l2pc_slice_io.sdc"]
 
 # Port budgets: the project gives the top 60% of the period outside the slice,
 # and 55% on the fill interface, whose top side flat timing measures well

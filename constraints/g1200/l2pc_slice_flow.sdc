@@ -7,9 +7,11 @@
 set_case_analysis 0 [get_ports test_mode]
 
 # scan_en is held low in functional operation and only changes in scan shift,
-# whose 10 ns period sign-off times in its shift mode, so its setup at speed
-# belongs to no mode. At 833 ps the paths from it to the clock gates' SE pins
-# took over the repair and filled the miss table's rows.
+# whose mode (l2pc_slice_shift.sdc of the grade) times it at 10 ns, so its
+# setup at speed belongs to no mode. At 833 ps the paths from it to the clock
+# gates' SE pins took over the repair and filled the miss table's rows. The
+# timing views take the exception back, so that they keep the setup arc that
+# the top's shift mode reads.
 set_false_path -setup -from [get_ports scan_en]
 
 # Hold on the port paths is repaired 3 ps beyond what sign-off asks, because

@@ -1,7 +1,7 @@
 # Adelaide-L2PC top level, 1.2 GHz grade, in ps and fF
 
 # Mode: func, shift, or flow. The flow mode has func clocks with scan_en and
-# test_mode left free and untimed, so that layout repairs hold on the shift paths too.
+# test_mode left free, so that layout repairs hold on the shift paths too.
 if {[info exists ::L2PC_MODE]} {
   set mode $::L2PC_MODE
 } elseif {[info exists ::env(L2PC_MODE)]} {
@@ -32,12 +32,12 @@ set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 set_max_transition -clock_path 60 [all_clocks]
 
 # test controls
-# scan_en and test_mode are static in each mode: low in func, high in shift.
+# test_mode is static in each mode: low in func, high in shift. scan_en is low
+# in func, and in shift it is a tester input, timed with the scan ports below.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -114,6 +114,21 @@ if {$mode ne "shift"} {
   set_false_path -setup -from [get_ports scan_in*]
   # Scan outputs outside shift, see above.
   set_false_path -setup -to [get_ports scan_out*]
+}
+
+# scan_en reaches the scan flops and clock gates of both clocks, so it counts
+# from each. In shift it has the scan ports' budget, and the flow repairs its
+# hold at the func clocks.
+if {$mode ne "func"} {
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$cfg_outside -max $scan_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
+}
+if {$mode eq "flow"} {
+  # scan_en changes only in shift, whose mode times its setup at 10 ns, so its
+  # setup at speed belongs to no mode.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # resets

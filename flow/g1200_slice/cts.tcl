@@ -47,13 +47,12 @@ estimate_parasitics -placement
 #
 # With test_mode high the reset pin reaches the memories' pins without a
 # register between, which only the shift constraints time.
-foreach sdc {constraints/l2pc_slice_shift.sdc constraints/g1200/l2pc_slice_io.sdc} {
+foreach sdc {constraints/g1200/l2pc_slice_shift.sdc constraints/g1200/l2pc_slice_io.sdc} {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-unset_case_analysis [get_ports scan_en]
 read_constraints
 set_propagated_clock [all_clocks]
 set_clock_wires

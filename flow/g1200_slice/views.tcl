@@ -30,6 +30,9 @@ rename ::l2pc_set_driving_cell ::set_driving_cell
 rename ::sta::set_driving_cell ""
 rename ::sta::l2pc_set_driving_cell ::sta::set_driving_cell
 
+# scan_en's setup, false at speed in the layout, is timed in the top's shift mode
+unset_path_exceptions -setup -from [get_ports scan_en]
+
 read_spef $build_dir/final_slow.spef
 write_timing_model -library_name l2pc_slice_[string tolower $corner] \
     -cell_name l2pc_slice $views_dir/l2pc_slice_[string tolower $corner].lib
