@@ -116,4 +116,27 @@ g1200-paths:
 		sed -n "s/^eco_paths /l2pc_slice_g1200 /p" $$log >> $(G1200_PATHS_DIR)/paths.txt; \
 	done; done
 	@cat $(G1200_PATHS_DIR)/paths.txt
+# Worst setup and hold from scan_en in the grade's shift mode, at SS and FF
+# on each level's final netlist and SPEF (the top on the slice's views)
+G1200_SCAN_EN_DIR := $(G1200)/records/scan_en
+.PHONY: g1200-scan-en
+g1200-scan-en:
+	@mkdir -p $(G1200_SCAN_EN_DIR)
+	@rm -f $(G1200_SCAN_EN_DIR)/paths.txt
+	@for corner in slow fast; do \
+		case $$corner in slow) libs='$(SLICE_LIBS)'; top_libs='$(call cell_libs,SS) $(G1200_SLICE)/views/l2pc_slice_ss.lib';; \
+		*) libs='$(SLICE_LIBS_FF)'; top_libs='$(call cell_libs,FF) $(G1200_SLICE)/views/l2pc_slice_ff.lib';; esac; \
+		log=$(G1200_SCAN_EN_DIR)/slice_$$corner.log; \
+		L2PC_LEVEL=l2pc_slice L2PC_TOP=l2pc_slice L2PC_CORNER=$$corner L2PC_LIBS="$$libs" L2PC_LEFS='$(SLICE_LEFS)' \
+			L2PC_SDC='$(G1200_SDC_shift)' L2PC_NETLIST=$(G1200_SLICE)/final.v L2PC_SPEF=$(G1200_SLICE)/final_$$corner.spef \
+			$(call layout,scripts/scan_en_paths.tcl,$$log); \
+		grep '^scan_en_paths ' $$log >> $(G1200_SCAN_EN_DIR)/paths.txt; \
+		log=$(G1200_SCAN_EN_DIR)/top_$$corner.log; \
+		L2PC_LEVEL=l2pc_top L2PC_TOP=l2pc_top L2PC_CORNER=$$corner L2PC_LIBS="$$top_libs" \
+			L2PC_LEFS='$(TECH_LEF) $(CELL_LEFS) $(G1200_SLICE)/views/l2pc_slice.lef' \
+			L2PC_SDC='$(G1200_TOP_SDC)' L2PC_NETLIST=$(G1200_TOP)/6_final.v L2PC_SPEF=$(G1200_TOP)/6_final_$$corner.spef \
+			$(call layout,scripts/scan_en_paths.tcl,$$log); \
+		grep '^scan_en_paths ' $$log >> $(G1200_SCAN_EN_DIR)/paths.txt; \
+	done; cat $(G1200_SCAN_EN_DIR)/paths.txt
+
 -include g1200_checks.mk

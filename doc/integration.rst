@@ -231,7 +231,11 @@ chains     where                  clock
 
 In scan shift both clocks run at 10 ns and ``scan_en`` and ``test_mode``
 are 1. ``test_mode`` takes both reset pins straight to the logic, past
-their synchronizers, so the tester controls reset. In functional mode the
+their synchronizers, so the tester controls reset. In the 1.2 GHz grade
+``scan_en`` is timed like the scan ports: it may change up to half of the
+10 ns period after a clock edge at the top's pins, and not before it (input
+delay 0 to 5 ns from the mean clock arrival at the registers, against both
+clocks). In functional mode the
 chip must tie ``scan_en`` and ``test_mode`` to 0. The reset synchronizers'
 own flops are not on any chain.
 
@@ -613,7 +617,8 @@ The 1.2 GHz grade
 Release 1.2 is release 1.1 built again for ``core_clk`` at 833 ps
 (1.2 GHz), for a chip whose DRAM is DDR5-4800 with its DFI clock at 1:2. It
 is a new layout of both levels with 1.1's function at every port in every
-cycle, and the specification, section The 1.2 GHz grade, derives its
+cycle, but for the mended write-error line registers (the interface,
+section Write errors during a flush), and the specification, section The 1.2 GHz grade, derives its
 budgets. In the chip floorplan it replaces 1.1 without any change:
 
 =================================== ==========================================
@@ -826,10 +831,11 @@ The grade also hands off a Liberty of each level in scan shift,
 ``LEVEL_shift_ss.lib``, ``LEVEL_shift_ff.lib`` and ``LEVEL_shift_tt.lib``,
 for the chip's shift analysis. They are written like the functional views,
 one corner a session and without the port drivers, from the mode's own
-constraints: both clocks at 10 ns and ``scan_en`` and ``test_mode`` held
-high (the slice's ``l2pc_slice_shift.sdc`` with the grade's port budgets,
-and the top's SDC in mode ``shift``). The script stops if either input is
-not a constant 1. The top's shift views are written on the slice's.
+constraints: both clocks at 10 ns, ``test_mode`` held high and ``scan_en``
+timed as a tester input (the grade's ``l2pc_slice_shift.sdc`` with its
+port budgets, and the top's SDC in mode ``shift``). The script stops if
+``test_mode`` is not a constant 1 or ``scan_en`` is a constant. The top's
+shift views are written on the slice's.
 
 A functional view is written with ``test_mode`` low, so it times
 ``core_rst_n`` into the reset synchronizer alone. In shift, ``test_mode``
@@ -837,9 +843,11 @@ takes the reset pin past the synchronizer to the flops, and that is where
 the shift views differ. A one-off comparison of the SS files arc by arc,
 made on the grade's earlier layouts (before the trees of release 1.2),
 shows it. The slice's shift view gives ``core_rst_n`` a setup arc 549.2 ps larger than its
-functional view (490.9 ps against -58.3 ps at the smallest slew) and has no
-arc at ``scan_en``, which is a constant in shift. Its other arcs agree
-within 0.01 ps. The top's shift view adds a setup arc at each of the 36
+functional view (490.9 ps against -58.3 ps at the smallest slew), and its
+other arcs agreed within 0.01 ps. That comparison was made while the shift
+mode still held ``scan_en`` at 1. Both levels' shift views now have setup
+and hold arcs at ``scan_en``, and so do the slice's functional views, whose
+arcs the top's shift mode reads. The top's shift view adds a setup arc at each of the 36
 ``scan_in`` pins, which the functional constraints leave untimed for
 setup, and the setup arcs of its reset pins grow by 456.7 ps
 (``core_rst_n``) and 189.8 ps (``cfg_rst_n``). Its other arcs agree within

@@ -477,6 +477,15 @@ the flush. Both are read from the same register file, so a read of the
 count made after ``FLUSH_DONE`` has read 1 includes every error of the
 flush.
 
+A write of ``WR_ERR_COUNT`` clears the count and both line registers on the
+same ``core_clk`` edge. An error that the count took on or before that edge
+is gone from all three, and one taken after it is counted and can be
+recorded, although its line reaches the line registers a few cycles later
+than the count. This holds from release 1.2 (the 1.2 GHz grade). In 1.0 and
+1.1, a clear performed in the five cycles after a failed write's B transfer
+drops the error from the count but still records its line, so the line
+registers can name a line that the count does not hold.
+
 To make sure that the kept lines reach DRAM, software repeats the flush:
 
 #. Write ``WR_ERR_COUNT`` (any value) to clear it and the two line

@@ -960,6 +960,10 @@ assertions enabled after eight cycles of reset     sign-off ``gatesim`` of the t
                                                    from one random start state the reset pipeline
                                                    gave slice 4 a low of a few cycles before the
                                                    real reset, which armed its credit assertion
+write-error lines of errors that a clear of        the project's register-port test on 1.1's RTL:
+``WR_ERR_COUNT`` dropped are skipped (release      a clear in the five cycles after a failed
+1.2, ``eco/g1200_rtl.patch``)                      write's B transfer left the line registers
+                                                   naming a line that the count had dropped
 =================================================  ==========================================
 
 The outline below joins the sign-off limits at the
@@ -1136,6 +1140,14 @@ failed are still dirty after the flush.
 ``WR_ERR_COUNT`` counts every write answered with an error, and
 ``WR_ERR_LINE_LO``/``HI`` keep the line of the first one since
 ``WR_ERR_COUNT`` was last written or the core was reset, as in 1.0. The
+count takes an error from the DRAM port one cycle after its B transfer,
+while its line comes from the slice's pending-write table and the spine
+five cycles after the count. From release 1.2 the register file therefore
+counts the errors whose line is still on its way, and a clear of the count
+marks them, so that their lines are skipped when they arrive and the line
+registers always name an error that the count holds. In 1.0 and 1.1 a
+clear in those five cycles drops the error from the count and then records
+its line. The
 count mixes lines that were kept and lines that were lost (the plan
 review, row E4). Suppose a flush of 100 dirty lines during which 3 writes
 fail. Two of the three lines are still cached and become dirty again. The
@@ -1714,20 +1726,26 @@ The 1.2 GHz grade
 
 The controller's next product pairs the block with DDR5-4800, whose DFI
 clock at 1:2 is 1.2 GHz. Release 1.2 is a grade of release 1.1 for that
-clock. Every port sees 1.1's function in every cycle, and the block drops
-into the same chip floorplan. The top keeps its outline, pins and pin
+clock. Every port sees 1.1's function in every cycle, but for the mended
+write-error line registers below, and the block drops into the same chip
+floorplan. The top keeps its outline, pins and pin
 order, and each slice keeps its outline, its 17 SRAMs and its register
 file, 136 SRAMs and eight register files in all. The grade is a new
 implementation from synthesis to GDS, not an ECO, and 1.0 and 1.1 stay
 buildable from the same checkout.
 
 The grade's RTL and testbench are those of 1.1 (``rtl/`` and ``tb/`` with
-``eco/rtl.patch`` and ``eco/tb.patch``), and both are locked. If placed
-timing shows a path that layout cannot close, the RTL may change by a patch
-applied after ``eco/rtl.patch``. Such a patch moves logic between the same
-registers where it can, so that the grade's netlists can still be proved
-equal to 1.1's RTL. It never changes what a port sees in any cycle, and it
-names the report that asked for it.
+``eco/rtl.patch`` and ``eco/tb.patch``), both locked, with the grade's own
+patches ``eco/g1200_rtl.patch`` and ``eco/g1200_tb.patch`` applied after
+them to copies under ``build/g1200/``. The RTL patch changes only the
+register file's write-error line registers, which in 1.0 and 1.1 could name
+a line whose error a clear of ``WR_ERR_COUNT`` had dropped (see Release
+1.1: write error during a flush, Behaviour, and the interface, section
+Write errors during a flush). The testbench patch adds the run part that
+shows it. Any further patch for timing moves logic between the same
+registers where it can, never changes what a port sees in any cycle, and
+names the report that asked for it. The grade's netlists are proved equal
+to the grade's RTL.
 
 The grade has its own constraints in ``constraints/g1200/``, its own flow
 targets in ``g1200.mk``, which build into ``build/g1200/``, and its own
@@ -2076,7 +2094,7 @@ What stays, and how it is checked
      - the scan shift simulation through every chain of the grade's final
        netlists (``make g1200-slice-scan-sim`` and ``make g1200-top-scan-sim``)
    * - function at every port in every cycle
-     - equivalence of each of the grade's final netlists with 1.1's RTL
+     - equivalence of each of the grade's final netlists with the grade's RTL
        (sign-off ``rtl``, and our own formal check, ``make
        g1200-slice-equivalence`` and ``make g1200-top-equivalence``); the locked
        testbench on the grade's RTL (sign-off ``bench`` of both
