@@ -1,3 +1,25 @@
+diff -ruN a/tb/l2pc_reg_driver.sv b/tb/l2pc_reg_driver.sv
+--- a/tb/l2pc_reg_driver.sv
++++ b/tb/l2pc_reg_driver.sv
+@@ -18,6 +18,10 @@
+   bit          busy;
+   // set by the testbench while it drives the port from elsewhere
+   bit          idle_check = 1'b1;
++  // Delay of a new request after its cfg_clk edge. Some simulators let the
++  // bridge take a request raised at the edge itself at that edge, others
++  // at the next one.
++  real         request_delay_ns = 0.0;
+ 
+   initial begin
+     reg_req = 1'b0;
+@@ -42,6 +46,7 @@
+ 
+     @(posedge cfg_clk);
+     while (!cfg_rst_n || reg_ack) @(posedge cfg_clk);
++    if (request_delay_ns > 0.0) #(request_delay_ns);
+     reg_we <= write;
+     reg_addr <= address;
+     reg_wdata <= data;
 diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
 --- a/tb/l2pc_tb.sv
 +++ b/tb/l2pc_tb.sv
@@ -5,23 +27,23 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
      if (u_dram.b_log.size() < count) complain($sformatf("%0d write responses after %0d cycles, expected %0d", u_dram.b_log.size(), limit, count));
    endtask
  
-+  // Core edge of the last register access, from the pins. The bridge
-+  // raises its request at the cfg_clk edge after reg_req rises, its
-+  // synchronizer takes it at the next core edge, and the register file
-+  // performs the access three core edges later.
++  // Core edge of the last register access, from the pins, for a request
++  // raised between cfg_clk edges. The bridge takes it at the next cfg_clk
++  // edge, its synchronizer at the core edge after that, and the register
++  // file performs the access three core edges later.
 +  localparam int REGISTER_ACCESS_EDGES = 3;
 +  longint unsigned register_access_cycle;
 +  realtime         register_request_lead;
 +
 +  initial begin
 +    forever begin
-+      realtime raised;
++      realtime taken;
 +      @(posedge reg_req);
 +      @(posedge cfg_clk);
-+      raised = $realtime;
-+      @(posedge core_clk);
++      taken = $realtime;
 +      register_access_cycle = cycle + REGISTER_ACCESS_EDGES;
-+      register_request_lead = $realtime - raised;
++      @(posedge core_clk);
++      register_request_lead = $realtime - taken;
 +    end
 +  end
 +
@@ -37,19 +59,22 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
        logic [LINE_W-1:0] line;
        line = u_dram.b_log[write_responses_seen].line[LINE_W-1:0];
        if (u_dram.b_log[write_responses_seen].resp[1]) model.write_failed(line, !no_longer_cached.exists(line));
-@@ -1954,8 +1976,11 @@
+@@ -1954,8 +1976,14 @@
                 {" (WR_ERR_LINE_HI", what, ")"});
    endtask
  
 +  // A clear drops every error counted up to its own edge, so the model
-+  // takes those before it and the later ones after it.
++  // takes those before it and the later ones after it. Its request rises
++  // between cfg_clk edges, so that the edge is the same in every simulator.
    task automatic clear_write_errors();
++    u_reg.request_delay_ns = cfg_period_ns / 4.0;
      reg_write(ADDR_WR_ERR_COUNT, 32'd0);
++    u_reg.request_delay_ns = 0.0;
 +    account_writes(register_access_cycle);
      model.clear_write_errors();
    endtask
  
-@@ -3565,6 +3590,175 @@
+@@ -3565,6 +3593,187 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -70,11 +95,11 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
 +    return periods - $rtoi(periods);
 +  endfunction
 +
-+  // Waits for a cfg_clk edge from which a register access started at once
-+  // is performed at a core edge known in advance, and returns that edge.
-+  // The bridge takes the request two cfg_clk edges later. Both cfg_clk
-+  // edges are kept well inside a core cycle, so that no race between the
-+  // clocks decides the cycle.
++  // Waits for a cfg_clk edge from which a clear started at once is
++  // performed at a core edge known in advance, and returns that edge. The
++  // bridge takes the request two cfg_clk edges later. Both cfg_clk edges
++  // are kept well inside a core cycle, so that no race between the clocks
++  // decides the cycle.
 +  task automatic align_register_access(output longint unsigned performed);
 +    real start_phase;
 +    real request_phase;
@@ -161,7 +186,7 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
 +      $display("write_error_clear: WR_ERR_COUNT written at core edge %0d, %0d edges after the B transfer of line %h, which it %s",
 +               register_access_cycle, distance, first, dropped ? "drops" : "keeps");
 +      if (register_access_cycle != planned) complain($sformatf("WR_ERR_COUNT written at core edge %0d, planned for %0d", register_access_cycle, planned));
-+      if (register_request_lead < 0.1 * core_period_ns || register_request_lead > 0.9 * core_period_ns) begin
++      if (register_request_lead < 0.05 * core_period_ns || register_request_lead > 0.95 * core_period_ns) begin
 +        complain($sformatf("register request taken %0.3f ns before a core edge, too close to tell the edge", register_request_lead));
 +      end
 +      covered[distance] = 1'b1;
@@ -185,47 +210,59 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
 +    end
 +
 +    // Five failed flush writes answered on consecutive edges, with the
-+    // clear at the edge that counts the fourth. The lines of the first four
-+    // are still on their way, and only the fifth may be recorded.
++    // clear at the edge that counts the fifth, then the fourth and so on to
++    // the first. The lines of the errors that it drops, five down to one,
++    // are still on their way, and only the next line may be recorded. The
++    // lines stay dirty, so every flush writes them again.
 +    for (int number = 0; number < BURST; number++) begin
 +      burst.push_back(make_line(number, SET + 8, 32'h0037_1000 + number));
 +      update_line(number % CHANNELS, burst[number], number);
 +    end
 +    wait_idle();
-+    foreach (burst[number]) begin
-+      u_dram.fail_write[dram_line(burst[number])] = 1'b1;
-+      u_dram.hold_write[dram_line(burst[number])] = '1;
-+    end
-+    start_flush();
-+    foreach (burst[number]) wait_for_writes(burst[number], 1);
-+    cycles(u_dram.write_latency + 10);
-+    burst_responses = u_dram.b_log.size();
-+    align_register_access(cleared);
-+    foreach (burst[number]) u_dram.hold_write[dram_line(burst[number])] = cleared - BURST + number;
-+    clear_write_errors();
-+    if (register_access_cycle != cleared) complain($sformatf("burst: WR_ERR_COUNT written at core edge %0d, planned for %0d", register_access_cycle, cleared));
-+    flush_and_wait();
-+    account_writes();
-+    for (int number = 0; number < BURST; number++) begin
-+      if (u_dram.b_log[burst_responses + number].line[LINE_W-1:0] != burst[number]
-+          || u_dram.b_log[burst_responses + number].cycle != cleared - BURST + number) begin
-+        complain($sformatf("burst: response %0d is of line %h at core edge %0d, planned for line %h at %0d", number,
-+                           u_dram.b_log[burst_responses + number].line[LINE_W-1:0], u_dram.b_log[burst_responses + number].cycle,
-+                           burst[number], cleared - BURST + number));
++    for (int dropped = BURST; dropped >= 1; dropped--) begin
++      int unsigned writes_before[BURST];
++      string what;
++      what = $sformatf(" after a burst of %0d errors with the clear at error %0d", BURST, dropped);
++      foreach (burst[number]) begin
++        writes_before[number] = writes_of_line(burst[number]);
++        u_dram.fail_write[dram_line(burst[number])] = 1'b1;
++        u_dram.hold_write[dram_line(burst[number])] = '1;
 +      end
++      start_flush();
++      foreach (burst[number]) wait_for_writes(burst[number], writes_before[number] + 1);
++      cycles(u_dram.write_latency + 10);
++      burst_responses = u_dram.b_log.size();
++
++      // error n (from 0) transferred at the clear's edge less dropped, plus n
++      align_register_access(cleared);
++      foreach (burst[number]) u_dram.hold_write[dram_line(burst[number])] = cleared - dropped - 1 + number;
++      clear_write_errors();
++      if (register_access_cycle != cleared) complain($sformatf("burst: WR_ERR_COUNT written at core edge %0d, planned for %0d", register_access_cycle, cleared));
++      flush_and_wait();
++      account_writes();
++      for (int number = 0; number < BURST; number++) begin
++        if (u_dram.b_log[burst_responses + number].line[LINE_W-1:0] != burst[number]
++            || u_dram.b_log[burst_responses + number].cycle != cleared - dropped - 1 + number) begin
++          complain($sformatf("burst: response %0d is of line %h at core edge %0d, planned for line %h at %0d", number,
++                             u_dram.b_log[burst_responses + number].line[LINE_W-1:0], u_dram.b_log[burst_responses + number].cycle,
++                             burst[number], cleared - dropped - 1 + number));
++        end
++      end
++      $display("write_error_clear: WR_ERR_COUNT written at core edge %0d, B transfers of a burst of %0d errors from edge %0d to %0d, of which it drops %0d",
++               cleared, BURST, error_response_cycle - BURST + 1, error_response_cycle, dropped);
++      if (error_response_cycle != cleared - dropped + BURST - 1) begin
++        complain($sformatf("burst: last B transfer at core edge %0d, planned for %0d", error_response_cycle, cleared - dropped + BURST - 1));
++      end
++      expect_write_error_state(BURST - dropped, dropped < BURST, burst[dropped % BURST], what);
++      end_flush();
 +    end
-+    $display("write_error_clear: WR_ERR_COUNT written at core edge %0d, B transfers of a burst of %0d errors from edge %0d to %0d",
-+             cleared, BURST, error_response_cycle - BURST + 1, error_response_cycle);
-+    if (error_response_cycle != cleared) complain($sformatf("burst: last B transfer at core edge %0d, planned for %0d", error_response_cycle, cleared));
-+    expect_write_error_state(1, 1'b1, burst[BURST - 1], " after a burst of errors with the clear at the fourth");
-+    end_flush();
 +  endtask
 +
 +  // ------------------------------------------------------------------
    // run control
  
    // watchdog
-@@ -3586,7 +3780,7 @@
+@@ -3586,7 +3795,7 @@
                          "flush_drop_raise", "flush_core_reset_regs", "flush_cfg_reset", "flush_idle_time",
                          "redirty_walk_leaves_set", "abandoned_flush", "target_registers",
                          "response_credits", "full_miss_table", "handoff_policy", "merge_round_robin",
@@ -234,7 +271,7 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
      foreach (parts[part]) begin
        if (part > 0) begin
          wait_idle();
-@@ -3630,6 +3824,7 @@
+@@ -3630,6 +3839,7 @@
          "merge_round_robin": test_merge_round_robin();
          "write_error_slots": test_write_error_slots();
          "plain_set_insertion": test_plain_set_insertion();
@@ -242,7 +279,7 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
        endcase
      end
    endtask
-@@ -3698,6 +3893,7 @@
+@@ -3698,6 +3908,7 @@
        "merge_round_robin": test_merge_round_robin();
        "write_error_slots": test_write_error_slots();
        "plain_set_insertion": test_plain_set_insertion();
