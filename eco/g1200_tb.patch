@@ -23,7 +23,18 @@ diff -ruN a/tb/l2pc_reg_driver.sv b/tb/l2pc_reg_driver.sv
 diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
 --- a/tb/l2pc_tb.sv
 +++ b/tb/l2pc_tb.sv
-@@ -1935,10 +1935,32 @@
+@@ -1512,7 +1512,9 @@
+     end
+     foreach (unused[number]) reg_expect(unused[number], 32'd0, '1, " (unused)");
+ 
+-    // read and write
++    // read and write, every bit of WINDOW at 1 once
++    reg_write(ADDR_WINDOW, 32'h0000_5A5A);
++    reg_expect(ADDR_WINDOW, 32'h0000_5A5A, 32'hFFFF, " (WINDOW, bits of 0x5A5A)");
+     reg_write(ADDR_WINDOW, 32'hFFFF_A5A5);
+     reg_expect(ADDR_WINDOW, 32'h0000_A5A5, 32'hFFFF, " (WINDOW)");
+     for (int tenant = 0; tenant < TENANTS; tenant++) reg_write(ADDR_TARGET + 16'(4 * tenant), 32'h1000 * tenant + 32'h0F0F);
+@@ -1935,10 +1937,32 @@
      if (u_dram.b_log.size() < count) complain($sformatf("%0d write responses after %0d cycles, expected %0d", u_dram.b_log.size(), limit, count));
    endtask
  
@@ -59,7 +70,7 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
        logic [LINE_W-1:0] line;
        line = u_dram.b_log[write_responses_seen].line[LINE_W-1:0];
        if (u_dram.b_log[write_responses_seen].resp[1]) model.write_failed(line, !no_longer_cached.exists(line));
-@@ -1954,8 +1976,14 @@
+@@ -1954,8 +1978,14 @@
                 {" (WR_ERR_LINE_HI", what, ")"});
    endtask
  
@@ -74,7 +85,7 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
      model.clear_write_errors();
    endtask
  
-@@ -3565,6 +3593,187 @@
+@@ -3565,6 +3595,187 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -262,7 +273,7 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
    // run control
  
    // watchdog
-@@ -3586,7 +3795,7 @@
+@@ -3586,7 +3797,7 @@
                          "flush_drop_raise", "flush_core_reset_regs", "flush_cfg_reset", "flush_idle_time",
                          "redirty_walk_leaves_set", "abandoned_flush", "target_registers",
                          "response_credits", "full_miss_table", "handoff_policy", "merge_round_robin",
@@ -271,7 +282,7 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
      foreach (parts[part]) begin
        if (part > 0) begin
          wait_idle();
-@@ -3630,6 +3839,7 @@
+@@ -3630,6 +3841,7 @@
          "merge_round_robin": test_merge_round_robin();
          "write_error_slots": test_write_error_slots();
          "plain_set_insertion": test_plain_set_insertion();
@@ -279,7 +290,7 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
        endcase
      end
    endtask
-@@ -3698,6 +3908,7 @@
+@@ -3698,6 +3910,7 @@
        "merge_round_robin": test_merge_round_robin();
        "write_error_slots": test_write_error_slots();
        "plain_set_insertion": test_plain_set_insertion();
