@@ -23,18 +23,21 @@ diff -ruN a/tb/l2pc_reg_driver.sv b/tb/l2pc_reg_driver.sv
 diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
 --- a/tb/l2pc_tb.sv
 +++ b/tb/l2pc_tb.sv
-@@ -1512,7 +1512,9 @@
+@@ -1512,7 +1512,12 @@
      end
      foreach (unused[number]) reg_expect(unused[number], 32'd0, '1, " (unused)");
  
 -    // read and write
-+    // read and write, every bit of WINDOW at 1 once
++    // read and write, every bit of WINDOW at 1 once, kept across a write
++    // to another register
 +    reg_write(ADDR_WINDOW, 32'h0000_5A5A);
 +    reg_expect(ADDR_WINDOW, 32'h0000_5A5A, 32'hFFFF, " (WINDOW, bits of 0x5A5A)");
++    reg_write(ADDR_RD_ERR_COUNT, 32'd0);
++    reg_expect(ADDR_WINDOW, 32'h0000_5A5A, 32'hFFFF, " (WINDOW, bits of 0x5A5A after another write)");
      reg_write(ADDR_WINDOW, 32'hFFFF_A5A5);
      reg_expect(ADDR_WINDOW, 32'h0000_A5A5, 32'hFFFF, " (WINDOW)");
      for (int tenant = 0; tenant < TENANTS; tenant++) reg_write(ADDR_TARGET + 16'(4 * tenant), 32'h1000 * tenant + 32'h0F0F);
-@@ -1935,10 +1937,32 @@
+@@ -1935,10 +1940,32 @@
      if (u_dram.b_log.size() < count) complain($sformatf("%0d write responses after %0d cycles, expected %0d", u_dram.b_log.size(), limit, count));
    endtask
  
@@ -70,7 +73,7 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
        logic [LINE_W-1:0] line;
        line = u_dram.b_log[write_responses_seen].line[LINE_W-1:0];
        if (u_dram.b_log[write_responses_seen].resp[1]) model.write_failed(line, !no_longer_cached.exists(line));
-@@ -1954,8 +1978,14 @@
+@@ -1954,8 +1981,14 @@
                 {" (WR_ERR_LINE_HI", what, ")"});
    endtask
  
@@ -85,7 +88,7 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
      model.clear_write_errors();
    endtask
  
-@@ -3565,6 +3595,187 @@
+@@ -3565,6 +3598,187 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -273,7 +276,7 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
    // run control
  
    // watchdog
-@@ -3586,7 +3797,7 @@
+@@ -3586,7 +3800,7 @@
                          "flush_drop_raise", "flush_core_reset_regs", "flush_cfg_reset", "flush_idle_time",
                          "redirty_walk_leaves_set", "abandoned_flush", "target_registers",
                          "response_credits", "full_miss_table", "handoff_policy", "merge_round_robin",
@@ -282,7 +285,7 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
      foreach (parts[part]) begin
        if (part > 0) begin
          wait_idle();
-@@ -3630,6 +3841,7 @@
+@@ -3630,6 +3844,7 @@
          "merge_round_robin": test_merge_round_robin();
          "write_error_slots": test_write_error_slots();
          "plain_set_insertion": test_plain_set_insertion();
@@ -290,7 +293,7 @@ diff -ruN a/tb/l2pc_tb.sv b/tb/l2pc_tb.sv
        endcase
      end
    endtask
-@@ -3698,6 +3910,7 @@
+@@ -3698,6 +3913,7 @@
        "merge_round_robin": test_merge_round_robin();
        "write_error_slots": test_write_error_slots();
        "plain_set_insertion": test_plain_set_insertion();
