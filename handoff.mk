@@ -249,7 +249,7 @@ $(TOP_SHIFT_VIEWS) &: $(TOP_FINAL).def $(TOP_SDC) $(SLICE_LEF) $(SLICE_SHIFT_VIE
 SLICE_SHIFT_CHECK_PORTS := core_rst_n core_clk scan_en core_clk \
 	scan_in[0] core_clk scan_in[3] core_clk scan_out[0] core_clk scan_out[3] core_clk \
 	req_valid core_clk mem_fill_id[0] core_clk rsp_valid core_clk mem_rd_line[32] core_clk
-TOP_SHIFT_CHECK_PORTS := scan_en core_clk scan_en cfg_clk \
+TOP_SHIFT_CHECK_PORTS := scan_en core_clk \
 	scan_in[0] core_clk scan_in[31] core_clk scan_in[34] core_clk scan_in[35] cfg_clk \
 	scan_out[0] core_clk scan_out[31] core_clk scan_out[34] core_clk scan_out[35] cfg_clk \
 	req_valid[0] core_clk rsp_valid[2] core_clk axi_arvalid core_clk reg_req cfg_clk reg_ack cfg_clk

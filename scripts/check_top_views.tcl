@@ -39,7 +39,10 @@ if {[llength [get_ports -quiet cfg_clk]]} {
   create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 }
 set_propagated_clock [all_clocks]
-set_case_analysis $shift [get_ports scan_en]
+# scan_en is low in functional mode and a timed input in shift
+if {!$shift} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis $shift [get_ports test_mode]
 set_load 5 [all_outputs]
 set_timing_derate -early -cell_delay 0.95
