@@ -782,10 +782,11 @@ functional SDCs give 499.8 ps outside each slice port (60% of 833 ps) and
 458.15 ps at the fill interface (``mem_fill_*``, 55%). The top keeps 455 ps,
 364 ps and 2.25 ns outside its ports.
 
-``make handoff`` ran on the build of release 1.2's run of record (commit
-55a0d58, ``runs/l2pc_signoff_record_12.rst``) and gave 39 views in 29 min
-28 s. Its ``MANIFEST`` calls the tree dirty because that run had rewritten
-``runs/signoff.csv``. Every hand-off SDC gave the original constraints'
+``make handoff`` ran on a build of release 1.2 whose layouts are
+byte-equal to those of its run of record (commit a845663,
+``runs/l2pc_signoff_record_12b.rst``) and gave 39 views. Its ``MANIFEST``
+names a later commit, which changed only the shift views' check, and calls
+the tree dirty because documents were being edited. Every hand-off SDC gave the original constraints'
 worst slacks to the 0.01 ps printed, both when it was written and in
 ``handoff-sdc-corners``. These slacks come from OpenROAD, which the files
 are written in, and differ by a few ps from sign-off's:
@@ -796,33 +797,34 @@ level, mode    corner  setup, ps  hold, ps  ``core_clk`` reference register
 slice, func    SS      14.69      23.02     ``u_miss.g_entry[4].g_target[3].data[18]$_DFF_P_``
 slice, func    FF      151.01     7.47      ``u_miss.g_entry[5].g_word[4].data[2]$_DFF_P_``
 slice, func    TT      106.82     13.44     ``u_miss.g_entry[3].g_word[2].data[27]$_DFF_P_``
-slice, shift   SS      3261.23    25.17     ``u_miss.line[2][22]$_DFFE_PP_``
-slice, shift   FF      3566.04    9.13      ``u_rsp.rsp_ppn[7]$_DFFE_PP_``
-slice, shift   TT      3460.46    14.66     ``u_miss.line[4][13]$_DFFE_PP_``
-top, func      SS      12.13      25.74     ``u_werr.data[328]$_DFF_P_``
-top, func      FF      153.92     10.03     ``u_dram_port.g_chain[2].u_node.g_local[0].value[10]$_DFF_P_``
-top, func      TT      106.99     14.99     ``g_policy_spine[2].u_state.data[42]$_DFF_P_``
-top, shift     SS      384.24     26.24     ``u_reg_bridge.u_request_sync.stage1$_SDFF_PP0_``
-top, shift     FF      565.35     10.03     ``u_policy.g_tenant[14].accesses_late[3]$_DFF_P_``
-top, shift     TT      502.36     14.99     ``u_policy.g_tenant[14].accesses_late[3]$_DFF_P_``
+slice, shift   SS      2585.90    23.02     ``u_miss.g_entry[4].g_target[3].data[18]$_DFF_P_``
+slice, shift   FF      3222.71    7.47      ``u_miss.g_entry[5].g_word[4].data[2]$_DFF_P_``
+slice, shift   TT      3013.27    13.44     ``u_miss.g_entry[3].g_word[2].data[27]$_DFF_P_``
+top, func      SS      12.33      25.01     ``u_router.g_slice[5].u_spine.g_stage[0].held[16]$_DFF_P_``
+top, func      FF      162.39     9.46      ``u_regs.window[6]$_DFFE_PP_``
+top, func      TT      111.06     13.62     ``u_dram_port.g_chain[2].u_node.g_local[1].value[225]$_DFF_P_``
+top, shift     SS      280.49     25.01     ``u_router.g_slice[5].u_spine.g_stage[0].held[16]$_DFF_P_``
+top, shift     FF      521.34     9.46      ``u_regs.window[6]$_DFFE_PP_``
+top, shift     TT      436.53     13.62     ``u_dram_port.g_chain[2].u_node.g_local[1].value[225]$_DFF_P_``
 =============  ======  =========  ========  ==============================================================
 
-The ``cfg_clk`` reference register is ``u_reg_bridge.reg_rdata[23]$_DFFE_PP_``
-at every corner and in both modes. On the grade's earlier layouts it changed
-with the corner, so the chip should read each file's header, which gives
-its reference pins and mean arrivals.
+The ``cfg_clk`` reference register is ``u_reg_bridge.held_wdata[7]$_DFFE_PP_``
+at SS and TT and ``u_reg_bridge.held_wdata[13]$_DFFE_PP_`` at FF, in both
+modes. The reference registers change with the layout and the corner, so
+the chip should read each file's header, which gives its reference pins and
+mean arrivals.
 
 The functional timing views are the grade's own, and their arcs differ
 from 1.1's although the pins do not move. At the smallest input slew of
 its table, the top's view gives the clock tree path of ``core_clk`` as
-384.1 ps (min) to 467.2 ps (max) at SS and 256.4 to 320.7 ps at FF, where
+351.0 ps (min) to 421.3 ps (max) at SS and 233.6 to 286.6 ps at FF, where
 1.1's gives 315.9 to 408.6 ps and 211.7 to 262.6 ps, and the slice's view
 gives 224.4 ps (max) at SS against 207.4 ps. The grade's top cuts its
 trunk every 100 um, which adds stages. ``top-views-check`` times
 the top's view against full timing of its final netlist with ``core_clk``
-at 833 ps, and its 100 figures at SS and FF agreed within 1.2 ps. The LEF
-abstracts and the pin lists of both levels came out byte-equal to those of
-1.1's hand-off in its run of record.
+at 833 ps, and its 100 figures at SS and FF agreed within 0.7 ps. The
+pins and outline of both levels are 1.1's (``make g1200-top-pins`` and the
+slice's floorplan check).
 
 Scan shift views
 ^^^^^^^^^^^^^^^^
@@ -857,10 +859,11 @@ too.
 
 ``make handoff`` times both levels' shift views against full timing of
 their final netlists in shift (``shift-views-check``, the method of
-``top-views-check``) at SS and FF, at the scan ports, a few functional
-ports and the slice's ``core_rst_n``, and fails on a difference over 5 ps.
-In the run above the slice's 36 figures and the top's 52 agreed within
-1.4 ps. On the grade's earlier layouts, with the slice's functional views
+``top-views-check``) at SS and FF, at the scan ports, ``scan_en``, a few
+functional ports and the slice's ``core_rst_n``, and fails on a difference
+over 5 ps. In the run above the slice's 40 figures and the top's 56 agreed
+within 1.3 ps. Before ``scan_en`` was left free in that check's shift mode
+it found no path from ``scan_en`` on the new views and stopped. On the grade's earlier layouts, with the slice's functional views
 handed in as its shift views, the check failed at ``core_rst_n``, whose
 setup slack was off by +542.9 ps at SS and +310.1 ps at FF.
 

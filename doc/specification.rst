@@ -2107,25 +2107,34 @@ What stays, and how it is checked
 As built
 ~~~~~~~~
 
-The grade closed at 833 ps without an RTL change, so its RTL is 1.1's and
-no patch follows ``eco/rtl.patch``. ``runs/l2pc_g1200_trial.rst`` records
-how, ``runs/l2pc_signoff_record_g1200.rst`` the first whole sign-off runs,
-``runs/l2pc_g1200_closure.rst`` the work on clock-path slew and the top's
-margin that followed, and ``runs/l2pc_signoff_record_12.rst`` the run of
-record at commit 55a0d58. These changes against 1.0's flow were needed,
-each from a report of the grade:
+The grade closed at 833 ps without an RTL change for timing. Its one RTL
+patch mends the write-error line registers (see above), and the layout of
+the release was made anew with it. ``runs/l2pc_g1200_trial.rst`` records
+how the grade closed, ``runs/l2pc_signoff_record_g1200.rst`` the first
+whole sign-off runs, ``runs/l2pc_g1200_closure.rst`` the work on clock-path
+slew and the top's margin that followed, ``runs/l2pc_signoff_record_12.rst``
+the first delivery's run of record (commit 55a0d58, before the mend), and
+``runs/l2pc_signoff_record_12b.rst`` the run of record of the release. These
+changes against 1.0's flow were needed, each from a report of the grade:
 
 * The fill interface (``mem_fill_*``) takes 55% of the period outside the
   slice instead of 60%. The first routed slices missed by up to 33 ps from
   the fill port to the miss table's word clock gates, which the tree clocks
   about 107 ps ahead of their flops, while flat timing read +89.6 ps through
-  that interface. Flat timing of the released layouts reads +59.6 ps
+  that interface. Flat timing of the released layouts reads +45.1 ps
   across the slice boundary at SS.
-* The layout constraints no longer time ``scan_en``'s setup at speed. It is
-  held low in functional operation and shifts at 10 ns, where sign-off's
-  shift mode times it, and at 833 ps its paths to the clock gates took over
-  the repair and crowded the miss table until detailed routing needed ten
-  minutes.
+* The layout constraints no longer time ``scan_en``'s setup at speed,
+  because at 833 ps its paths to the clock gates took over the repair and
+  crowded the miss table until detailed routing needed ten minutes. It is
+  held low in functional operation and changes only in scan shift. The
+  grade's shift mode times it at both levels as a tester input, for setup
+  and hold, with the scan ports' budget (60% of the 10 ns period outside
+  the slice, and half of it at the top's pin against both clocks), and
+  with the scan flops' SE pins and the clock gates' test enables as its
+  endpoints. The layout repairs its hold at both levels, the slice's
+  timing views keep its setup and hold arcs for the top, and sign-off's
+  shift mode and the hand-off's shift views carry the bound. 1.0's and
+  1.1's sign-off still hold it at 1 in shift.
 * The slice's placement gives the setup slack above a 20 ps reserve back as
   LVT cells, because the repair at 833 ps took the routed slice to 28.3%
   SLVT, over the cap.
@@ -2152,15 +2161,17 @@ limit).
 =================================== =================== ===================
 figure (run of record)              slice               top
 =================================== =================== ===================
-setup at SS, sign-off               +19.4 ps            +10.9 ps
-hold, sign-off                      +7.3 ps (FF)        +9.9 ps (FF)
-flat timing at SS, functional       +59.6 ps across     +12.1 ps, both
+setup at SS, sign-off               +19.4 ps            +12.5 ps
+hold, sign-off                      +7.3 ps (FF)        +9.2 ps (FF)
+``scan_en`` in shift, setup (SS)    +2,582.6 ps         +1,003.5 ps
+``scan_en`` in shift, hold (FF)     +59.9 ps            +59.3 ps
+flat timing at SS, functional       +45.1 ps across     +12.0 ps, both
                                     the slices          levels flat
 clock-path slew at SS, every pin    51.7 ps             53.7 ps
-clock-pin slew at TT, sign-off      31.2 ps             28.4 ps
-SLVT share                          21.9%               7.8%
-placed cells                        32,025              67,359
-hold cells (1.1)                    1,131 (897)         7,298 (4,238)
-power, sign-off                     100.8 mW            824.2 mW
+clock-pin slew at TT, sign-off      31.2 ps             26.5 ps
+SLVT share                          21.9%               8.2%
+placed cells                        32,025              66,324
+hold cells (1.1)                    1,131 (897)         5,693 (4,238)
+power, sign-off                     100.8 mW            823.7 mW
 static drop, VDD, sign-off          0.27%               1.67%
 =================================== =================== ===================

@@ -484,3 +484,43 @@ and fix.
      - 0
      - n/a
      - ``l2pc_signoff_record_12``, SIGNOFF PASS (l2pc_top_g1200); clock-path slew 53.7 ps at SS, flat timing +12.1 ps
+   * - top
+     - release 1.2 mended: register file with the write-error line mend, ``scan_en`` hold bound in the flow mode (working build)
+     - routed
+     - 0 (+16.1)
+     - 0
+     - +9.5
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_signoff_record_12b``
+   * - top
+     - the same layout, sign-off ``--only slack,electrical,sdc,constrained,clocks`` with ``scan_en`` timed in shift
+     - sign-off
+     - +12.5
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_signoff_record_12b``; shift mode met at both levels
+   * - slice
+     - release 1.2 run of record at a845663 (clean clone, make signoff), whole sign-off of ``l2pc_slice_g1200`` with ``--record``; the tree stage repairs hold in the grade's shift mode
+     - sign-off
+     - +19.4
+     - 0
+     - +7.3
+     - n/a
+     - 0
+     - 5,402
+     - ``l2pc_signoff_record_12b``, SIGNOFF PASS (l2pc_slice_g1200)
+   * - top
+     - release 1.2 run of record at a845663, whole sign-off of ``l2pc_top_g1200`` with ``--record``
+     - sign-off
+     - +12.5
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - n/a
+     - ``l2pc_signoff_record_12b``, SIGNOFF PASS (l2pc_top_g1200); clock-path slew 53.7 ps at SS, flat timing +12.0 ps

@@ -69,13 +69,13 @@ l2pc_slice_g1200,cell_area_um2,5402.08
 l2pc_slice_g1200,core_area_um2,15116.5
 l2pc_slice_g1200,die_area_um2,20346.7
 l2pc_slice_g1200,excepted_endpoints,0
-l2pc_slice_g1200,exceptions,4
+l2pc_slice_g1200,exceptions,3
 l2pc_slice_g1200,hold_slack_ns,0.007345
 l2pc_slice_g1200,period_ns,0.833
 l2pc_slice_g1200,power_mw,100.813
 l2pc_slice_g1200,setup_slack_ns,0.019431
 l2pc_slice_g1200,synth_cells,26223
-l2pc_slice_g1200,timed_endpoints,33458
+l2pc_slice_g1200,timed_endpoints,41170
 l2pc_slice_g1200,wire_length_um,414155
 l2pc_top,bench_fill_round_trip_cycles,250
 l2pc_top,bench_hit_latency_cycles,9
@@ -147,17 +147,17 @@ l2pc_top_g1200,bench_workload_line_reads,1465
 l2pc_top_g1200,bench_workload_line_writes,226
 l2pc_top_g1200,bench_workload_requests,12000
 l2pc_top_g1200,bench_writeback_lookups,27
-l2pc_top_g1200,cell_area_um2,11055.8
+l2pc_top_g1200,cell_area_um2,10877.2
 l2pc_top_g1200,core_area_um2,324793
 l2pc_top_g1200,die_area_um2,329839
 l2pc_top_g1200,excepted_endpoints,394
-l2pc_top_g1200,exceptions,16
-l2pc_top_g1200,hold_slack_ns,0.009889
+l2pc_top_g1200,exceptions,15
+l2pc_top_g1200,hold_slack_ns,0.009244
 l2pc_top_g1200,max_delays_ns,0.833
 l2pc_top_g1200,miss_entries_round_trip,250
 l2pc_top_g1200,period_ns,0.833
-l2pc_top_g1200,power_mw,824.163
-l2pc_top_g1200,setup_slack_ns,0.010936
-l2pc_top_g1200,synth_cells,42322
-l2pc_top_g1200,timed_endpoints,76336
-l2pc_top_g1200,wire_length_um,1.62946e+06
+l2pc_top_g1200,power_mw,823.743
+l2pc_top_g1200,setup_slack_ns,0.012471
+l2pc_top_g1200,synth_cells,42457
+l2pc_top_g1200,timed_endpoints,93701
+l2pc_top_g1200,wire_length_um,1.60096e+06
