@@ -3,7 +3,7 @@ Release 1.2: run of record
 
 Release 1.2 is the 1.2 GHz grade at commit 55a0d58. Its run of record was
 made on a clean clone of that commit with an empty build folder, in one
-go, with ``../shared`` beside the clone for the lock:
+go, with the locked limits beside the clone for sign-off's lock check:
 
 .. code-block:: text
 

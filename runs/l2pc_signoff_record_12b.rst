@@ -72,7 +72,7 @@ Run of record
 -------------
 
 The run was made on a clean clone of a845663 with an empty build folder,
-in one go, with ``../shared`` beside the clone for the lock:
+in one go, with the locked limits beside the clone for sign-off's lock check:
 
 .. code-block:: text
 
